@@ -1,0 +1,314 @@
+Sabzevar-LPM interface
+======================
+
+This document gives everything that can be seen at the block's ports and
+registers. It is written so that the block can be verified from it alone.
+The design behind it is in the specification.
+
+Top-level ports
+---------------
+
+All signals are active high unless the name ends in ``_n``. ``N`` is the
+lane, 0 to 3.
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ====== ===========================================
+Port               Dir   Width  Description
+================== ===== ====== ===========================================
+clk                in    1      Core clock, 943 ps
+axi_clk            in    1      AXI clock, ``clk`` divided by 2, rising edges
+                                aligned with every other rising edge of
+                                ``clk``
+rst_n              in    1      Core reset, asynchronous, active low
+axi_rst_n          in    1      AXI reset, asynchronous, active low
+scan_en            in    1      Scan shift enable, 0 in functional mode
+scan_mode          in    1      Scan test mode, 0 in functional mode
+scan_in            in    12     Scan chain inputs
+scan_out           out   12     Scan chain outputs
+================== ===== ====== ===========================================
+
+Key ports (west edge), clocked by ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ====== ===========================================
+Port               Dir   Width  Description
+================== ===== ====== ===========================================
+keyN_valid         in    1      A key is offered
+keyN_ready         out   1      The lane takes a key; driven by a register
+keyN_addr          in    32     IPv4 destination address
+keyN_tag           in    8      Tag returned with the result
+================== ===== ====== ===========================================
+
+A key is transferred at a rising edge of ``clk`` where ``keyN_valid`` and
+``keyN_ready`` are both high. ``keyN_valid`` may rise and fall at any time,
+and ``keyN_ready`` may fall without a transfer.
+
+Result ports (east edge), clocked by ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================== ===== ====== ===========================================
+Port               Dir   Width  Description
+================== ===== ====== ===========================================
+resN_valid         out   1      A result is offered; driven by a register
+resN_ready         in    1      The action stage takes the result
+resN_nexthop       out   16     Next-hop index, zero on a miss
+resN_hit           out   1      1 when a route matched
+resN_tag           out   8      The key's tag
+================== ===== ====== ===========================================
+
+A result is transferred at a rising edge where ``resN_valid`` and
+``resN_ready`` are both high. Once ``resN_valid`` is high, it and the result
+fields hold until the transfer. ``resN_ready`` may change at any time.
+Results of a lane leave in the order in which the lane accepted its keys,
+and every accepted key produces exactly one result. The lanes are
+independent: a result on one lane never waits for another lane's port.
+
+AXI4-Lite port (north edge), clocked by ``axi_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port is AXI4-Lite with a 12-bit address and 32-bit data, without the
+protection signals. ``s_axi_awaddr`` and ``s_axi_araddr`` are byte
+addresses; bits 1:0 are ignored.
+
+================== ===== ====== ===========================================
+Port               Dir   Width  Description
+================== ===== ====== ===========================================
+s_axi_awvalid      in    1      Write address valid
+s_axi_awready      out   1      Write address ready
+s_axi_awaddr       in    12     Write address
+s_axi_wvalid       in    1      Write data valid
+s_axi_wready       out   1      Write data ready
+s_axi_wdata        in    32     Write data
+s_axi_wstrb        in    4      Write byte strobes
+s_axi_bvalid       out   1      Write response valid
+s_axi_bready       in    1      Write response ready
+s_axi_bresp        out   2      Write response: 0 OKAY, 2 SLVERR
+s_axi_arvalid      in    1      Read address valid
+s_axi_arready      out   1      Read address ready
+s_axi_araddr       in    12     Read address
+s_axi_rvalid       out   1      Read data valid
+s_axi_rready       in    1      Read data ready
+s_axi_rdata        out   32     Read data
+s_axi_rresp        out   2      Read response: 0 OKAY, 2 SLVERR
+================== ===== ====== ===========================================
+
+The port handles one write and one read at a time, independently of each
+other. The write address and write data may arrive in either order or
+together; the write takes effect when both have been accepted, and its
+response follows. The next write address or data is accepted only after
+the response has been transferred. A read is answered before the next read
+address is accepted. When a read and a write of the same register are
+accepted at the same edge, the read returns the value before the write.
+All ready and valid outputs of the port are driven by registers.
+
+Registers
+---------
+
+Unlisted addresses read as zero with SLVERR, and a write to them has no
+effect and gets SLVERR. Bits not listed read as zero and ignore writes.
+Writes honour ``s_axi_wstrb`` on the byte lanes of read-write registers.
+
+========= ================ ===== ==========================================
+Address   Name             Type  Contents
+========= ================ ===== ==========================================
+0x000     ID               RO    0x4C504D31
+0x004     CONTROL          RW    Bit 0 LOOKUP_ENABLE; bit 1 COUNTER_CLEAR
+0x008     STATUS           RO    Bit 0 BUSY, bit 1 CORE_RESET, bit 2
+                                 LOOKUP_ENABLE
+0x00C     COMMAND          WO    Bits 7:0 operation: 1 commit, 2 clear
+0x010     UPDATE_TARGET    RW    Bits 18:16 TABLE, bits 10:0 INDEX
+0x020     UPDATE_DATA0     RW    Staged data bits 31:0
+0x024     UPDATE_DATA1     RW    Staged data bits 63:32
+0x028     UPDATE_DATA2     RW    Staged data bits 95:64
+0x02C     UPDATE_DATA3     RW    Staged data bits 127:96
+0x030     UPDATE_DATA4     RW    Staged data bits 159:128
+0x034     UPDATE_DATA5     RW    Staged data bits 161:160 in bits 1:0
+0x100     LANE0_LOOKUPS    RO    Keys accepted on lane 0
+0x104     LANE0_HITS       RO    Results with ``hit`` 1 transferred on lane 0
+0x108     LANE0_MISSES     RO    Results with ``hit`` 0 transferred on lane 0
+0x10C     LANE0_STALLS     RO    Core cycles with lane 0 held by the leaf
+0x110     LANE0_CONFLICTS  RO    Core cycles with a lane 0 request refused
+                                 by its bank
+0x120     LANE1_*          RO    As lane 0, at 0x120 to 0x130
+0x140     LANE2_*          RO    As lane 0, at 0x140 to 0x150
+0x160     LANE3_*          RO    As lane 0, at 0x160 to 0x170
+========= ================ ===== ==========================================
+
+CONTROL
+  A write sends LOOKUP_ENABLE to the core, where it opens or closes the
+  key ports, and a 1 in COUNTER_CLEAR sets every counter to zero.
+  COUNTER_CLEAR reads as zero. LOOKUP_ENABLE reads back the core's value,
+  which a core reset clears. While the core is in reset a write to CONTROL
+  has no effect and gets SLVERR.
+
+STATUS
+  BUSY is 1 from the edge at which the core captures a commit or a clear
+  until the update has finished in every lane and in the leaf. CORE_RESET
+  is 1 while the core is in reset. LOOKUP_ENABLE is the core's lookup
+  enable.
+
+COMMAND
+  Operation 1 commits the staged update and operation 2 clears every table.
+  The write gets SLVERR and changes nothing when BUSY is 1, when the core is
+  in reset, when the operation is neither 1 nor 2, when a commit names
+  TABLE 6 or 7, or when ``s_axi_wstrb[0]`` is 0. Otherwise the core
+  captures the operation, with every staged bit, before the write response
+  is sent with OKAY, and BUSY reads 1 from then on.
+
+Counters
+  Each counter is 32 bits wide and wraps. The counters belong to the core
+  and are cleared by a core reset and by COUNTER_CLEAR. A conflict cycle is
+  a core cycle in which at least one of the lane's offered requests was not
+  granted by its bank.
+
+Tables
+------
+
+Software stages an update in UPDATE_TARGET and UPDATE_DATA0 to 5 and then
+writes COMMAND with operation 1. Every write is a whole word of the target
+memory.
+
+===== ============= ============ ===========================================
+TABLE Table         INDEX bits   Data
+===== ============= ============ ===========================================
+0     DPT           8:0          Bits 127:0, eight 16-bit entries
+1 - 4 Level 1 to 4  7:0          Bits 127:64 child bitmap, 63:0 leaf
+                                 bitmap, 161:145 child base, 144:128 leaf
+                                 base
+5     Leaf          10:0         Bits 127:0, eight 16-bit next hops
+===== ============= ============ ===========================================
+
+Index bits above those listed are ignored. Data bits 161:128 are ignored for
+tables 0 and 5.
+
+DPT word ``i`` holds the entries for the top 12 address bits
+``{i, e}``, entry ``e`` (0 to 7) in data bits ``16e+15:16e``. An entry is
+decoded by its bits 15:14:
+
+========== ========= ==================================================
+Bits 15:14 Meaning   Payload
+========== ========= ==================================================
+00         miss      none
+01         node      bits 7:0, the level-1 node
+10         leaf      bits 13:0, the leaf index
+11         miss      none (reserved)
+========== ========= ==================================================
+
+A level node's bitmaps are indexed by a 6-bit position. Level 1 takes
+address bits 19:14, level 2 bits 13:8, level 3 bits 7:2, and level 4 takes
+``{addr[1:0], 4'b0000}``. With ``mask`` the bits at and below the position:
+
+* at levels 1 to 3, if the child bit at the position is set, the next node
+  is ``(child_base + popcount(child_bitmap & mask) - 1) mod 256``;
+* otherwise, if the leaf bit at the position is set, the leaf index is
+  ``(leaf_base + popcount(leaf_bitmap & mask) - 1) mod 16384``;
+* otherwise the lookup misses.
+
+Level 4 ignores its child bitmap and child base. Leaf word ``w`` holds the
+next hops of the leaf indices ``{w[10:3], e, w[2:0]}``, entry ``e`` in data
+bits ``16e+15:16e``, so that leaf index ``x`` lies in bank ``x[2:0]``, word
+``x[13:6]`` and entry ``x[5:3]``. A lookup that reaches a leaf returns its
+next hop with ``hit`` 1, whatever its value. A miss returns ``hit`` 0 and a
+next hop of zero.
+
+The clear operation writes zero to every word of every table. A zero DPT
+entry is a miss, so every lookup after a clear misses.
+
+Order of lookups and updates
+----------------------------
+
+A lookup sees either the tables before an update or the tables after it in
+each memory it reads. Which one follows from when its key was accepted:
+
+============================================ ========================= =================
+Key accepted                                 DPT and level tables      Leaf table
+============================================ ========================= =================
+before the edge at which the commit's        before                    before
+write address and data have both been
+accepted
+after that and before the commit's write     before or after           before or after
+response is transferred
+at or after the write response transfer      after                     before or after
+after a read of STATUS returned BUSY 0,      after                     after
+counted from that read's address transfer
+============================================ ========================= =================
+
+A node update writes its bitmap word and its base word together, so no
+lookup sees one without the other. A lane held by its result port holds
+its own lookups and the leaf write, but never the lookups of another lane,
+which keep flowing. While BUSY is 1 from a clear, lookups return a result
+of some mix of cleared and old tables, still one result per key and with
+its tag.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` may be asserted and released at any time and in
+any order. Each is synchronized in its own domain, on assertion and on
+release, by two flip-flops. After power-up both resets must be applied.
+
+========== ========================= ================================================
+Reset      Minimum length            What it clears
+========== ========================= ================================================
+rst_n      4 cycles of ``clk``       lanes, return buffers, ingress and egress
+                                     buffers, update engine, counters, lookup enable
+axi_rst_n  4 cycles of ``axi_clk``   AXI port state, staged update, CONTROL
+                                     write pending
+========== ========================= ================================================
+
+The internal reset of a domain starts two of its edges after its port falls
+and ends two edges after it rises. Lookup tables in the SRAMs are kept by
+both resets, except that an update cut short by a core reset may have
+reached only some lanes. Software repeats it.
+
+A core reset alone
+  ``keyN_ready`` and ``resN_valid`` are low from the first edge of the
+  internal reset, every lookup in flight is dropped without a result, and
+  the update in progress ends. ``keyN_ready`` stays low after the reset
+  until software sets LOOKUP_ENABLE again. The AXI port keeps working:
+  STATUS shows CORE_RESET, a counter reads zero, and a write to CONTROL or
+  COMMAND gets SLVERR. A commit whose write response has not been sent when
+  the core enters reset gets SLVERR; one that got OKAY may have reached only
+  some lanes.
+
+An AXI reset alone
+  The AXI port's ready and valid outputs are low during the internal reset,
+  the transfer in progress is dropped without a response, and the staged
+  registers and UPDATE_TARGET return to zero. Lookups go on, and an update
+  that the core has captured completes.
+
+Scan
+----
+
+In functional mode ``scan_en`` and ``scan_mode`` are held at 0. In scan shift
+both are 1 and ``clk`` and ``axi_clk`` run at 100 MHz from the tester.
+``scan_in[k]`` and ``scan_out[k]`` are chain ``k``:
+
+======= ====================================
+Chains  Registers
+======= ====================================
+0, 1    lane 0
+2, 3    lane 1
+4, 5    lane 2
+6, 7    lane 3
+8, 9    leaf
+10      top, ``clk`` domain
+11      top, ``axi_clk`` domain
+======= ====================================
+
+While ``scan_en`` is 1 no SRAM chip or write enable is asserted, so shift
+never changes a table. The tables must be cleared and reloaded after scan
+test. While ``scan_mode`` is 1 each internal reset follows its reset port
+directly, without the synchronizer.
+
+Latency and throughput
+----------------------
+
+A key accepted at edge 0 on a lane whose path to the leaf is free gives its
+result with ``resN_valid`` high after edge 21, transferred at edge 22 when
+``resN_ready`` is high. Bank conflicts between lanes, a full return buffer
+and low ``resN_ready`` add cycles. With every ``resN_ready`` high and keys
+on every lane, the block accepts close to four keys per cycle on the
+random-route workload, and at least 3.5.

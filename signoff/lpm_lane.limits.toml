@@ -1,0 +1,27 @@
+# Sabzevar-LPM lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 0.3
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeram7_256x34 = 1.0
