@@ -1,0 +1,63 @@
+Sabzevar-LPM design review
+==========================
+
+The plan was reviewed against the requirements before design work began,
+and a second review of the plan followed. Each finding below was worked as a
+concrete failing case, and the plan or the specification was changed. The
+IDs are the ones that tests and run records refer to. Severity is serious
+where the case loses or corrupts a lookup, a table or a sign-off limit, and
+minor otherwise.
+
+========= ======== ================================================ ================================================ ==============================================
+ID        Severity Failing case                                     Fix                                              Covered by
+========= ======== ================================================ ================================================ ==============================================
+DR-1      serious  A lane stalls one cycle after a macro sampled    Every lane register and macro is clocked         Bench run ``backpressure``: random and long
+                   lookup W's node address; the macro samples       through the stage clock gate, enable             ``resN_ready`` low periods, stalls starting in
+                   again and W resumes with the next lookup's word. ``~stall | rst``, so a held macro keeps its      every pipeline phase, every result checked.
+                                                                    word and a held token writes once.
+DR-2      serious  The last return-buffer entry is taken at the     ``stall`` rises while two or fewer entries are   Bench run ``backpressure``, every accepted key
+                   edge ``stall`` rises; a second register on       free and drives the lane's clock gates and the   counted out; an assertion in the leaf that a
+                   ``stall`` would hand over one more request with  ingress with no further register; the ingress    taken request always finds a free entry.
+                   no entry, and a registered ready would drop a    is a two-entry skid buffer.
+                   key.
+DR-3      serious  The egress holds a result while ``resN_ready``   The egress is a four-entry buffer and the leaf   Bench runs ``backpressure`` and ``workload``
+                   is low; the leaf sees it a cycle late and a      sends results only against its credits.          (throughput figure).
+                   result is lost, or throughput halves.
+DR-4      serious  A leaf write waits for a request in another      The engine accepts the next commit only after    Bench run ``updates``: back-to-back commits to
+                   lane; the next commit reloads the broadcast      the leaf reports the update done, its write      leaf words under bank conflicts, every word read
+                   register and the write stores its data.          included.                                        back by lookup.
+DR-5      serious  A lane held for hundreds of cycles after a leaf  The order is specified by window: before the     Bench run ``updates``: one lane held during a
+                   commit; a key on another lane after its token    token old, after the write new, in between       leaf write, each window checked.
+                   still reads the old next hop.                    either.
+DR-6      serious  A reset reaches some flops one edge before       Assertion and release are both synchronized in   Bench run ``resets``: each reset alone and both,
+                   others, so a half-cleared commit or index        each domain and used as a synchronous reset; the in mid-traffic and mid-update, in every cycle
+                   slips through.                                   minimum length counts the synchronizer.          of a commit transfer, at minimum length, then
+                                                                                                                     the first access after release.
+DR-7      serious  The north revision draws the same current from   Drop split 2.7% top and 0.3% per partition; the  Sign-off drop check at every level in both
+                   92% of the area and breaks the 3% drop limit.    top grid aims at 2.5% in the base revision.      revisions (not run yet).
+DR-8      serious  The arbitration loop across a 498 um leaf is     Issue state and arbiters sit together at the     Placed timing of the leaf at the slow corner,
+                   1,022 ps against 943.                            leaf's mid-height; the bank address is           read on the arbitration paths.
+                                                                    registered after the grant.
+DR-9      minor    A node's bitmap and base take two commits and a  One token writes both words of a node.           Bench run ``updates``: node rewrites under
+                   lookup between them mixes new and old.                                                            traffic.
+DR-10     minor    Scan shift writes random words into the tables.  SRAM enables are forced off while ``scan_en`` is Bench run ``scan``; the scan shift simulation
+                                                                    high.                                            of the netlist (not run yet).
+DR-11     minor    The leaf's flops make 0.10 um2 a cell too small  The leaf is sized from its synthesized area.     First synthesis and the floorplan check.
+                   and start it above 52%.
+DR-12     minor    The throughput figure for one offer and one      Figures corrected; two offers and two issues     Bench run ``workload``, ``lookups_per_cycle``.
+                   issue was misquoted.                             stand.
+DR-13     serious  A lane held by a full buffer has its clocks off  The core reset opens every lane clock gate and   Bench run ``resets``: a core reset while a lane
+                   during a one-edge core reset, keeps its          forces every macro enable low; that edge counts  is held with a write token inside.
+                   lookups, and releases them as results after the  in the minimum reset length.
+                   reset; a held token writes at the reset edge.
+DR-14     serious  A commit written while an update is unfinished   A commit while BUSY gets SLVERR and changes      Bench run ``updates``: commit while BUSY, then
+                   has no defined outcome and can mix two staged    nothing; an accepted commit is captured whole    staged data changed before the first update
+                   words.                                           before its OKAY response.                        ends.
+DR-15     serious  Skew between the ``clk`` and ``axi_clk`` ports   The integration notes limit the port skew to     Constraints: extra inter-clock uncertainty,
+                   is not in the constraints, so a path between the 30 ps and the constraints add it to every        judged by the sign-off timing check.
+                   clocks can miss hold on the chip.                inter-clock path's uncertainty.
+========= ======== ================================================ ================================================ ==============================================
+
+DR-13 to DR-15 come from the second review. Covered-by entries name the bench
+runs of the top-level testbench and the checks of the flow; a run that has
+not been made yet says so.
