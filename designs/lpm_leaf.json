@@ -1,0 +1,69 @@
+{
+  "top": "lpm_leaf",
+  "files": [
+    "rtl/lpm_pkg.sv",
+    "rtl/lpm_clock_gate.sv",
+    "rtl/lpm_sram_256x128.sv",
+    "rtl/lpm_bank_arbiter.sv",
+    "rtl/lpm_return_buffer.sv",
+    "rtl/lpm_leaf_bank.sv",
+    "rtl/lpm_leaf_barrier.sv",
+    "rtl/lpm_leaf.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "rtl/lpm_reset_sync.sv",
+      "rtl/lpm_sram_256x34.sv",
+      "rtl/lpm_ingress.sv",
+      "rtl/lpm_egress.sv",
+      "rtl/lpm_update_engine.sv",
+      "rtl/lpm_counters.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 30,
+    "instance": "dut.u_leaf",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lpm_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/lpm_leaf.func.sdc",
+      "constraints/lpm_leaf.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

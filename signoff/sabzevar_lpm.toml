@@ -1,0 +1,51 @@
+include = "signoff/sabzevar_lpm.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/sabzevar_lpm/synth.v"
+def = "build/sabzevar_lpm/final.def"
+gds = "build/sabzevar_lpm/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/sabzevar_lpm.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sabzevar_lpm.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x34"
+
+[[macro]]
+name = "lpm_lane"
+lef = "build/lpm_lane/lpm_lane.lef"
+gds = "build/lpm_lane/final.gds"
+lib = { slow = "build/lpm_lane/lpm_lane_slow.lib", typical = "build/lpm_lane/lpm_lane_typical.lib", fast = "build/lpm_lane/lpm_lane_fast.lib" }
+
+[[macro]]
+name = "lpm_leaf"
+lef = "build/lpm_leaf/lpm_leaf.lef"
+gds = "build/lpm_leaf/final.gds"
+lib = { slow = "build/lpm_leaf/lpm_leaf_slow.lib", typical = "build/lpm_leaf/lpm_leaf_typical.lib", fast = "build/lpm_leaf/lpm_leaf_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset from its port"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "each reset port is synchronized on assertion and release by a two-flop chain in its own domain"
