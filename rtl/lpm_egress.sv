@@ -1,0 +1,108 @@
+// Result egress of one lane.
+//
+// The head register drives the result port, and three more entries queue
+// behind it in arrival order. The leaf sends only against credits, four to
+// start with and one back for every result transferred at the port, so the
+// buffer never holds more than EGRESS_DEPTH results.
+module lpm_egress
+  import lpm_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        rsp_valid,
+  input  logic        rsp_hit,
+  input  logic [15:0] rsp_nexthop,
+  input  logic [7:0]  rsp_tag,
+  output logic        rsp_credit,
+
+  output logic        res_valid,
+  input  logic        res_ready,
+  output logic [15:0] res_nexthop,
+  output logic        res_hit,
+  output logic [7:0]  res_tag,
+
+  output logic        result_hit,
+  output logic        result_miss
+);
+
+  localparam int QUEUE_DEPTH = EGRESS_DEPTH - 1;
+  localparam int RESULT_BITS = 25;
+
+  logic                   transfer;
+  logic                   head_free;
+  logic [RESULT_BITS-1:0] arriving;
+
+  logic [RESULT_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [1:0]             read_pointer;
+  logic [1:0]             write_pointer;
+  logic [1:0]             queue_count;
+  logic                   queue_push;
+  logic                   queue_pop;
+
+  assign transfer  = res_valid & res_ready;
+  assign head_free = ~res_valid | res_ready;
+  assign arriving  = {rsp_hit, rsp_nexthop, rsp_tag};
+
+  // The queue is bypassed when it is empty and the head is free.
+  assign queue_pop  = head_free & (queue_count != 2'd0);
+  assign queue_push = rsp_valid & ~(head_free & (queue_count == 2'd0));
+
+  // queue
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      queue_count   <= 2'd0;
+    end else begin
+      if (queue_pop) begin
+        read_pointer <= (read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
+      end
+      if (queue_push) begin
+        write_pointer <= (write_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
+      end
+      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue[write_pointer] <= arriving;
+    end
+  end
+
+  // head register at the port
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      res_valid <= 1'b0;
+    end else if (head_free) begin
+      res_valid <= rsp_valid | (queue_count != 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      {res_hit, res_nexthop, res_tag} <= queue[read_pointer];
+    end else if (head_free & rsp_valid) begin
+      {res_hit, res_nexthop, res_tag} <= arriving;
+    end
+  end
+
+  // credit and counter events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_credit  <= 1'b0;
+      result_hit  <= 1'b0;
+      result_miss <= 1'b0;
+    end else begin
+      rsp_credit  <= transfer;
+      result_hit  <= transfer & res_hit;
+      result_miss <= transfer & ~res_hit;
+    end
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (rst)
+    queue_push |-> (queue_count != 2'(QUEUE_DEPTH)) || queue_pop);
+
+endmodule

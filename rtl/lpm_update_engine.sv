@@ -1,0 +1,114 @@
+// Core side of the register file: table-update engine and lookup enable.
+//
+// A commit or clear arrives as a flip of the AXI request toggle. At the next
+// clk edge we load the staged word into the broadcast register, flip the
+// capture toggle that the AXI side waits for, set BUSY and start a token in
+// every ingress. BUSY falls with the last upd_done from the leaf (one for a
+// commit, 256 for a clear), so the broadcast register never changes under a
+// token that is still on its way.
+module lpm_update_engine
+  import lpm_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+
+  // from the AXI domain
+  input  logic                   request_toggle,
+  input  logic                   request_clear,
+  input  logic [2:0]             staged_table,
+  input  logic [10:0]            staged_index,
+  input  logic [UPDATE_BITS-1:0] staged_data,
+  input  logic                   control_write,
+  input  logic                   control_enable,
+  input  logic                   control_clear,
+
+  // to the AXI domain
+  output logic                   capture_toggle,
+  output logic                   busy,
+  output logic                   lookup_enable,
+
+  // core
+  output logic                   lookup_enable_next,
+  output logic                   counter_clear,
+  output logic                   token_start,
+  output logic                   token_clear,
+  input  logic                   upd_done,
+
+  output logic [2:0]             upd_table,
+  output logic [10:0]            upd_index,
+  output logic [UPDATE_BITS-1:0] upd_data
+);
+
+  logic       request_pending;
+  logic       capture;
+  logic [7:0] done_remaining;
+  logic       broadcast_clk;
+
+  // The AXI side raises CONTROL writes as a one-cycle axi_clk level, which we
+  // apply at both clk edges that it spans. Applying a write twice is harmless.
+  assign lookup_enable_next = control_write ? control_enable : lookup_enable;
+  assign counter_clear      = control_write & control_clear;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_enable <= 1'b0;
+    end else begin
+      lookup_enable <= lookup_enable_next;
+    end
+  end
+
+  // command capture
+  assign request_pending = request_toggle ^ capture_toggle;
+  assign capture         = request_pending & ~busy;
+  assign token_start     = capture;
+  assign token_clear     = request_clear;
+
+  // Both toggles are cleared in a core reset: ours here, and the AXI side's
+  // while it sees the core in reset. The AXI reset leaves the request toggle
+  // alone, because clearing it after an odd number of commits would look like
+  // a new request. At power-up both resets are applied, so both toggles start
+  // known and equal. A request flipped just before the core enters reset is
+  // dropped here and answered with SLVERR, since the internal reset lasts at
+  // least two clk cycles and the AXI side samples it before the toggles match.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_toggle <= 1'b0;
+      busy           <= 1'b0;
+    end else if (capture) begin
+      capture_toggle <= request_toggle;
+      busy           <= 1'b1;
+    end else if (upd_done & (done_remaining == 8'd0)) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      done_remaining <= request_clear ? 8'hFF : 8'h00;
+    end else if (upd_done) begin
+      done_remaining <= done_remaining - 8'd1;
+    end
+  end
+
+  // broadcast register, loaded once per command
+  lpm_clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .enable    (capture),
+    .scan_en   (scan_en),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    upd_table <= staged_table;
+    upd_index <= staged_index;
+    upd_data  <= staged_data;
+  end
+
+  // checks
+  assert property (@(posedge clk) disable iff (rst) upd_done |-> busy);
+  assert property (@(posedge clk) disable iff (rst) request_pending |-> ~busy);
+  assert property (@(posedge clk) disable iff (rst)
+    busy & $past(busy) |-> $stable(upd_table) && $stable(upd_index) && $stable(upd_data));
+
+endmodule
