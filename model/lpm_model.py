@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Sabzevar-LPM tables and lookup.
-
-The builder turns a route list into the leaf-pushed DPT, level-node and
-leaf-table words that software stages over AXI. The lookup walks those
-words exactly as a lane and the leaf do, so it never looks at the routes.
-"""
+"""Reference model of the Sabzevar-LPM tables, with a lookup that reads only the table words."""
 
 import argparse
 import sys
