@@ -38,7 +38,10 @@ module lpm_leaf
   localparam int SLOT_BITS = $clog2(RETURN_DEPTH);
 
   // Scan chains are stitched in the layout.
-  assign scan_out = '0;
+  logic [1:0] scan_in_unused;
+
+  assign scan_in_unused = scan_in;
+  assign scan_out       = '0;
 
   logic [LANES-1:0]     req_taken;
   logic [BANKS-1:0]     offer0_bank    [LANES];
@@ -98,9 +101,16 @@ module lpm_leaf
   end
 
   // barrier
+  // Every lane carries the same token sequence, so lane 0's tokens give the
+  // kind and word of each set.
+  logic             token_taken;
+  logic [LANES-2:0] taken_unused;
   logic [BANKS-1:0] bank_write;
   logic [7:0]       write_word;
   logic [127:0]     write_data;
+
+  assign token_taken  = req_taken[0] & (req_kind[1:0] != KIND_LOOKUP);
+  assign taken_unused = req_taken[LANES-1:1];
 
   lpm_leaf_barrier #(
     .DEPTH (RETURN_DEPTH)
@@ -109,7 +119,7 @@ module lpm_leaf
     .rst         (rst),
     .lane_ready  (barrier_ready),
     .retire      (barrier_retire),
-    .token_push  (req_taken[0] & (req_kind[1:0] != KIND_LOOKUP)),
+    .token_push  (token_taken),
     .token_clear (req_kind[1:0] == KIND_CLEAR),
     .token_word  (req_index[7:0]),
     .upd_table   (upd_table),
