@@ -6,6 +6,10 @@
     "rtl/lpm_reset_sync.sv",
     "rtl/lpm_sram_256x128.sv",
     "rtl/lpm_sram_256x34.sv",
+    "rtl/lpm_masked_popcount.sv",
+    "rtl/lpm_level_stage.sv",
+    "rtl/lpm_dpt_stage.sv",
+    "rtl/lpm_lane.sv",
     "rtl/lpm_bank_arbiter.sv",
     "rtl/lpm_return_buffer.sv",
     "rtl/lpm_leaf_bank.sv",
@@ -13,8 +17,10 @@
     "rtl/lpm_leaf.sv",
     "rtl/lpm_ingress.sv",
     "rtl/lpm_egress.sv",
+    "rtl/lpm_axi_regs.sv",
     "rtl/lpm_update_engine.sv",
-    "rtl/lpm_counters.sv"
+    "rtl/lpm_counters.sv",
+    "rtl/sabzevar_lpm.sv"
   ],
   "inc": [],
   "clocks": [
@@ -66,8 +72,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/sabzevar_lpm.func.sdc",
-      "constraints/sabzevar_lpm.shift.sdc"
+      "constraints/sabzevar_lpm.func.sdc"
     ]
   },
   "goal": {

@@ -4,7 +4,11 @@
     "rtl/lpm_pkg.sv",
     "rtl/lpm_clock_gate.sv",
     "rtl/lpm_sram_256x128.sv",
-    "rtl/lpm_sram_256x34.sv"
+    "rtl/lpm_sram_256x34.sv",
+    "rtl/lpm_masked_popcount.sv",
+    "rtl/lpm_level_stage.sv",
+    "rtl/lpm_dpt_stage.sv",
+    "rtl/lpm_lane.sv"
   ],
   "inc": [],
   "clocks": [
@@ -30,8 +34,10 @@
       "rtl/lpm_leaf.sv",
       "rtl/lpm_ingress.sv",
       "rtl/lpm_egress.sv",
+      "rtl/lpm_axi_regs.sv",
       "rtl/lpm_update_engine.sv",
       "rtl/lpm_counters.sv",
+      "rtl/sabzevar_lpm.sv",
       "tb/lpm_tb.sv"
     ],
     "inc": [],
@@ -55,8 +61,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lpm_lane.func.sdc",
-      "constraints/lpm_lane.shift.sdc"
+      "constraints/lpm_lane.func.sdc"
     ]
   },
   "goal": {

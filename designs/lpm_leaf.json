@@ -28,10 +28,16 @@
     "files": [
       "rtl/lpm_reset_sync.sv",
       "rtl/lpm_sram_256x34.sv",
+      "rtl/lpm_masked_popcount.sv",
+      "rtl/lpm_level_stage.sv",
+      "rtl/lpm_dpt_stage.sv",
+      "rtl/lpm_lane.sv",
       "rtl/lpm_ingress.sv",
       "rtl/lpm_egress.sv",
+      "rtl/lpm_axi_regs.sv",
       "rtl/lpm_update_engine.sv",
       "rtl/lpm_counters.sv",
+      "rtl/sabzevar_lpm.sv",
       "tb/lpm_tb.sv"
     ],
     "inc": [],
@@ -54,8 +60,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/lpm_leaf.func.sdc",
-      "constraints/lpm_leaf.shift.sdc"
+      "constraints/lpm_leaf.func.sdc"
     ]
   },
   "goal": {

@@ -20,6 +20,61 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_256x34"
 
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 8.0
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.12]
+
+[[timing.port]]
+name = ["upd_*"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.36]
+
+[[timing.port]]
+name = ["stall"]
+modes = ["func", "shift"]
+input_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["func"]
+input_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = ["rst"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.763]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.4]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
