@@ -67,7 +67,9 @@ The DPT index splits into macro (bit 11), word (bits 10:3) and entry
 (bits 2:0). The leaf index splits into bank (bits 2:0), word (bits 13:6)
 and entry (bits 5:3), so the leaves of one node spread over all eight
 banks. Read data leaves a macro about 240 ps after the clock at the slow
-corner, and is registered before any further logic. A read with the chip
+corner. In the lanes it is registered before any further logic, and in the
+leaf the selected 16-bit next hop goes straight into its return-buffer
+entry. A read with the chip
 enable low leaves the macro's output unknown, so every stage keeps its own
 valid bit and never uses read data that it did not ask for.
 
@@ -246,8 +248,12 @@ retire together, and for a leaf update the write takes its bank for that
 cycle, through the same address register as a grant. Every lookup accepted
 before its lane's token therefore sees the old leaf, every lookup issued
 after the write sees the new one, and one accepted after its lane's token but
-issued before the write may see either. The barrier then pulses
-``upd_done``. The engine accepts the next commit only after that pulse, so
+issued before the write may see either. The barrier then raises
+``upd_done`` for one cycle for each set of tokens it retires, so the pulses
+of a clear can follow each other in consecutive cycles. The barrier tracks
+the order of tokens and lookups by one parity bit per waiting lookup, so
+with two or more tokens pending in a lane a younger lookup can delay the
+barrier until it issues. The delay is bounded and never breaks the order. The engine accepts the next commit only after that pulse, so
 the broadcast register never changes under a pending write.
 
 A clear queues 256 clear tokens in each lane, for words 0 to 255 in order.
