@@ -1,0 +1,65 @@
+# Floorplan: outline from the netlist's area, macros, pins and keep-outs
+
+source [file join [file dirname [info script]] common.tcl]
+
+read_views
+read_libraries
+read_verilog $::env(NETLIST)
+link_design $level
+
+# Netlist area
+# Plain flops are counted at the area of the scan flop that replaces them,
+# so that the outline holds the netlist that placement starts from.
+set db [ord::get_db]
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [[block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    continue
+  }
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    set master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    incr flop_count
+  }
+  set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+puts [format "netlist: %d instances, %d flops, cells %.1f um2, macros %.1f um2" \
+  [llength [[block] getInsts]] $flop_count $cell_area $macro_area]
+
+# Outline
+source $flow_dir/floorplan_$floorplan_kind.tcl
+set outline [level_outline $cell_area $macro_area]
+set die [dict get $outline die]
+set core [dict get $outline core]
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "outline: die %s, core %s, starting utilization %.1f%%" $die $core [expr {100.0 * $utilization}]]
+
+# Macros, rows and pins
+place_level_macros $outline
+foreach inst [[block] getInsts] {
+  if {[[$inst getMaster] isBlock] && ![$inst isFixed]} {
+    fail "macro [$inst getName] was not placed by the floorplan"
+  }
+}
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
+place_level_pins $outline
+level_obstructions $outline
+
+# Outline for the levels that are sized from this one
+set file [open $build_dir/outline.tcl w]
+puts $file "set outline_die {$die}"
+puts $file "set outline_core {$core}"
+foreach {key value} [dict get $outline figures] {
+  puts $file [list set outline_$key $value]
+}
+close $file
+
+save_stage floorplan
+write_def $build_dir/floorplan.def

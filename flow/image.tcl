@@ -1,0 +1,23 @@
+# Picture of a placed level for the documents
+
+set level $::env(LEVEL)
+set build_root $::env(BUILD_ROOT)
+set build_dir $::env(BUILD_DIR)
+set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
+
+read_lef $lef_dir/asap7_tech_1x_201209.lef
+read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
+read_lef $lef_dir/fakeram_256x128.lef
+read_lef $lef_dir/fakeram7_256x34.lef
+if {$level eq "sabzevar_lpm"} {
+  foreach partition {lpm_lane lpm_leaf} {
+    read_lef $build_root/$partition/$partition.lef
+  }
+}
+read_def $build_dir/detail_place.def
+
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "doc/images/$level.png"}]
+# Cells, macros and pins; the supply wires would hide the cells
+save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+exit
