@@ -32,6 +32,35 @@ lef = "build/lpm_leaf/lpm_leaf.lef"
 gds = "build/lpm_leaf/final.gds"
 lib = { slow = "build/lpm_leaf/lpm_leaf_slow.lib", typical = "build/lpm_leaf/lpm_leaf_typical.lib", fast = "build/lpm_leaf/lpm_leaf_fast.lib" }
 
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+
+[[timing.port]]
+name = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["key*"]
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = ["res*"]
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.940]
+output_ns = [0.0, 0.940]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
