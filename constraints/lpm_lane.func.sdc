@@ -64,8 +64,8 @@ set_output_delay {*}$outside -min 0 $request_outputs
 
 # Scan chains
 # In functional mode the scan pins are plain register pins that nothing
-# drives or samples, so a zero budget keeps them timed.
-set_input_delay {*}$outside -max 0 [get_ports scan_in*]
+# drives or samples, so a nominal budget keeps them timed.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 0 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

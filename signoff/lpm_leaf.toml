@@ -70,12 +70,12 @@ input_ns = [0.0, 4.4]
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.1]
 
 [[timing.port]]
 name = ["scan_in*"]
