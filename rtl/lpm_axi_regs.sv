@@ -264,15 +264,22 @@ module lpm_axi_regs
     end
   end
 
-  // The counters and the core status are sampled straight from core
-  // registers; the path is timed as one clk cycle.
   assign read_counter = (s_axi_araddr[11:7] == 5'b00010) && (s_axi_araddr[4:2] <= 3'd4);
+
+  // Counters and core status are sampled straight from core registers, on a
+  // path timed as one clk cycle. The unmapped kinds 5 to 7 select kind 4
+  // here and are answered with SLVERR below.
+  logic [2:0]  count_kind;
+  logic [31:0] count_value;
+
+  assign count_kind  = s_axi_araddr[4] ? 3'd4 : {1'b0, s_axi_araddr[3:2]};
+  assign count_value = count[s_axi_araddr[6:5]][count_kind];
 
   always_comb begin
     read_value = 32'd0;
     read_error = 1'b0;
     if (read_counter) begin
-      read_value = count[s_axi_araddr[6:5]][s_axi_araddr[4:2]];
+      read_value = count_value;
     end else begin
       unique case (s_axi_araddr)
         ADDR_ID: begin
@@ -291,12 +298,20 @@ module lpm_axi_regs
           read_value[18:16] = staged_table;
           read_value[10:0]  = staged_index;
         end
-        ADDR_DATA0,
-        ADDR_DATA0 + 10'd1,
-        ADDR_DATA0 + 10'd2,
-        ADDR_DATA0 + 10'd3,
+        ADDR_DATA0: begin
+          read_value = staged_data[31:0];
+        end
+        ADDR_DATA0 + 10'd1: begin
+          read_value = staged_data[63:32];
+        end
+        ADDR_DATA0 + 10'd2: begin
+          read_value = staged_data[95:64];
+        end
+        ADDR_DATA0 + 10'd3: begin
+          read_value = staged_data[127:96];
+        end
         ADDR_DATA0 + 10'd4: begin
-          read_value = staged_data[32*(s_axi_araddr[4:2]) +: 32];
+          read_value = staged_data[159:128];
         end
         ADDR_DATA5: begin
           read_value[1:0] = staged_data[161:160];

@@ -34,6 +34,7 @@ module lpm_egress
   logic [RESULT_BITS-1:0] arriving;
 
   logic [RESULT_BITS-1:0] queue [QUEUE_DEPTH];
+  logic [RESULT_BITS-1:0] oldest;
   logic [1:0]             read_pointer;
   logic [1:0]             write_pointer;
   logic [1:0]             queue_count;
@@ -65,10 +66,27 @@ module lpm_egress
     end
   end
 
+  // An arriving result is written at the write pointer even when it goes
+  // straight to the head, which keeps res_ready out of the queue's enables.
+  // The entry there is free, or is being read at the same edge.
   always_ff @(posedge clk) begin
-    if (queue_push) begin
+    if (rsp_valid) begin
       queue[write_pointer] <= arriving;
     end
+  end
+
+  always_comb begin
+    unique case (read_pointer)
+      2'd0: begin
+        oldest = queue[0];
+      end
+      2'd1: begin
+        oldest = queue[1];
+      end
+      default: begin
+        oldest = queue[2];
+      end
+    endcase
   end
 
   // head register at the port
@@ -81,10 +99,8 @@ module lpm_egress
   end
 
   always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      {res_hit, res_nexthop, res_tag} <= queue[read_pointer];
-    end else if (head_free & rsp_valid) begin
-      {res_hit, res_nexthop, res_tag} <= arriving;
+    if (head_free) begin
+      {res_hit, res_nexthop, res_tag} <= (queue_count != 2'd0) ? oldest : arriving;
     end
   end
 

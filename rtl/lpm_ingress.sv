@@ -32,7 +32,6 @@ module lpm_ingress
   logic        accept;
   logic        head_free;
   logic        load_spare;
-  logic        load_key;
   logic        load_token;
   logic        park_key;
 
@@ -48,14 +47,15 @@ module lpm_ingress
 
   assign accept = key_valid & key_ready;
 
-  // The head moves on at an edge where the lane was not held.
+  // The head moves on at an edge where the lane was not held. Tokens never
+  // meet an accepted key, because key_ready is low while one is pending, so
+  // the key's valid is kept out of the data enables.
   assign head_free  = ~in_valid | ~stall;
   assign load_spare = head_free & spare_valid;
-  assign load_key   = head_free & ~spare_valid & accept;
-  assign load_token = head_free & ~spare_valid & ~accept & token_pending;
+  assign load_token = head_free & ~spare_valid & token_pending;
   assign park_key   = accept & ~head_free;
 
-  // spare entry
+  // spare entry, loaded from the port while it is empty
   assign spare_valid_next = (spare_valid & ~head_free) | park_key;
 
   always_ff @(posedge clk) begin
@@ -67,7 +67,7 @@ module lpm_ingress
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (~spare_valid) begin
       spare_addr <= key_addr;
       spare_tag  <= key_tag;
     end
@@ -114,14 +114,14 @@ module lpm_ingress
       in_kind <= KIND_LOOKUP;
       in_key  <= spare_addr;
       in_tag  <= spare_tag;
-    end else if (load_key) begin
-      in_kind <= KIND_LOOKUP;
-      in_key  <= key_addr;
-      in_tag  <= key_tag;
     end else if (load_token) begin
       in_kind <= token_is_clear ? KIND_CLEAR : KIND_UPDATE;
       in_key  <= {24'd0, token_word};
       in_tag  <= 8'd0;
+    end else if (head_free) begin
+      in_kind <= KIND_LOOKUP;
+      in_key  <= key_addr;
+      in_tag  <= key_tag;
     end
   end
 
