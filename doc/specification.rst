@@ -91,11 +91,11 @@ for a lookup that meets no bank conflict:
 Edge  Where     What is registered
 ===== ========= ==================================================
 0     top       key in the ingress register
-1     lane      both DPT macros sample the address; key and tag
+1     lane      the DPT macro chosen by bit 31 reads; key and tag
 2     lane      the selected 16-bit DPT entry
 3     lane      level-1 macros sample the node address
 4     lane      level-1 node word and bases
-5     lane      level-1 masked population counts, child and leaf bits
+5     lane      level-1 masked counts of each bitmap quarter, selects
 6-8   lane      level 2, as edges 3 to 5
 9-11  lane      level 3
 12-14 lane      level 4
@@ -109,8 +109,11 @@ Edge  Where     What is registered
 ===== ========= ==================================================
 
 The receiver takes the result at edge 22, one cycle inside the limit of 23.
-Each level has three cycles: the macro read, the masked 64-bit population
-count, and the base add that forms the next macro address. Partition
+Each level has three cycles: the macro read, the masked population counts
+of the four 16-bit quarters of each bitmap, and the add of the base and
+those counts that forms the next macro address. The counts take only the
+bits below the position, which is the population count less one whenever
+the bit at the position is set, the only case that uses the sum. Partition
 outputs are registered, and each partition input goes through one short
 top-level hop into a register, a macro pin or a clock-gate enable, so every
 path between the levels is one cycle.
