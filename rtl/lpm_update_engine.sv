@@ -64,13 +64,14 @@ module lpm_update_engine
   assign token_start     = capture;
   assign token_clear     = request_clear;
 
-  // Both toggles are cleared in a core reset: ours here, and the AXI side's
-  // while it sees the core in reset. The AXI reset leaves the request toggle
-  // alone, because clearing it after an odd number of commits would look like
-  // a new request. At power-up both resets are applied, so both toggles start
-  // known and equal. A request flipped just before the core enters reset is
-  // dropped here and answered with SLVERR, since the internal reset lasts at
-  // least two clk cycles and the AXI side samples it before the toggles match.
+  // A core reset clears both toggles: ours here, and the request toggle on
+  // the AXI side at every axi_clk edge that sees the core in reset. The AXI
+  // reset leaves the request toggle alone, because clearing it after an odd
+  // number of commits would look like a new request. So the toggles start
+  // equal after power-up (also from X in a four-state simulation), and a
+  // request flipped just before the core reset is dropped here and answered
+  // with SLVERR: the internal reset lasts longer than one axi_clk cycle, so
+  // the AXI side sees it before the toggles match again.
   always_ff @(posedge clk) begin
     if (rst) begin
       capture_toggle <= 1'b0;
