@@ -1,0 +1,133 @@
+# Tool commands: synthesis (gatesyn), layout (laypnr), simulation (poppy) and
+# equivalence (eqcheck), with the synthesis and equivalence rules of each level
+
+BUILD ?= build
+THREADS ?= 4
+PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+GATESYN ?= gatesyn
+PNR ?= laypnr
+OPENROAD ?= openroad
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+TOOL_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
+
+# Libraries
+# SS corner for synthesis. LVT comes first, so flops and ties are LVT;
+# SYNTH_SLVT=1 adds the SLVT logic cells for paths that need them. The
+# macros come last, since the first library sets the units (ps, fF).
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_SLVT ?= 0
+SYNTH_LIBS := $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+ifeq ($(SYNTH_SLVT),1)
+SYNTH_LIBS += $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 OA_SLVT_SS_nldm_211120,\
+  $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)
+endif
+SYNTH_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
+
+# RTL of each level, in the order of its design description
+design_json_lpm_lane := designs/lpm_lane.json
+design_json_lpm_leaf := designs/lpm_leaf.json
+design_json_sabzevar_lpm := design.json
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
+
+# The top is built with its partitions as black boxes.
+synth_boxes_sabzevar_lpm := lpm_lane lpm_leaf
+
+GATESYN_VERSION := $(shell $(GATESYN) --version 2>&1)
+EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
+
+# Rewrites the stamp $@ only when the sums of its inputs or the words given
+# change, so that a rule behind it runs on a change of content alone
+define tool_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@echo '$(1)' >> $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# Synthesis of one level, and its cell counts
+define synth_rules
+$(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) $(design_json_$(1)) constraints/$(1).func.sdc \
+    tools/synth.tcl tools/tools.mk FORCE
+	$$(call tool_stamp,$(GATESYN_VERSION) THREADS=$(THREADS) $(SYNTH_LIBS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	rm -rf $(BUILD)/$(1)/stages $(BUILD)/$(1)/synth.v
+	SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(1) $(BUILD)/$(1) \
+	  constraints/$(1).func.sdc $(THREADS) $(addprefix box=,$(synth_boxes_$(1))) \
+	  $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth.log || true
+
+$(BUILD)/$(1)/counts.txt: $(BUILD)/$(1)/synth.v
+	awk -f tools/counts.awk $(BUILD)/$(1)/cells.txt > $$@
+	@cat $$@
+
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/counts.txt
+endef
+
+$(foreach level,$(TOOL_LEVELS),$(eval $(call synth_rules,$(level))))
+
+# Equivalence of a level's netlist with its RTL
+# eqcheck refuses paths through a symbolic link and inputs in its working
+# folder, so it runs in the real build folder with its inputs one folder
+# below. EQ_NETLIST_<level> names another netlist of the same synthesis run.
+EQ_BUDGET_S ?= 3600
+eq_netlist = $(or $(EQ_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
+eq_dir = $(realpath $(BUILD))/$(1)/eqcheck
+
+define eqcheck_rules
+.PHONY: eqcheck-$(1)
+eqcheck-$(1): $(call eq_netlist,$(1))
+	rm -rf $(call eq_dir,$(1))
+	mkdir -p $(call eq_dir,$(1))/in
+	cp $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v
+	cp -r $(BUILD)/$(1)/stages $(call eq_dir,$(1))/in/stages
+	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
+	  --ignore-assertions --threads $(THREADS) -o $(call eq_dir,$(1))/in/ref.v \
+	  --findings $(call eq_dir,$(1))/in/findings.txt $(call rtl_files,$(1))
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(1)'" \
+	  "verilog_design2_top: '$(1)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: [$(subst $(space),$(comma) ,$(eq_clocks_$(1)))]" \
+	  $(if $(word 2,$(eq_clocks_$(1))),"control_rule: off") \
+	  "constants: {scan_en: 0$(eq_constants_$(1))}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "report_json: 'report.json'" \
+	  "log_file: 'eqcheck.log'" \
+	  > $(call eq_dir,$(1))/job.yaml
+	cd $(call eq_dir,$(1)) && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$$$?; grep -E 'Verdict|Found difference' run.log; exit $$$$status
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+eq_clocks_lpm_lane := clk
+eq_clocks_lpm_leaf := clk
+eq_clocks_sabzevar_lpm := clk axi_clk
+eq_constants_sabzevar_lpm := , scan_mode: 0
+
+$(foreach level,$(TOOL_LEVELS),$(eval $(call eqcheck_rules,$(level))))
+
+.PHONY: synth eqcheck FORCE
+synth: $(foreach level,$(TOOL_LEVELS),synth-$(level))
+eqcheck: $(foreach level,$(TOOL_LEVELS),eqcheck-$(level))
+
+FORCE:
