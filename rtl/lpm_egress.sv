@@ -49,20 +49,44 @@ module lpm_egress
   assign queue_pop  = head_free & (queue_count != 2'd0);
   assign queue_push = rsp_valid & ~(head_free & (queue_count == 2'd0));
 
-  // queue
+  // queue pointers and count
+  // Both outcomes of the late res_ready are formed ahead and chosen last, so
+  // the port input passes only the final multiplexer.
+  typedef struct packed {
+    logic [1:0] read_pointer;
+    logic [1:0] write_pointer;
+    logic [1:0] count;
+  } queue_state_t;
+
+  queue_state_t state_free;
+  queue_state_t state_held;
+
+  function automatic logic [1:0] advance(input logic [1:0] pointer);
+    return (pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : pointer + 2'd1;
+  endfunction
+
+  function automatic queue_state_t next_state(input logic free);
+    queue_state_t next;
+    logic         pop;
+    logic         push;
+    pop  = free & (queue_count != 2'd0);
+    push = rsp_valid & ~(free & (queue_count == 2'd0));
+    next.read_pointer  = pop ? advance(read_pointer) : read_pointer;
+    next.write_pointer = push ? advance(write_pointer) : write_pointer;
+    next.count         = queue_count + {1'b0, push} - {1'b0, pop};
+    return next;
+  endfunction
+
+  assign state_free = next_state(1'b1);
+  assign state_held = next_state(1'b0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
       queue_count   <= 2'd0;
     end else begin
-      if (queue_pop) begin
-        read_pointer <= (read_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : read_pointer + 2'd1;
-      end
-      if (queue_push) begin
-        write_pointer <= (write_pointer == 2'(QUEUE_DEPTH - 1)) ? 2'd0 : write_pointer + 2'd1;
-      end
-      queue_count <= queue_count + {1'b0, queue_push} - {1'b0, queue_pop};
+      {read_pointer, write_pointer, queue_count} <= head_free ? state_free : state_held;
     end
   end
 
