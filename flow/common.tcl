@@ -182,9 +182,10 @@ proc master_height {inst} {
 }
 
 # Stack of partitions at the top, shared by the floorplans of all levels
-set partition_channel 12.0
+set partition_channel 14.0
 set partition_channel_north 10.0
 set north_share 0.08
+set north_max_utilization 0.56
 
 # Instance name as written in the RTL's hierarchy, without the escapes of
 # the flat netlist
@@ -257,6 +258,7 @@ proc check_constrained {{let_through {}}} {
   close $file
   set findings {}
   set passed 0
+  set bounded 0
   foreach line $lines {
     set line [string trim $line]
     if {$line eq "" || [string match "Warning: There are * unconstrained endpoints." $line]} {
@@ -270,6 +272,8 @@ proc check_constrained {{let_through {}}} {
     }
     if {$open} {
       incr passed
+    } elseif {[bounded_endpoint $line]} {
+      incr bounded
     } else {
       lappend findings $line
     }
@@ -278,5 +282,16 @@ proc check_constrained {{let_through {}}} {
     puts [join [lrange $findings 0 19] "\n"]
     fail "check_setup: [llength $findings] findings, such as unconstrained endpoints or unclocked registers"
   }
-  puts "constraints: every endpoint constrained ($passed let through as $let_through)"
+  puts "constraints: every endpoint constrained, $bounded by a path delay alone ($passed let through as $let_through)"
+}
+
+# check_setup also lists an endpoint whose only bound is a set_max_delay
+# from an unclocked input, such as a reset synchronizer's first stage
+proc bounded_endpoint {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    return 0
+  }
+  set slack [get_property $pin slack_max]
+  return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }

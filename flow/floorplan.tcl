@@ -40,6 +40,9 @@ source $platform_dir/openRoad/make_tracks.tcl
 set core_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "outline: die %s, core %s, starting utilization %.1f%%" $die $core [expr {100.0 * $utilization}]]
+if {$north && $floorplan_kind ne "top" && $utilization > $north_max_utilization} {
+  fail "the north revision starts above [expr {100 * $north_max_utilization}]% utilization"
+}
 
 # Macros, rows and pins
 place_level_macros $outline
@@ -56,6 +59,8 @@ level_obstructions $outline
 set file [open $build_dir/outline.tcl w]
 puts $file "set outline_die {$die}"
 puts $file "set outline_core {$core}"
+puts $file [list set outline_cell_area $cell_area]
+puts $file [list set outline_macro_area $macro_area]
 foreach {key value} [dict get $outline figures] {
   puts $file [list set outline_$key $value]
 }

@@ -40,15 +40,16 @@ proc level_outline {cell_area macro_area} {
   set macro_count [llength [lane_macros]]
 
   # Height from the macro row and the band of rows above it, width from the
-  # utilization. The north revision takes its height from the top's stack.
+  # utilization. The north revision takes both from the top's plan.
   if {!$north} {
     set core_height [snap_up [expr {$macro_height + $row_band}] 0.54]
+    set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
+    set core_width [snap_up $core_width 0.432]
   } else {
     source $build_root/sabzevar_lpm/outline.tcl
-    set core_height [snap_down [expr {$outline_north_lane_height - 2 * $core_margin}] 0.54]
+    set core_height [expr {$outline_north_lane_height - 2 * $core_margin}]
+    set core_width [expr {$outline_north_lane_width - 2 * $core_margin}]
   }
-  set core_width [expr {($cell_area + $macro_area) / ($utilization * $core_height)}]
-  set core_width [snap_up $core_width 0.432]
   set channel [expr {($core_width - $macro_width) / $macro_count}]
   if {$channel < $min_macro_channel || $channel > $max_macro_channel} {
     fail [format "lane macro channels of %.2f um lie outside %.1f to %.1f um" \

@@ -8,6 +8,10 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# A strap that grazes an SRAM's edge leaves too little of an M4 bar for a
+# via; the warning would repeat for every bar
+suppress_message PDN 110
+
 source $flow_dir/grid_$grid_kind.tcl
 pdngen
 
