@@ -59,14 +59,24 @@
     "seconds": 30,
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=updates",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/lpm_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x34"
+    "fakeram7_256x34",
+    "lpm_lane",
+    "lpm_leaf"
   ],
   "platform": "asap7",
   "flow": {

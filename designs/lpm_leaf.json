@@ -48,7 +48,15 @@
     "instance": "dut.u_leaf",
     "plusargs": [
       "+test=workload",
-      "+test=latency"
+      "+test=latency",
+      "+test=directed",
+      "+test=backpressure",
+      "+test=updates",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=reset_both",
+      "+test=registers",
+      "+test=scan"
     ]
   },
   "spec": "doc/specification.rst",
