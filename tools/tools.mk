@@ -53,7 +53,7 @@ endef
 
 # Synthesis of one level, and its cell counts
 define synth_rules
-$(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) $(design_json_$(1)) constraints/$(1).func.sdc \
+$(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) constraints/$(1).func.sdc \
     tools/synth.tcl tools/tools.mk FORCE
 	$$(call tool_stamp,$(GATESYN_VERSION) THREADS=$(THREADS) $(SYNTH_LIBS))
 
