@@ -11,6 +11,8 @@ LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 
 .PHONY: all check early signoff $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS))
 
+.DEFAULT_GOAL := all
+
 all: synth place
 
 # Design and testbench checks of every level, as CI runs them
