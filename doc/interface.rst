@@ -101,7 +101,8 @@ response follows. The next write address or data is accepted only after
 the response has been transferred. A read is answered before the next read
 address is accepted. When a read and a write of the same register are
 accepted at the same edge, the read returns the value before the write.
-All ready and valid outputs of the port are driven by registers.
+All ready and valid outputs of the port are driven by registers, gated by
+the AXI domain's internal reset.
 
 Registers
 ---------
@@ -109,6 +110,8 @@ Registers
 Unlisted addresses read as zero with SLVERR, and a write to them has no
 effect and gets SLVERR. Bits not listed read as zero and ignore writes.
 Writes honour ``s_axi_wstrb`` on the byte lanes of read-write registers.
+A write to a read-only register gets OKAY and does nothing, and COMMAND
+reads as zero with OKAY.
 
 ========= ================ ===== ==========================================
 Address   Name             Type  Contents
@@ -141,7 +144,8 @@ CONTROL
   key ports, and a 1 in COUNTER_CLEAR sets every counter to zero.
   COUNTER_CLEAR reads as zero. LOOKUP_ENABLE reads back the core's value,
   which a core reset clears. While the core is in reset a write to CONTROL
-  has no effect and gets SLVERR.
+  has no effect and gets SLVERR. A write with ``s_axi_wstrb[0]`` low gets
+  OKAY and does nothing.
 
 STATUS
   BUSY is 1 from the edge at which the core captures a commit or a clear
@@ -258,8 +262,11 @@ axi_rst_n  4 cycles of ``axi_clk``   AXI port state, staged update, CONTROL
                                      write pending
 ========== ========================= ================================================
 
-The internal reset of a domain starts two of its edges after its port falls
-and ends two edges after it rises. Lookup tables in the SRAMs are kept by
+The internal reset of a domain is asserted from the second of its edges
+after its port falls until the second edge after the port rises. Every
+ready and valid output of the domain's ports is low while it is asserted, so
+no transfer takes place at the first edge at which the reset acts, nor at
+any edge before the reset has ended. Lookup tables in the SRAMs are kept by
 both resets, except that an update cut short by a core reset may have
 reached only some lanes. Software repeats it.
 

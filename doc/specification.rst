@@ -273,8 +273,12 @@ flips the AXI request toggle at an ``axi_clk`` edge. The core captures the
 command, with the staged data, at the next ``clk`` edge, flips its capture
 toggle, and sets BUSY. The AXI side sends OKAY once it sees the capture
 toggle flipped. If it sees the core in reset first, it sends SLVERR. A core
-reset copies the request toggle into the core's copy, so a request is never
-taken twice, and the request toggle itself is not reset by the AXI reset.
+reset clears the core's copy of the toggle, and the AXI side clears its
+request toggle whenever it sees the core in reset, so the two agree when the
+core leaves reset and a request is never taken twice. The internal core
+reset lasts longer than one ``axi_clk`` cycle, so the AXI side always sees
+it. The AXI reset leaves the request toggle alone, because the core may
+capture a request in the same cycle.
 CONTROL writes cross as a level held for one ``axi_clk`` cycle, which the
 core applies at both of the ``clk`` edges it spans; the writes are
 idempotent, so this is harmless.
