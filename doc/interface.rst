@@ -60,7 +60,7 @@ resN_tag           out   8      The key's tag
 
 A result is transferred at a rising edge where ``resN_valid`` and
 ``resN_ready`` are both high. Once ``resN_valid`` is high, it and the result
-fields hold until the transfer. ``resN_ready`` may change at any time.
+fields hold until the transfer, unless a core reset drops the result. ``resN_ready`` may change at any time.
 Results of a lane leave in the order in which the lane accepted its keys,
 and every accepted key produces exactly one result. The lanes are
 independent: a result on one lane never waits for another lane's port.
@@ -282,7 +282,8 @@ A core reset alone
 
 An AXI reset alone
   The AXI port's ready and valid outputs are low during the internal reset,
-  the transfer in progress is dropped without a response, and the staged
+  the transfer in progress is dropped without a response (a ``bvalid`` or
+  ``rvalid`` that was high falls without a transfer), and the staged
   registers and UPDATE_TARGET return to zero. Lookups go on, and an update
   that the core has captured completes.
 
