@@ -40,8 +40,12 @@ flow_floorplan_inputs_sabzevar_lpm = flow/floorplan_top.tcl \
 ifeq ($(NORTH),1)
 flow_floorplan_inputs_lpm_lane += $(BUILD)/lpm_lane/outline.tcl $(BUILD)/sabzevar_lpm/outline.tcl
 flow_floorplan_inputs_lpm_leaf += $(BUILD)/sabzevar_lpm/outline.tcl
-flow_floorplan_inputs_sabzevar_lpm += $(BUILD)/sabzevar_lpm/outline.tcl
+flow_floorplan_inputs_sabzevar_lpm += $(BUILD)/sabzevar_lpm/outline.tcl $(BUILD)/sabzevar_lpm/pins.tcl
 endif
+
+# Inputs of a stage beyond its script, settings and constraints
+flow_stage_inputs_floorplan = $(flow_floorplan_inputs_$(1))
+flow_stage_inputs_pdn = flow/grid_partition.tcl flow/grid_top.tcl
 
 # Environment of every layout session
 flow_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call flow_dir,$(1)) THREADS=$(THREADS) \
@@ -58,8 +62,8 @@ endef
 
 # One stage of one level: $(1) level, $(2) stage, $(3) the stage before it
 define flow_stage_rule
-$(call flow_dir,$(1))/$(2).inputs: $(if $(3),$(call flow_dir,$(1))/$(3).odb,$(call flow_netlist,$(1)) $(flow_floorplan_inputs_$(1))) \
-    flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
+$(call flow_dir,$(1))/$(2).inputs: $(if $(3),$(call flow_dir,$(1))/$(3).odb,$(call flow_netlist,$(1))) \
+    $(call flow_stage_inputs_$(2),$(1)) flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
 	$$(call flow_stamp,THREADS=$(THREADS) NORTH=$(NORTH))
 
 $(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
@@ -114,6 +118,7 @@ floorplan-check-$(1): $(call flow_dir,$(1))/detail_place.def scripts/check_floor
 image-$(1): $(call flow_dir,$(1))/detail_place.def flow/image.tcl
 	mkdir -p doc/images
 	LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call flow_dir,$(1)) QT_QPA_PLATFORM=offscreen \
+	  IMAGE=doc/images/$(1)$(FLOW_SUFFIX).png NORTH=$(NORTH) \
 	  $(OPENROAD) -no_splash -threads $(THREADS) flow/image.tcl
 endef
 

@@ -3,6 +3,7 @@
 set level $::env(LEVEL)
 set build_root $::env(BUILD_ROOT)
 set build_dir $::env(BUILD_DIR)
+set suffix [expr {[info exists ::env(NORTH)] && $::env(NORTH) eq "1" ? "-north" : ""}]
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
 
 read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -12,12 +13,12 @@ read_lef $lef_dir/fakeram_256x128.lef
 read_lef $lef_dir/fakeram7_256x34.lef
 if {$level eq "sabzevar_lpm"} {
   foreach partition {lpm_lane lpm_leaf} {
-    read_lef $build_root/$partition/$partition.lef
+    read_lef $build_root/$partition$suffix/$partition.lef
   }
 }
 read_def $build_dir/detail_place.def
 
-set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "doc/images/$level.png"}]
-# Cells, macros and pins; the supply wires would hide the cells
-save_image -width 1200 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+# Cells, macros and pins; the supply wires would hide the cells. Cells
+# are drawn only at about 0.2 um a pixel or finer.
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
 exit
