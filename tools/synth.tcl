@@ -28,9 +28,9 @@ foreach lib $box_libs {
 }
 
 # Cells left out
-# Scan flops and clock gates come from the layout's scan step and the RTL's
-# own wrappers. DFFHQx4 has no scan twin; latches, falling-edge and
-# asynchronous flops have no place in this design; the fractional drives
+# Scan flops come from the layout's scan step and clock gates from the
+# RTL's own wrapper, and DFFHQx4 has no scan twin. The design has no
+# latches and no falling-edge or asynchronous flops. The fractional drives
 # crowd the pins, as in the platform's own list.
 set_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*

@@ -78,8 +78,15 @@ $(foreach level,$(TOOL_LEVELS),$(eval $(call synth_rules,$(level))))
 # Equivalence of a level's netlist with its RTL
 # eqcheck refuses paths through a symbolic link and inputs in its working
 # folder, so it runs in the real build folder with its inputs one folder
-# below. EQ_NETLIST_<level> names another netlist of the same synthesis run.
+# below. EQ_NETLIST_<level> names a later netlist of the same synthesis run,
+# such as the layout's. The scan outputs are taken off both designs, since
+# the layout stitches the chains, and scan_en is held at 0. The libraries
+# cover every Vt that repair may bring in.
 EQ_BUDGET_S ?= 3600
+EQ_LIBS := $(foreach group,SEQ_LVT_SS_nldm_220123 SEQ_SLVT_SS_nldm_220123,$(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib) \
+  $(foreach vt,LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122 SIMPLE_$(vt)_SS_nldm_211120 AO_$(vt)_SS_nldm_211120 OA_$(vt)_SS_nldm_211120,\
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group).lib.gz)) \
+  $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
 eq_netlist = $(or $(EQ_NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
 eq_dir = $(realpath $(BUILD))/$(1)/eqcheck
 
@@ -88,10 +95,10 @@ define eqcheck_rules
 eqcheck-$(1): $(call eq_netlist,$(1))
 	rm -rf $(call eq_dir,$(1))
 	mkdir -p $(call eq_dir,$(1))/in
-	cp $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v
+	$(PYTHON) tools/drop_outputs.py $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v $(1) scan_out
 	cp -r $(BUILD)/$(1)/stages $(call eq_dir,$(1))/in/stages
 	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
-	  --ignore-assertions --threads $(THREADS) -o $(call eq_dir,$(1))/in/ref.v \
+	  --remove-port scan_out --ignore-assertions --threads $(THREADS) -o $(call eq_dir,$(1))/in/ref.v \
 	  --findings $(call eq_dir,$(1))/in/findings.txt $(call rtl_files,$(1))
 	printf '%s\n' \
 	  "input_paths:" \
@@ -99,7 +106,7 @@ eqcheck-$(1): $(call eq_netlist,$(1))
 	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
 	  "verilog_design1_top: '$(1)'" \
 	  "verilog_design2_top: '$(1)'" \
-	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS),'$(lib)'))]" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
 	  "mode: replace" \
 	  "golden_x: free" \
 	  "coarse_cells: true" \
