@@ -119,7 +119,7 @@ image-$(1): $(call flow_dir,$(1))/detail_place.def flow/image.tcl
 	mkdir -p doc/images
 	LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call flow_dir,$(1)) QT_QPA_PLATFORM=offscreen \
 	  IMAGE=doc/images/$(1)$(FLOW_SUFFIX).png NORTH=$(NORTH) \
-	  $(OPENROAD) -no_splash -threads $(THREADS) flow/image.tcl
+	  $(OPENROAD) -exit -no_splash -threads $(THREADS) flow/image.tcl
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_check_rules,$(level))))

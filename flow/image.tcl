@@ -20,5 +20,5 @@ read_def $build_dir/detail_place.def
 
 # Cells, macros and pins; the supply wires would hide the cells. Cells
 # are drawn only at about 0.2 um a pixel or finer.
-save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $image
+save_image -resolution 0.2 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)
 exit
