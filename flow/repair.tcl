@@ -9,8 +9,10 @@ estimate_parasitics -placement
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
-# scan_en is under case analysis in the functional constraints, which
-# repair_design would else leave with all of its loads
+# scan_en is under case analysis in the functional constraints, so
+# buffer_ports passes it over and repair_design would leave it with all of
+# its loads. insert_buffer needs both names given.
+insert_buffer -net scan_en -buffer_cell BUFx2_ASAP7_75t_L -buffer_name scan_en_port -net_name scan_en_port
 repair_design -case_ports
 
 if {$repair_setup} {
