@@ -18,4 +18,7 @@ check_constrained
 report_stage_timing detail_place
 report_design_area
 save_stage detail_place
+
+# Netlist for the equivalence check, without the taps, which have no logic
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/detail_place.v
 write_def $build_dir/detail_place.def

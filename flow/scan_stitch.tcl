@@ -203,3 +203,6 @@ check_constrained
 check_supplies
 report_stage_timing scan_stitch
 save_stage scan_stitch
+
+# Netlist for the equivalence check, without the taps, which have no logic
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $build_dir/scan_stitch.v
