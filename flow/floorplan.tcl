@@ -53,7 +53,9 @@ foreach inst [[block] getInsts] {
 }
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 place_level_pins $outline
-level_obstructions $outline
+if {[info procs level_obstructions] ne ""} {
+  level_obstructions $outline
+}
 
 # Outline for the levels that are sized from this one
 set file [open $build_dir/outline.tcl w]

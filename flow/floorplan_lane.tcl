@@ -85,6 +85,3 @@ proc place_level_pins {outline} {
   set_io_pin_constraint -direction output -region right:*
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 }
-
-proc level_obstructions {outline} {
-}

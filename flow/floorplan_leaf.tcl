@@ -128,6 +128,3 @@ proc place_level_pins {outline} {
   set_io_pin_constraint -pin_names $north_pins -region top:*
   place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
 }
-
-proc level_obstructions {outline} {
-}

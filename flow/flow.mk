@@ -49,8 +49,7 @@ flow_stage_inputs_pdn = flow/grid_partition.tcl flow/grid_top.tcl
 
 # Environment of every layout session
 flow_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call flow_dir,$(1)) THREADS=$(THREADS) \
-  NORTH=$(NORTH) NETLIST=$(call flow_netlist,$(1)) \
-  FUNC_SDC=constraints/$(1).func.sdc SHIFT_SDC=constraints/$(1).shift.sdc
+  NORTH=$(NORTH) NETLIST=$(call flow_netlist,$(1)) FUNC_SDC=constraints/$(1).func.sdc
 
 # Rewrites the stamp $@ only when the sums of its inputs or the words given change
 define flow_stamp
