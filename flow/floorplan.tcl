@@ -32,8 +32,8 @@ puts [format "netlist: %d instances, %d flops, cells %.1f um2, macros %.1f um2" 
 # Outline
 source $flow_dir/floorplan_$floorplan_kind.tcl
 set outline [level_outline $cell_area $macro_area]
-set die [dict get $outline die]
-set core [dict get $outline core]
+set die [lmap value [dict get $outline die] {format %.3f $value}]
+set core [lmap value [dict get $outline core] {format %.3f $value}]
 initialize_floorplan -die_area $die -core_area $core -site $site
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -64,7 +64,7 @@ puts $file "set outline_core {$core}"
 puts $file [list set outline_cell_area $cell_area]
 puts $file [list set outline_macro_area $macro_area]
 foreach {key value} [dict get $outline figures] {
-  puts $file [list set outline_$key $value]
+  puts $file [list set outline_$key [format %.4f $value]]
 }
 close $file
 
