@@ -211,7 +211,8 @@ proc port_names {pattern} {
 }
 
 # The NoC's third of the M7 tracks, as obstructions in evenly spaced
-# vertical bands over the whole die
+# vertical bands over the whole die, and the channels kept free of the
+# top's logic
 proc level_obstructions {outline} {
   global noc_band_period noc_share
   set layer [[[ord::get_db] getTech] findLayer M7]
@@ -224,4 +225,24 @@ proc level_obstructions {outline} {
     incr bands
   }
   puts "noc: $bands M7 bands of [format %.2f $width] um every $noc_band_period um"
+
+  # The channels between partitions stay plain: soft blockages keep the
+  # top's logic in its strips and still let repair put buffers there.
+  set places [partition_places $outline]
+  set figures [dict get $outline figures]
+  set channel [dict get $figures channel]
+  set lane_width [dict get $figures lane_width]
+  set lane_height [dict get $figures lane_height]
+  set channels {}
+  foreach lane {1 2 3} {
+    lassign [dict get $places u_lane$lane] x y
+    lappend channels [list $x [expr {$y + $lane_height}] [expr {$x + $lane_width}] [expr {$y + $lane_height + $channel}]]
+  }
+  lassign [dict get $places u_lane3] x y
+  lappend channels [list [expr {$x + $lane_width}] $y [expr {$x + $lane_width + $channel}] [expr {$y + [dict get $figures leaf_height]}]]
+  foreach box $channels {
+    set blockage [odb::dbBlockage_create [block] {*}[lmap value $box {dbu $value}]]
+    $blockage setSoft
+  }
+  puts "channels: [llength $channels] kept plain by soft blockages"
 }
