@@ -102,7 +102,7 @@ module lpm_leaf
 
   // barrier
   // Every lane carries the same token sequence, so lane 0's tokens give the
-  // kind and word of each set.
+  // kind of each set.
   logic             token_taken;
   logic [LANES-2:0] taken_unused;
   logic [BANKS-1:0] bank_write;
@@ -112,16 +112,13 @@ module lpm_leaf
   assign token_taken  = req_taken[0] & (req_kind[1:0] != KIND_LOOKUP);
   assign taken_unused = req_taken[LANES-1:1];
 
-  lpm_leaf_barrier #(
-    .DEPTH (RETURN_DEPTH)
-  ) u_barrier (
+  lpm_leaf_barrier u_barrier (
     .clk         (clk),
     .rst         (rst),
     .lane_ready  (barrier_ready),
     .retire      (barrier_retire),
     .token_push  (token_taken),
     .token_clear (req_kind[1:0] == KIND_CLEAR),
-    .token_word  (req_index[7:0]),
     .upd_table   (upd_table),
     .upd_index   (upd_index),
     .upd_data    (upd_data),

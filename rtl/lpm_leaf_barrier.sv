@@ -3,13 +3,11 @@
 // four tokens retire together. In the next cycle the leaf write, if any,
 // blocks the grants to its banks and takes their address registers at the
 // edge after, and upd_done pulses in the cycle the address registers hold
-// it. Lane 0's tokens are queued here for their kind and clear word, since
-// every lane carries the same token sequence.
+// it. Lane 0's tokens give the kind of the pending sets, since every lane
+// carries the same token sequence.
 module lpm_leaf_barrier
   import lpm_pkg::*;
-#(
-  parameter int DEPTH = 16
-) (
+(
   input  logic             clk,
   input  logic             rst,
 
@@ -18,7 +16,6 @@ module lpm_leaf_barrier
 
   input  logic             token_push,
   input  logic             token_clear,
-  input  logic [7:0]       token_word,
 
   input  logic [2:0]       upd_table,
   input  logic [10:0]      upd_index,
@@ -30,48 +27,28 @@ module lpm_leaf_barrier
   output logic             upd_done
 );
 
-  localparam int SLOT_BITS = $clog2(DEPTH);
-
-  function automatic logic [SLOT_BITS-1:0] next_slot(input logic [SLOT_BITS-1:0] slot);
-    if (slot == SLOT_BITS'(DEPTH - 1)) begin
-      return '0;
-    end
-    return slot + SLOT_BITS'(1);
-  endfunction
-
   assign retire = &lane_ready;
 
-  // lane 0 token queue
-  // It never overflows, because each queued token still holds an entry of
-  // lane 0's return buffer.
-  logic [8:0]           token_q [DEPTH];
-  logic [SLOT_BITS-1:0] read_q;
-  logic [SLOT_BITS-1:0] write_q;
-  logic                 head_clear;
-  logic [7:0]           head_word;
-
-  always_ff @(posedge clk) begin
-    if (token_push) begin
-      token_q[write_q] <= {token_clear, token_word};
-    end
-  end
+  // token kind and clear word
+  // The engine sends the next command only after the last set has retired,
+  // so every pending token has the kind of the newest one, and the sets of
+  // a clear retire in word order from zero.
+  logic       pending_clear_q;
+  logic [7:0] clear_word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_q  <= '0;
-      write_q <= '0;
+      pending_clear_q <= 1'b0;
+      clear_word_q    <= '0;
     end else begin
       if (token_push) begin
-        write_q <= next_slot(write_q);
+        pending_clear_q <= token_clear;
       end
-      if (retire) begin
-        read_q <= next_slot(read_q);
+      if (retire && pending_clear_q) begin
+        clear_word_q <= clear_word_q + 8'd1;
       end
     end
   end
-
-  assign head_clear = token_q[read_q][8];
-  assign head_word  = token_q[read_q][7:0];
 
   // leaf write
   logic retire_q;
@@ -86,7 +63,7 @@ module lpm_leaf_barrier
       retire_q <= retire;
       for (int b = 0; b < BANKS; b++) begin
         bank_write[b] <= retire
-                       & (head_clear | ((upd_table == TABLE_LEAF) & (upd_index[2:0] == 3'(b))));
+                       & (pending_clear_q | ((upd_table == TABLE_LEAF) & (upd_index[2:0] == 3'(b))));
       end
       upd_done <= retire_q;
     end
@@ -94,8 +71,8 @@ module lpm_leaf_barrier
 
   always_ff @(posedge clk) begin
     if (retire) begin
-      clear_q    <= head_clear;
-      write_word <= head_clear ? head_word : upd_index[10:3];
+      clear_q    <= pending_clear_q;
+      write_word <= pending_clear_q ? clear_word_q : upd_index[10:3];
     end
   end
 

@@ -5,7 +5,8 @@
 // reads them straight from registers. Issued requests leave the queue by a
 // shift of one or two, and their next hops come back on two write ports.
 // Results leave from the head in order against egress credits, and write
-// tokens leave from the head once the barrier has retired them.
+// tokens leave from the head without a result. The barrier counts pending
+// tokens on its own, so a token never holds up the lane's later results.
 module lpm_return_buffer
   import lpm_pkg::*;
 #(
@@ -52,6 +53,7 @@ module lpm_return_buffer
   localparam int SLOT_BITS   = $clog2(DEPTH);
   localparam int COUNT_BITS  = $clog2(DEPTH + 1);
   localparam int CREDIT_BITS = $clog2(EGRESS_DEPTH + 1);
+  localparam int PENDING_BITS = 9;
 
   typedef struct packed {
     logic [SLOT_BITS-1:0] slot;
@@ -202,9 +204,9 @@ module lpm_return_buffer
   // oldest pending token has no older waiting request once the oldest one
   // in the queue carries the other parity. With two or more tokens pending a
   // younger request can alias, which only delays the barrier until it issues.
-  logic [COUNT_BITS-1:0] pending_q;
-  logic [COUNT_BITS-1:0] retired_q;
-  logic                  retire_epoch_q;
+  // A clear sends 256 tokens, and a lane can be that far ahead of a held one.
+  logic [PENDING_BITS-1:0] pending_q;
+  logic                    retire_epoch_q;
 
   assign barrier_ready = (pending_q != '0)
                        & ~(waiting_valid_q[0] & (waiting_q[0].epoch == retire_epoch_q));
@@ -218,7 +220,7 @@ module lpm_return_buffer
 
   assign not_empty = (count_q != '0);
   assign send      = not_empty & entry_done_q[head_q] & (credit_q != '0);
-  assign drop      = not_empty & entry_token_q[head_q] & (retired_q != '0);
+  assign drop      = not_empty & entry_token_q[head_q];
   assign pop       = send | drop;
 
   always_ff @(posedge clk) begin
@@ -227,7 +229,6 @@ module lpm_return_buffer
       tail_q         <= '0;
       count_q        <= '0;
       pending_q      <= '0;
-      retired_q      <= '0;
       arrive_epoch_q <= 1'b0;
       retire_epoch_q <= 1'b0;
       credit_q       <= CREDIT_BITS'(EGRESS_DEPTH);
@@ -243,8 +244,7 @@ module lpm_return_buffer
         tail_q <= next_slot(tail_q);
       end
       count_q        <= count_q + COUNT_BITS'(take) - COUNT_BITS'(pop);
-      pending_q      <= pending_q + COUNT_BITS'(take_token) - COUNT_BITS'(barrier_retire);
-      retired_q      <= retired_q + COUNT_BITS'(barrier_retire) - COUNT_BITS'(drop);
+      pending_q      <= pending_q + PENDING_BITS'(take_token) - PENDING_BITS'(barrier_retire);
       arrive_epoch_q <= arrive_epoch_q ^ take_token;
       retire_epoch_q <= retire_epoch_q ^ barrier_retire;
       credit_q       <= credit_q - CREDIT_BITS'(send) + CREDIT_BITS'(rsp_credit);
@@ -271,6 +271,7 @@ module lpm_return_buffer
       overflow : assert (!(take && full));
       count_range : assert (count_q <= COUNT_BITS'(DEPTH));
       issue_offered : assert ((!issue0 || offer0_valid) && (!issue1 || offer1_valid));
+      pending_range : assert (pending_q <= PENDING_BITS'(256));
     end
   end
 
