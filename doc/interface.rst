@@ -251,7 +251,7 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` may be asserted and released at any time and in
 any order. Each is synchronized in its own domain, on assertion and on
-release, by two flip-flops. After power-up both resets must be applied.
+release, by two flip-flops followed by the domain's reset register. After power-up both resets must be applied.
 
 ========== ========================= ================================================
 Reset      Minimum length            What it clears
@@ -262,8 +262,8 @@ axi_rst_n  4 cycles of ``axi_clk``   AXI port state, staged update, CONTROL
                                      write pending
 ========== ========================= ================================================
 
-The internal reset of a domain is asserted from the second of its edges
-after its port falls until the second edge after the port rises. Every
+The internal reset of a domain is asserted from the third of its edges
+after its port falls until the third edge after the port rises. Every
 ready and valid output of the domain's ports is low while it is asserted, so
 no transfer takes place at the first edge at which the reset acts, nor at
 any edge before the reset has ended. Lookup tables in the SRAMs are kept by

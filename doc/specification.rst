@@ -309,9 +309,12 @@ and ``scan_mode`` select shift, and the functional constraints hold both at
 zero.
 
 Each reset is synchronized in its own domain by a two-flop synchronizer
-behind a wrapper, on assertion and on release, and used as a synchronous
-reset, so every register of a domain enters and leaves reset at the same
-edge. Only control registers are reset; data registers are qualified by
+behind a wrapper, on assertion and on release, then registered once more
+and used as a synchronous reset, so every register of a domain enters and
+leaves reset at the same edge. The port handshake registers reset on the
+synchronizer's output, one edge ahead, so they are low exactly while the
+domain's reset is asserted and no port output depends on the reset through
+logic. Only control registers are reset; data registers are qualified by
 them. The minimum lengths in the interface document cover the synchronizer,
 one edge at which every lane clock gate is open, and a second edge so that
 the AXI domain sees the core reset. In scan mode the synchronizer is

@@ -11,6 +11,7 @@ module lpm_axi_regs
 (
   input  logic                         axi_clk,
   input  logic                         axi_rst,
+  input  logic                         axi_rst_next,
 
   input  logic                         s_axi_awvalid,
   output logic                         s_axi_awready,
@@ -96,7 +97,7 @@ module lpm_axi_regs
   assign w_held_next  = ~response_done & (w_held | w_take);
 
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_rst_next) begin
       aw_held       <= 1'b0;
       w_held        <= 1'b0;
       s_axi_awready <= 1'b0;
@@ -135,11 +136,11 @@ module lpm_axi_regs
   assign command_refused = busy | core_rst | ~write_strobe[0]
                          | ((command_op != OP_COMMIT) && (command_op != OP_CLEAR))
                          | ((command_op == OP_COMMIT) && (staged_table[2:1] == 2'b11));
-  assign command_accept  = execute & write_command & ~command_refused & ~axi_rst;
+  assign command_accept  = execute & write_command & ~command_refused & ~axi_rst & ~axi_rst_next;
 
   // write response
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_rst_next) begin
       s_axi_bvalid <= 1'b0;
       command_wait <= 1'b0;
     end else if (response_done) begin
@@ -255,7 +256,7 @@ module lpm_axi_regs
   assign read_valid_next = ar_take | (s_axi_rvalid & ~read_done);
 
   always_ff @(posedge axi_clk) begin
-    if (axi_rst) begin
+    if (axi_rst | axi_rst_next) begin
       s_axi_arready <= 1'b0;
       s_axi_rvalid  <= 1'b0;
     end else begin
@@ -331,13 +332,13 @@ module lpm_axi_regs
   end
 
   // checks
-  assert property (@(posedge axi_clk) disable iff (axi_rst)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
     command_accept |-> (capture_toggle == request_toggle));
-  assert property (@(posedge axi_clk) disable iff (axi_rst)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
     s_axi_bvalid & ~s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp));
-  assert property (@(posedge axi_clk) disable iff (axi_rst)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
     s_axi_rvalid & ~s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rdata));
-  assert property (@(posedge axi_clk) disable iff (axi_rst)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
     command_wait |-> ~aw_take & ~w_take);
 
 endmodule

@@ -9,6 +9,7 @@ module lpm_egress
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
 
   input  logic        rsp_valid,
   input  logic        rsp_hit,
@@ -115,7 +116,7 @@ module lpm_egress
 
   // head register at the port
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       res_valid <= 1'b0;
     end else if (head_free) begin
       res_valid <= rsp_valid | (queue_count != 2'd0);

@@ -10,6 +10,7 @@ module lpm_ingress
 (
   input  logic        clk,
   input  logic        rst,
+  input  logic        rst_next,
 
   input  logic        lookup_enable,
   input  logic        stall,
@@ -127,7 +128,7 @@ module lpm_ingress
 
   // port ready and lookup event
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | rst_next) begin
       key_ready    <= 1'b0;
       key_accepted <= 1'b0;
     end else begin

@@ -76,20 +76,24 @@ module sabzevar_lpm
 
   // resets
   logic core_rst;
+  logic core_rst_next;
   logic axi_rst;
+  logic axi_rst_next;
 
   lpm_reset_sync u_core_reset (
     .clk         (clk),
     .rst_n_async (rst_n),
     .scan_mode   (scan_mode),
-    .rst         (core_rst)
+    .rst         (core_rst),
+    .rst_next    (core_rst_next)
   );
 
   lpm_reset_sync u_axi_reset (
     .clk         (axi_clk),
     .rst_n_async (axi_rst_n),
     .scan_mode   (scan_mode),
-    .rst         (axi_rst)
+    .rst         (axi_rst),
+    .rst_next    (axi_rst_next)
   );
 
   // key and result ports gathered by lane
@@ -109,26 +113,24 @@ module sabzevar_lpm
   assign key_tag   = {key3_tag, key2_tag, key1_tag, key0_tag};
   assign res_ready = {res3_ready, res2_ready, res1_ready, res0_ready};
 
-  // The port handshakes are also gated by the internal reset, so that no
-  // transfer happens at the edge where the reset first acts.
-  assign key0_ready = key_ready[0] & ~core_rst;
-  assign key1_ready = key_ready[1] & ~core_rst;
-  assign key2_ready = key_ready[2] & ~core_rst;
-  assign key3_ready = key_ready[3] & ~core_rst;
+  assign key0_ready = key_ready[0];
+  assign key1_ready = key_ready[1];
+  assign key2_ready = key_ready[2];
+  assign key3_ready = key_ready[3];
 
-  assign res0_valid   = res_valid[0] & ~core_rst;
+  assign res0_valid   = res_valid[0];
   assign res0_nexthop = res_nexthop[0];
   assign res0_hit     = res_hit[0];
   assign res0_tag     = res_tag[0];
-  assign res1_valid   = res_valid[1] & ~core_rst;
+  assign res1_valid   = res_valid[1];
   assign res1_nexthop = res_nexthop[1];
   assign res1_hit     = res_hit[1];
   assign res1_tag     = res_tag[1];
-  assign res2_valid   = res_valid[2] & ~core_rst;
+  assign res2_valid   = res_valid[2];
   assign res2_nexthop = res_nexthop[2];
   assign res2_hit     = res_hit[2];
   assign res2_tag     = res_tag[2];
-  assign res3_valid   = res_valid[3] & ~core_rst;
+  assign res3_valid   = res_valid[3];
   assign res3_nexthop = res_nexthop[3];
   assign res3_hit     = res_hit[3];
   assign res3_tag     = res_tag[3];
@@ -155,36 +157,24 @@ module sabzevar_lpm
   logic                         upd_done;
   logic [LANES-1:0][4:0][31:0]  count;
 
-  // AXI handshakes
-  logic axi_awready;
-  logic axi_wready;
-  logic axi_bvalid;
-  logic axi_arready;
-  logic axi_rvalid;
-
-  assign s_axi_awready = axi_awready & ~axi_rst;
-  assign s_axi_wready  = axi_wready & ~axi_rst;
-  assign s_axi_bvalid  = axi_bvalid & ~axi_rst;
-  assign s_axi_arready = axi_arready & ~axi_rst;
-  assign s_axi_rvalid  = axi_rvalid & ~axi_rst;
-
   lpm_axi_regs u_axi_regs (
     .axi_clk        (axi_clk),
     .axi_rst        (axi_rst),
+    .axi_rst_next   (axi_rst_next),
     .s_axi_awvalid  (s_axi_awvalid),
-    .s_axi_awready  (axi_awready),
+    .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr[11:2]),
     .s_axi_wvalid   (s_axi_wvalid),
-    .s_axi_wready   (axi_wready),
+    .s_axi_wready   (s_axi_wready),
     .s_axi_wdata    (s_axi_wdata),
     .s_axi_wstrb    (s_axi_wstrb),
-    .s_axi_bvalid   (axi_bvalid),
+    .s_axi_bvalid   (s_axi_bvalid),
     .s_axi_bready   (s_axi_bready),
     .s_axi_bresp    (s_axi_bresp),
     .s_axi_arvalid  (s_axi_arvalid),
-    .s_axi_arready  (axi_arready),
+    .s_axi_arready  (s_axi_arready),
     .s_axi_araddr   (s_axi_araddr[11:2]),
-    .s_axi_rvalid   (axi_rvalid),
+    .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
     .s_axi_rdata    (s_axi_rdata),
     .s_axi_rresp    (s_axi_rresp),
@@ -255,6 +245,7 @@ module sabzevar_lpm
     lpm_ingress u_ingress (
       .clk           (clk),
       .rst           (core_rst),
+      .rst_next      (core_rst_next),
       .lookup_enable (lookup_enable_next),
       .stall         (stall[lane]),
       .token_start   (token_start),
@@ -273,6 +264,7 @@ module sabzevar_lpm
     lpm_egress u_egress (
       .clk         (clk),
       .rst         (core_rst),
+      .rst_next    (core_rst_next),
       .rsp_valid   (rsp_valid[lane]),
       .rsp_hit     (rsp_hit[lane]),
       .rsp_nexthop (rsp_nexthop[lane]),
