@@ -45,7 +45,22 @@ endef
 
 $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_check_rule,$(level))))
 
-.PHONY: check-scan own-checks
+.PHONY: check-scan
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 
-own-checks: check-scan
+# Four-state reset, on the RTL and on the netlists of the three levels
+.PHONY: check-xprop check-xprop-rtl check-xprop-netlist
+check-xprop-rtl:
+	$(PYTHON) scripts/xcheck/xcheck.py --label RTL --design design.json \
+	  $(addprefix --file ,$(CHECK_MODELS) tb/models/icg_cell.sv) --work $(CHECK_DIR)/xcheck/rtl \
+	  --simulator '$(CHECK_SIM)'
+
+check-xprop-netlist: $(CHECK_CELLS)
+	$(PYTHON) scripts/xcheck/xcheck.py --label netlist \
+	  $(addprefix --file ,$(CHECK_CELLS) $(CHECK_MODELS) $(scan_netlists_sabzevar_lpm)) \
+	  --work $(CHECK_DIR)/xcheck/netlist --simulator '$(CHECK_SIM)'
+
+check-xprop: check-xprop-rtl check-xprop-netlist
+
+.PHONY: own-checks
+own-checks: check-scan check-xprop
