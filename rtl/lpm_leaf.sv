@@ -7,7 +7,7 @@
 module lpm_leaf
   import lpm_pkg::*;
 #(
-  parameter int RETURN_DEPTH = 16
+  parameter int RETURN_DEPTH = 14
 ) (
   input  logic                clk,
   input  logic                rst,
