@@ -1,7 +1,8 @@
 # The project's own checks beside the sign-off command: scan shift through
 # every chain, four-state reset, flat timing across the hierarchy and
-# clock-path slew. Each reads what the flow has built and fails on a missing
-# file; none builds anything itself.
+# clock-tree slew. Each reads what the flow has built, the routed files of a
+# level once they exist and the placed ones before, says which, and fails on
+# a missing file. None builds anything itself.
 
 BUILD ?= build
 PYTHON ?= python3
@@ -9,23 +10,20 @@ FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
 CHECK_DIR := $(BUILD)/own_checks
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
-
-include tools/checks-tools.mk
-
-# The routed netlist of a level once the flow has written it, the placed one
-# before; CHECK_NETLIST_<level> names another
-check_netlist = $(or $(CHECK_NETLIST_$(1)),$(firstword $(wildcard $(BUILD)/$(1)/final.v) $(BUILD)/$(1)/detail_place.v))
-
 CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+
+include tools/checks-tools.mk
 
 $(CHECK_CELLS): scripts/scan_shift/cell_models.py
 	$(PYTHON) scripts/scan_shift/cell_models.py --flow-home $(FLOW_HOME) $@
 
 # Scan shift
-scan_netlists_lpm_lane = $(call check_netlist,lpm_lane)
-scan_netlists_lpm_leaf = $(call check_netlist,lpm_leaf)
-scan_netlists_sabzevar_lpm = $(foreach level,sabzevar_lpm lpm_lane lpm_leaf,$(call check_netlist,$(level)))
+# The top is simulated with the lanes' and the leaf's netlists linked in,
+# since its chains 0 to 9 run through them.
+scan_levels_lpm_lane := lpm_lane
+scan_levels_lpm_leaf := lpm_leaf
+scan_levels_sabzevar_lpm := sabzevar_lpm lpm_lane lpm_leaf
 scan_holds_lpm_lane := scan_en=1
 scan_holds_lpm_leaf := scan_en=1
 scan_holds_sabzevar_lpm := scan_en=1 scan_mode=1
@@ -36,8 +34,8 @@ scan_clocks_sabzevar_lpm := clk axi_clk
 define scan_check_rule
 .PHONY: check-scan-$(1)
 check-scan-$(1): $(CHECK_CELLS)
-	$(PYTHON) scripts/scan_shift/scan_shift.py --level $(1) --top $(1) \
-	  $(addprefix --netlist ,$(scan_netlists_$(1))) --cells $(CHECK_CELLS) \
+	$(PYTHON) scripts/scan_shift/scan_shift.py --level $(1) --top $(1) --build $(BUILD) \
+	  $(addprefix --netlist-of ,$(scan_levels_$(1))) --cells $(CHECK_CELLS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --clock ,$(scan_clocks_$(1))) \
 	  $(addprefix --hold ,$(scan_holds_$(1))) --work $(CHECK_DIR)/scan/$(1) \
 	  --simulator '$(CHECK_SIM)'
@@ -48,19 +46,83 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_check_rule,$(level))))
 .PHONY: check-scan
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 
-# Four-state reset, on the RTL and on the netlists of the three levels
+# Four-state reset, on the RTL and on the three levels' netlists linked
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist
 check-xprop-rtl:
 	$(PYTHON) scripts/xcheck/xcheck.py --label RTL --design design.json \
-	  $(addprefix --file ,$(CHECK_MODELS) tb/models/icg_cell.sv) --work $(CHECK_DIR)/xcheck/rtl \
-	  --simulator '$(CHECK_SIM)'
+	  $(addprefix --file ,$(CHECK_MODELS) tb/models/icg_cell.sv) \
+	  --work $(CHECK_DIR)/xcheck/rtl --simulator '$(CHECK_SIM)'
 
 check-xprop-netlist: $(CHECK_CELLS)
-	$(PYTHON) scripts/xcheck/xcheck.py --label netlist \
-	  $(addprefix --file ,$(CHECK_CELLS) $(CHECK_MODELS) $(scan_netlists_sabzevar_lpm)) \
+	$(PYTHON) scripts/xcheck/xcheck.py --label netlist --build $(BUILD) \
+	  $(addprefix --file ,$(CHECK_CELLS) $(CHECK_MODELS)) \
+	  $(addprefix --netlist-of ,$(scan_levels_sabzevar_lpm)) \
 	  --work $(CHECK_DIR)/xcheck/netlist --simulator '$(CHECK_SIM)'
 
 check-xprop: check-xprop-rtl check-xprop-netlist
 
+# Layout stage that the timing checks read: the routed one once every level
+# has its final database and netlist, else detailed placement for all three.
+# It is decided when the recipe runs, after the flow has written its files.
+check_stage = $$(for level in $(CHECK_LEVELS); do \
+  [ -f $(BUILD)/$$level/final.odb ] && [ -f $(BUILD)/$$level/final.v ] || { echo detail_place; exit 0; }; \
+  done; echo final)
+check_source = $$([ $$stage = final ] && echo routed || echo placed)
+
+# Runs one timing session with its output in a log and prints the script's
+# own lines; a session that fails without a verdict shows the end of its log
+define check_session
+$(2) $(CHECK_TIMER) -log $(3) $(1) > $(3).out 2>&1; result=$$?; \
+  grep -h '^\($(4)\)' $(3) | grep -v ': reads /'; \
+  if [ $$result -ne 0 ]; then status=1; grep -q ': FAIL' $(3) || tail -5 $(3).out; fi;
+endef
+
+# Flat timing
+FLAT_CORNERS := slow fast
+FLAT_MODES := func shift
+flat_spefs = $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_DIR)/flat/lpm_lane.spef) \
+  u_leaf $(CHECK_DIR)/flat/lpm_leaf.spef - $(CHECK_DIR)/flat/sabzevar_lpm.spef
+
+.PHONY: check-flat
+check-flat:
+	@mkdir -p $(CHECK_DIR)/flat
+	@stage=$(check_stage); source=$(check_source); status=0; \
+	echo "flat: $$source layouts of every level ($$stage)"; \
+	for level in $(CHECK_LEVELS); do \
+	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$$level \
+	    FLAT_BUILD=$(BUILD) FLAT_DB=$(BUILD)/$$level/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$$level.spef,\
+	    $(CHECK_DIR)/flat/$$level.parasitics.log,flat) \
+	done; \
+	[ $$status -eq 0 ] || { echo "flat timing: FAIL: parasitics"; exit 1; }; \
+	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
+	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=timing FLAT_SOURCE=$$source \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/sabzevar_lpm.$$mode.sdc \
+	    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$$stage.v)" \
+	    FLAT_SPEFS="$(flat_spefs)" FLAT_REPORT=$(CHECK_DIR)/flat/$${corner}_$$mode.rpt,\
+	    $(CHECK_DIR)/flat/$${corner}_$$mode.log,flat) \
+	done; done; \
+	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
+
+# Clock-tree slew of each level, on its routed layout once it has one
+SLEW_CORNERS := slow typical fast
+SLEW_MODES := func shift
+SLEW_SDC_DIR ?= constraints
+
+.PHONY: check-clock-slew
+check-clock-slew:
+	@mkdir -p $(CHECK_DIR)/slew
+	@status=0; echo "slew: SDC from $(SLEW_SDC_DIR)"; \
+	for level in $(CHECK_LEVELS); do \
+	  if [ -f $(BUILD)/$$level/final.odb ]; then stage=final; else stage=detail_place; fi; \
+	  source=$(check_source); echo "slew: $$level from its $$source layout ($$stage)"; \
+	  for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
+	    $(call check_session,scripts/clock_slew.tcl,LEVEL=$$level SLEW_SOURCE=$$source \
+	      SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_BUILD=$(BUILD) SLEW_DB=$(BUILD)/$$level/$$stage.odb \
+	      SLEW_SDC=$(SLEW_SDC_DIR)/$$level.$$mode.sdc SLEW_REPORT=$(CHECK_DIR)/slew/$${level}_$${corner}_$$mode.rpt,\
+	      $(CHECK_DIR)/slew/$${level}_$${corner}_$$mode.log,slew\|clock slew) \
+	  done; done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "clock slew: PASS"; else echo "clock slew: FAIL"; exit 1; fi
+
 .PHONY: own-checks
-own-checks: check-scan check-xprop
+own-checks: check-scan check-xprop check-flat check-clock-slew

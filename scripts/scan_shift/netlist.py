@@ -1,5 +1,6 @@
 """Structural Verilog as the layout writes it, read into a flat connectivity."""
 
+import os
 import re
 
 TOKEN = re.compile(
@@ -249,6 +250,14 @@ def constant_bits(text, parser):
         parser.fail(f"constant {text} is not binary")
     digits = digits.rjust(int(width), "0")[-int(width):]
     return [("'" + digit.lower(), None) for digit in digits]
+
+
+def level_netlist(build, level):
+    """The routed netlist of a level once the flow has written it, the placed one before."""
+    routed = os.path.join(build, level, "final.v")
+    if os.path.isfile(routed):
+        return routed, "routed"
+    return os.path.join(build, level, "detail_place.v"), "placed, not routed yet"
 
 
 def read_modules(paths):

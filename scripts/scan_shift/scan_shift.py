@@ -135,7 +135,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", action="append", required=True)
+    parser.add_argument("--build", required=True)
+    parser.add_argument("--netlist-of", action="append", required=True, metavar="LEVEL",
+                        help="level whose netlist is read, the top first")
     parser.add_argument("--cells", required=True, help="run-time copy of the cell models")
     parser.add_argument("--model", action="append", default=[], help="macro models")
     parser.add_argument("--clock", action="append", default=[])
@@ -154,14 +156,17 @@ def main():
             if not value.isdigit():
                 raise CheckError(f"--hold {item} is not PORT=VALUE")
             holds[port] = int(value)
-        for path in args.netlist + [args.cells] + args.model:
+        netlists = []
+        for level in args.netlist_of:
+            path, stage = netlist.level_netlist(args.build, level)
+            print(f"scan: netlist {path} ({stage})")
+            netlists.append(path)
+        for path in netlists + [args.cells] + args.model:
             if not os.path.isfile(path):
                 raise CheckError(f"missing file {path}")
 
-        for path in args.netlist:
-            print(f"scan: netlist {path}")
         print(f"scan: cell models {args.cells}; macro models {', '.join(args.model)}")
-        modules = netlist.read_modules(args.netlist)
+        modules = netlist.read_modules(netlists)
         directions = netlist.read_cell_directions([args.cells] + args.model)
         design = netlist.Design(modules, args.top, directions)
         for path, module in design.submodules:
@@ -189,7 +194,7 @@ def main():
         files = os.path.join(args.work, "files.f")
         with open(files, "w") as handle:
             handle.write(f"+incdir+{os.path.abspath(args.work)}\n")
-            for path in [args.cells] + args.model + args.netlist + [BENCH]:
+            for path in [args.cells] + args.model + netlists + [BENCH]:
                 handle.write(os.path.abspath(path) + "\n")
         print(f"scan: shift with {', '.join(f'{p}={v}' for p, v in sorted(holds.items()))}, "
               f"{noise} other input bits random each cycle, clocks {', '.join(args.clock)} at 100 MHz")

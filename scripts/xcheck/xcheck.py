@@ -10,6 +10,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scan_shift"))
+import netlist  # noqa: E402
+
 BENCH = os.path.join(os.path.dirname(os.path.abspath(__file__)), "xcheck_tb.sv")
 
 SETTING = re.compile(r"^xcheck: resets (\d+) clk and (\d+) axi_clk cycles$")
@@ -30,7 +33,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--label", required=True, help="what is simulated, for the verdict")
     parser.add_argument("--design", help="design description whose RTL files are simulated")
-    parser.add_argument("--file", action="append", default=[], help="netlist, cell or macro model")
+    parser.add_argument("--file", action="append", default=[], help="cell or macro model")
+    parser.add_argument("--build", default="build")
+    parser.add_argument("--netlist-of", action="append", default=[], metavar="LEVEL",
+                        help="level whose netlist is simulated")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {work} and {seed} in place of its arguments")
@@ -48,12 +54,16 @@ def main():
             sources += [os.path.join(base, path) for path in description["files"]]
             print(f"xcheck: RTL of {description['top']} from {args.design}, {len(description['files'])} files")
         sources += args.file
+        for path in args.file:
+            print(f"xcheck: reads {path}")
+        for level in args.netlist_of:
+            path, stage = netlist.level_netlist(args.build, level)
+            print(f"xcheck: reads {path} ({stage})")
+            sources.append(path)
         sources.append(BENCH)
         for path in sources:
             if not os.path.isfile(path):
                 raise CheckError(f"missing file {path}")
-        for path in args.file:
-            print(f"xcheck: reads {path}")
 
         os.makedirs(args.work, exist_ok=True)
         files = os.path.join(args.work, "files.f")
