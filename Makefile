@@ -39,3 +39,39 @@ signoff-sabzevar_lpm: signoff-lpm_leaf $(BUILD)/sabzevar_lpm/final.def $(BUILD)/
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml
 
 signoff: signoff-sabzevar_lpm
+
+# Continuous integration: the design and testbench checks of every level,
+# with the mutants at the top, the lane's flow through placement with its
+# floorplan check and the equivalence of its stitched netlist, and the early
+# constraint checks of every level on its placed or synthesized design
+CI_JOBS ?= 8
+CI_OUT := $(BUILD)/ci
+
+.PHONY: ci ci-function ci-lane ci-early
+
+ci: ci-function ci-lane ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/sabzevar_lpm
+	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/lpm_lane
+	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/lpm_leaf
+
+ci-lane: place-lpm_lane
+	$(MAKE) floorplan-check-lpm_lane
+	$(MAKE) eqcheck-lpm_lane EQ_NETLIST_lpm_lane=$(BUILD)/lpm_lane/scan_stitch.v
+
+ci-early: place-lpm_lane place-lpm_leaf synth-sabzevar_lpm
+	$(SIGNOFF) run signoff/lpm_lane.toml --early $(BUILD)/lpm_lane/detail_place.def --out $(CI_OUT)/early/lpm_lane
+	$(SIGNOFF) run signoff/lpm_leaf.toml --early $(BUILD)/lpm_leaf/detail_place.def --out $(CI_OUT)/early/lpm_leaf
+	$(SIGNOFF) run signoff/sabzevar_lpm.toml --early $(BUILD)/sabzevar_lpm/synth.v --out $(CI_OUT)/early/sabzevar_lpm
+
+# Proof that a return buffer never overflows, at the ends and the chosen
+# point of the depth range (outside CI)
+FORMAL_DEPTHS := 8 14 24
+
+.PHONY: formal
+formal:
+	mkdir -p $(BUILD)/formal
+	for depth in $(FORMAL_DEPTHS); do \
+	  (cd tests/formal && sby -f -d $(abspath $(BUILD))/formal/return_buffer_$$depth return_buffer_$$depth.sby) || exit 1; \
+	done
