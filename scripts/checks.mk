@@ -46,11 +46,13 @@ $(foreach level,$(CHECK_LEVELS),$(eval $(call scan_check_rule,$(level))))
 .PHONY: check-scan
 check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 
-# Four-state reset, on the RTL and on the three levels' netlists linked
+# Four-state reset, on the RTL and on the three levels' netlists linked. The
+# RTL takes the bench models of the SRAMs and of the kit cells that it
+# instantiates; the netlists take the kit's own cell models.
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist
 check-xprop-rtl:
 	$(PYTHON) scripts/xcheck/xcheck.py --label RTL --design design.json \
-	  $(addprefix --file ,$(CHECK_MODELS) tb/models/icg_cell.sv) \
+	  $(addprefix --file ,$(wildcard tb/models/*.sv)) \
 	  --work $(CHECK_DIR)/xcheck/rtl --simulator '$(CHECK_SIM)'
 
 check-xprop-netlist: $(CHECK_CELLS)

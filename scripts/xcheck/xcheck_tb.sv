@@ -131,10 +131,10 @@ module xcheck_tb;
   int   unknowns;
   int   cycle;
 
-  task automatic unknown(input string name, input logic [31:0] value);
+  task automatic unknown(input string name, input string value);
     unknowns++;
     if (unknowns <= 20) begin
-      $display("xcheck: unknown %s = %b in cycle %0d", name, value, cycle);
+      $display("xcheck: unknown %s = %s in cycle %0d", name, value, cycle);
     end
   endtask
 
@@ -144,22 +144,23 @@ module xcheck_tb;
     if (core_checked) begin
       samples++;
       for (int lane = 0; lane < LANES; lane++) begin
-        if ($isunknown(key_ready[lane])) unknown($sformatf("key%0d_ready", lane), 32'(key_ready[lane]));
-        if ($isunknown(res_valid[lane])) unknown($sformatf("res%0d_valid", lane), 32'(res_valid[lane]));
+        if ($isunknown(key_ready[lane])) unknown($sformatf("key%0d_ready", lane), $sformatf("%b", key_ready[lane]));
+        if ($isunknown(res_valid[lane])) unknown($sformatf("res%0d_valid", lane), $sformatf("%b", res_valid[lane]));
         if (res_valid[lane] === 1'b1 && $isunknown({res_nexthop[lane], res_hit[lane], res_tag[lane]})) begin
-          unknown($sformatf("res%0d data with res%0d_valid", lane, lane), {res_nexthop[lane], res_hit[lane], res_tag[lane]});
+          unknown($sformatf("res%0d data with res%0d_valid", lane, lane),
+                  $sformatf("%b", {res_nexthop[lane], res_hit[lane], res_tag[lane]}));
         end
       end
     end
     if (axi_checked) begin
       samples++;
-      if ($isunknown(s_axi_awready)) unknown("s_axi_awready", 32'(s_axi_awready));
-      if ($isunknown(s_axi_wready)) unknown("s_axi_wready", 32'(s_axi_wready));
-      if ($isunknown(s_axi_bvalid)) unknown("s_axi_bvalid", 32'(s_axi_bvalid));
-      if ($isunknown(s_axi_arready)) unknown("s_axi_arready", 32'(s_axi_arready));
-      if ($isunknown(s_axi_rvalid)) unknown("s_axi_rvalid", 32'(s_axi_rvalid));
-      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) unknown("s_axi_bresp with s_axi_bvalid", 32'(s_axi_bresp));
-      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rdata, s_axi_rresp})) unknown("s_axi_rdata with s_axi_rvalid", s_axi_rdata);
+      if ($isunknown(s_axi_awready)) unknown("s_axi_awready", $sformatf("%b", s_axi_awready));
+      if ($isunknown(s_axi_wready)) unknown("s_axi_wready", $sformatf("%b", s_axi_wready));
+      if ($isunknown(s_axi_bvalid)) unknown("s_axi_bvalid", $sformatf("%b", s_axi_bvalid));
+      if ($isunknown(s_axi_arready)) unknown("s_axi_arready", $sformatf("%b", s_axi_arready));
+      if ($isunknown(s_axi_rvalid)) unknown("s_axi_rvalid", $sformatf("%b", s_axi_rvalid));
+      if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) unknown("s_axi_bresp with s_axi_bvalid", $sformatf("%b", s_axi_bresp));
+      if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rdata, s_axi_rresp})) unknown("s_axi_rdata with s_axi_rvalid", $sformatf("%b", {s_axi_rdata, s_axi_rresp}));
     end
   end
 
