@@ -200,6 +200,7 @@ if {[llength $over] > 0} {
   foreach entry [lrange [lsort -real -decreasing -index 0 $over] 0 9] {
     puts "slew: [lindex $entry 1]"
   }
-  fail "[llength $over] clock-tree pins over a limit"
+  set pins [lsort -unique [lmap entry $over {lindex [lindex $entry 1] 0}]]
+  fail "[llength $pins] clock-tree pins over a limit"
 }
 puts "clock slew $level $corner $mode: PASS"
