@@ -30,7 +30,7 @@ class Token:
         self.line = line
 
 
-def tokens(text, path):
+def tokens(text):
     line = 1
     position = 0
     for match in TOKEN.finditer(text):
@@ -60,15 +60,12 @@ class Module:
         self.instances = []
         self.assigns = []
 
-    def bits(self, name):
+    def port_bits(self, name):
         if name in self.ranges:
             msb, lsb = self.ranges[name]
             step = -1 if msb >= lsb else 1
             return [(name, index) for index in range(msb, lsb + step, step)]
         return [(name, None)]
-
-    def port_bits(self, name):
-        return self.bits(name)
 
 
 class Instance:
@@ -85,21 +82,23 @@ class Parser:
     def __init__(self, path):
         self.path = path
         with open(path) as handle:
-            self.stream = list(tokens(handle.read(), path))
+            self.stream = list(tokens(handle.read()))
         self.at = 0
 
     def fail(self, message):
         line = self.stream[min(self.at, len(self.stream) - 1)].line if self.stream else 0
         raise NetlistError(f"{self.path}:{line}: {message}")
 
-    def peek(self, offset=0):
-        index = self.at + offset
-        return self.stream[index] if index < len(self.stream) else None
+    def peek(self):
+        if self.at >= len(self.stream):
+            self.fail("unexpected end of file")
+        return self.stream[self.at]
+
+    def at_end(self):
+        return self.at >= len(self.stream)
 
     def take(self, text=None):
         token = self.peek()
-        if token is None:
-            self.fail("unexpected end of file")
         if text is not None and token.text != text:
             self.fail(f"expected '{text}', found '{token.text}'")
         self.at += 1
@@ -119,7 +118,7 @@ class Parser:
 
     def modules(self):
         found = []
-        while self.peek() is not None:
+        while not self.at_end():
             token = self.take()
             if token.text == "module":
                 found.append(self.module())
@@ -141,8 +140,6 @@ class Parser:
         self.take(";")
         while True:
             token = self.peek()
-            if token is None:
-                self.fail(f"module {module.name} has no endmodule")
             if token.text == "endmodule":
                 self.take()
                 return module
@@ -228,7 +225,7 @@ class Parser:
             self.take()
             return constant_bits(token.text, self)
         name = self.name()
-        if self.peek() is not None and self.peek().text == "[":
+        if not self.at_end() and self.peek().text == "[":
             self.take("[")
             msb = self.number()
             if self.peek().text == ":":
@@ -239,7 +236,7 @@ class Parser:
                 return [(name, index) for index in range(msb, lsb + step, step)]
             self.take("]")
             return [(name, msb)]
-        return module.bits(name)
+        return module.port_bits(name)
 
 
 def constant_bits(text, parser):
