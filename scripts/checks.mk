@@ -1,8 +1,5 @@
-# The project's own checks beside the sign-off command: scan shift through
-# every chain, four-state reset, flat timing across the hierarchy and
-# clock-tree slew. Each reads what the flow has built, the routed files of a
-# level once they exist and the placed ones before, says which, and fails on
-# a missing file. None builds anything itself.
+# The project's own checks beside the sign-off command. They read what the
+# flow has built, the routed files once they exist, and build nothing.
 
 BUILD ?= build
 PYTHON ?= python3
@@ -73,13 +70,19 @@ check_source = $$([ $$stage = final ] && echo routed || echo placed)
 
 # Runs one timing session with its output in a log and prints the script's
 # own lines; a session that fails without a verdict shows the end of its log
+CHECK_TIMEOUT := 1800
+
 define check_session
-$(2) $(CHECK_TIMER) -log $(3) $(1) > $(3).out 2>&1; result=$$?; \
+echo "run: $(strip $(2)) timeout $(CHECK_TIMEOUT) $(CHECK_TIMER) -log $(3) $(1)"; \
+  $(2) timeout $(CHECK_TIMEOUT) $(CHECK_TIMER) -log $(3) $(1) > $(3).out 2>&1; result=$$?; \
   grep -h '^\($(4)\)' $(3) | grep -v ': reads /'; \
   if [ $$result -ne 0 ]; then status=1; grep -q ': FAIL' $(3) || tail -5 $(3).out; fi;
 endef
 
 # Flat timing
+# Routed levels are extracted afresh from their final databases with the
+# kit's rules, so that the parasitics always match the netlists read. The
+# sign-off keeps its own under $(BUILD)/signoff/LEVEL/parasitics.
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
 flat_spefs = $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_DIR)/flat/lpm_lane.spef) \

@@ -1,9 +1,4 @@
 # Flat timing of the top with the lanes and the leaf as their netlists
-#
-# FLAT_STEP=parasitics writes one level's parasitics from its layout:
-# extracted once the level is routed, estimated from the placement before.
-# FLAT_STEP=timing reads the three netlists, links the top, reads each
-# instance's parasitics with -path and reports one corner in one mode.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -41,7 +36,8 @@ proc read_corner {corner} {
   puts "flat: $corner cell libraries (LVT, SLVT) and the SRAMs' typical views from $lib_dir"
 }
 
-# Parasitics of one level
+# Parasitics of one level, extracted once it is routed and estimated from
+# its placement before
 if {$step eq "parasitics"} {
   set source $::env(FLAT_SOURCE)
   set spef $::env(FLAT_SPEF)
@@ -73,7 +69,7 @@ if {$step ne "timing"} {
   fail "unknown step $step"
 }
 
-# Netlists and libraries
+# Timing of one corner in one mode
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set source $::env(FLAT_SOURCE)

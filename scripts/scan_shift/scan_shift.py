@@ -19,6 +19,9 @@ SCAN_FLOP = re.compile(r"^SDF")
 MACRO_ENABLES = {"fakeram_256x128", "fakeram7_256x34"}
 
 
+TIMEOUT = 1800
+
+
 class CheckError(Exception):
     pass
 
@@ -205,7 +208,11 @@ def main():
         log_path = os.path.join(args.work, "simulation.log")
         start = time.time()
         with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+            try:
+                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=TIMEOUT).returncode
+            except subprocess.TimeoutExpired:
+                raise CheckError(f"the simulation ran past {TIMEOUT} s")
         print(f"scan: simulation exit {status} after {time.time() - start:.0f} s, log {log_path}")
 
         results = {}

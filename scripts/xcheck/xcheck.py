@@ -25,6 +25,9 @@ TOTALS = re.compile(r"^xcheck: samples (\d+) unknowns (\d+)$")
 MIN_SAMPLES = 600
 
 
+TIMEOUT = 1800
+
+
 class CheckError(Exception):
     pass
 
@@ -79,7 +82,11 @@ def main():
         log_path = os.path.join(args.work, "simulation.log")
         start = time.time()
         with open(log_path, "w") as log:
-            status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+            try:
+                status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,
+                                        timeout=TIMEOUT).returncode
+            except subprocess.TimeoutExpired:
+                raise CheckError(f"the simulation ran past {TIMEOUT} s")
         print(f"xcheck: simulation exit {status} after {time.time() - start:.0f} s, log {log_path}")
 
         setting = release = lookups = totals = None
