@@ -129,5 +129,13 @@ check-clock-slew:
 	done; \
 	if [ $$status -eq 0 ]; then echo "clock slew: PASS"; else echo "clock slew: FAIL"; exit 1; fi
 
+# Every check runs even when one before it fails, and the target fails if
+# any did
+OWN_CHECKS := check-scan check-xprop check-flat check-clock-slew
+
 .PHONY: own-checks
-own-checks: check-scan check-xprop check-flat check-clock-slew
+own-checks:
+	@status=0; failed=; for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || { status=1; failed="$$failed $$target"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks: PASS"; else echo "own checks: FAIL:$$failed"; fi; exit $$status
