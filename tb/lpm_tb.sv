@@ -144,14 +144,14 @@ package lpm_tb_pkg;
       int           position;
       bit           found;
       bit           done;
-  
+
       result = '0;
       found  = 1'b0;
       done   = 1'b0;
       leaf   = '0;
       word   = table_word(3'd0, int'(key[31:23]), change);
       entry  = word[16 * key[22:20] +: 16];
-  
+
       if (entry[15:14] == 2'b10) begin
         leaf  = entry[13:0];
         found = 1'b1;
@@ -178,7 +178,7 @@ package lpm_tb_pkg;
           end
         end
       end
-  
+
       if (found) begin
         result.hit       = 1'b1;
         result.leaf      = leaf;
@@ -264,9 +264,9 @@ package lpm_tb_pkg;
       int          children;
       int          count;
       int          base;
-  
+
       if (bench_random::chance(5)) return '0;
-  
+
       child_bitmap = '0;
       if (level < 4) begin
         children = bench_random::random_range(0, 4);
@@ -279,7 +279,7 @@ package lpm_tb_pkg;
         child_bitmap = bench_random::random64();
         child_base   = 17'(bench_random::random32());
       end
-  
+
       case (bench_random::random_range(0, 3))
         0:       leaf_bitmap = bench_random::random64();
         1:       leaf_bitmap = bench_random::random64() & bench_random::random64();
@@ -301,13 +301,13 @@ package lpm_tb_pkg;
     static function change_t random_word_change(input int table_id);
       int index;
       case (table_id)
-        0: return word_change(0, {bench_random::random_range(0, 3), 9'(dpt_words_used[bench_random::random_range(0, 7)])},
+        0: return word_change(0, {2'(bench_random::random_range(0, 3)), 9'(dpt_words_used[bench_random::random_range(0, 7)])},
                               {34'(bench_random::random64()), random_dpt_word()});
         5: begin
           index = leaf_blocks[bench_random::random_range(0, 3)] * 8 + bench_random::random_range(0, 7);
           return word_change(5, index, {34'(bench_random::random64()), random_leaf_word()});
         end
-        default: return word_change(table_id, {bench_random::random_range(0, 7), ring_node(bench_random::random_range(0, 15))},
+        default: return word_change(table_id, {3'(bench_random::random_range(0, 7)), ring_node(bench_random::random_range(0, 15))},
                                     random_node_word(table_id));
       endcase
     endfunction
@@ -343,7 +343,7 @@ package lpm_tb_pkg;
       logic [161:0] word;
       logic [7:0]   node;
       int           position;
-  
+
       key = bench_random::random32();
       if (bench_random::chance(4)) return key;
       key[31:20] = {9'(dpt_words_used[bench_random::random_range(0, 7)]), 3'(bench_random::random32())};
@@ -816,11 +816,11 @@ module lpm_tb;
     end
     for (int level = 4; level >= 1; level--) begin
       for (int n = 0; n < 16; n++) begin
-        plan.push_back(lpm_tables::word_change(level, {bench_random::random_range(0, 7), lpm_tables::ring_node(n)}, lpm_tables::random_node_word(level)));
+        plan.push_back(lpm_tables::word_change(level, {3'(bench_random::random_range(0, 7)), lpm_tables::ring_node(n)}, lpm_tables::random_node_word(level)));
       end
     end
     for (int w = 0; w < 8; w++) begin
-      plan.push_back(lpm_tables::word_change(0, {bench_random::random_range(0, 3), 9'(lpm_tables::dpt_words_used[w])}, {34'(bench_random::random64()), lpm_tables::random_dpt_word()}));
+      plan.push_back(lpm_tables::word_change(0, {2'(bench_random::random_range(0, 3)), 9'(lpm_tables::dpt_words_used[w])}, {34'(bench_random::random64()), lpm_tables::random_dpt_word()}));
     end
     table_plan = plan;
   endfunction
@@ -1172,7 +1172,7 @@ module lpm_tb;
 
     // address and data
     forever begin
-      if (axi_reset_episode != episode || axi_reset_acted) begin
+      if (axi_reset_episode != episode) begin
         axi_write_idle();
         result.dropped = 1'b1;
         return;
@@ -1211,7 +1211,7 @@ module lpm_tb;
 
     // response
     forever begin
-      if (axi_reset_episode != episode || axi_reset_acted) begin
+      if (axi_reset_episode != episode) begin
         axi_write_idle();
         write_outstanding = 1'b0;
         result.dropped    = 1'b1;
@@ -1265,7 +1265,7 @@ module lpm_tb;
 
     axi_step();
     forever begin
-      if (axi_reset_episode != episode || axi_reset_acted) begin
+      if (axi_reset_episode != episode) begin
         axi_read_idle();
         result.dropped = 1'b1;
         return;
@@ -1291,7 +1291,7 @@ module lpm_tb;
     s_axi_araddr  = 12'(bench_random::random32());
 
     forever begin
-      if (axi_reset_episode != episode || axi_reset_acted) begin
+      if (axi_reset_episode != episode) begin
         axi_read_idle();
         read_outstanding = 1'b0;
         result.dropped   = 1'b1;
@@ -1542,6 +1542,14 @@ module lpm_tb;
     read_case(name);
     apply_plan();
     anchor_shadow(name);
+  endtask
+
+  // After a clear the tables are loaded from the DPT down, so the lookups in
+  // between walk into words that the clear must have zeroed.
+  task automatic reload_top_down();
+    plan.delete();
+    for (int i = table_plan.size() - 1; i >= 0; i--) plan.push_back(table_plan[i]);
+    apply_plan();
   endtask
 
   task automatic load_random_tables(input int pool_size);
@@ -1817,16 +1825,22 @@ module lpm_tb;
     while (!rst_n || core_sync != 2'b11 || core_reset_acted) @(negedge clk);
   endtask
 
-  // Returns half a clk cycle before the first axi_clk edge taken out of reset.
+  // Returns one clk cycle before the first axi_clk edge taken out of reset,
+  // so that a transfer started now is offered at that edge.
   task automatic wait_axi_reset_done();
-    axi_step();
-    while (!axi_rst_n || axi_sync != 2'b11) axi_step();
+    @(negedge clk);
+    while (!axi_rst_n || axi_sync != 2'b11 || axi_clk !== 1'b1) @(negedge clk);
   endtask
 
+  // Outputs are judged from the first edge at which both resets act, since
+  // the synchronizers start from any state.
   task automatic power_up();
     rst_n     = 1'b0;
     axi_rst_n = 1'b0;
-    cycles(12);
+    checks_suspended = 1'b1;
+    while (!core_reset_acted || !axi_reset_acted) @(negedge clk);
+    checks_suspended = 1'b0;
+    cycles(8);
     rst_n     = 1'b1;
     axi_rst_n = 1'b1;
     wait_core_reset_done();
@@ -2234,8 +2248,7 @@ module lpm_tb;
     if (count_hits[0] + count_hits[1] + count_hits[2] + count_hits[3] == 0) report::fail("no hit before the clear");
 
     // reload live
-    plan = table_plan;
-    apply_plan();
+    reload_top_down();
     traffic_all(90, 90);
     cycles(600);
 
@@ -2278,7 +2291,10 @@ module lpm_tb;
       end
     join
     if (core) wait_core_reset_done();
-    if (axi) wait_axi_reset_done();
+    if (axi) begin
+      wait_axi_reset_done();
+      check_register(REG_ID, ID_VALUE);
+    end
 
     // A write taken after the core reset is an ordinary commit. One taken
     // before or during it is cut short, and the core must then stay idle
@@ -2384,8 +2400,7 @@ module lpm_tb;
     cycles(120);
     core_reset_in_traffic(4);
     resolve_cut_update();
-    plan = table_plan;
-    apply_plan();
+    reload_top_down();
     cycles(400);
 
     drain();
