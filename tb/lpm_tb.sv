@@ -666,6 +666,7 @@ module lpm_tb;
   bit      update_cut           [MAX_UPDATES];
   int      update_count = 0;
   int      open_update  = -1;
+  int      commit_tracking = -1;
   change_t open_change  = '0;
 
   // The record is opened a cycle before the COMMAND write is driven, so that
@@ -683,6 +684,7 @@ module lpm_tb;
     update_last_response[id] = NEVER;
     update_cut[id]           = 1'b0;
     open_update              = id;
+    commit_tracking          = id;
     open_change              = change;
     open_change.valid        = 1'b1;
     return id;
@@ -691,8 +693,9 @@ module lpm_tb;
   function automatic void close_update(input int id, input longint r_edge);
     update_r[id] = r_edge;
     lpm_tables::apply_change(update_change[id]);
-    open_update = -1;
-    open_change = '0;
+    open_update     = -1;
+    commit_tracking = -1;
+    open_change     = '0;
   endfunction
 
   // A reset cut the update short: any lane may hold either version until
@@ -1129,6 +1132,22 @@ module lpm_tb;
     s_axi_rready  = 1'b0;
   endfunction
 
+  // The edges of a COMMAND write are entered in the open update as they
+  // happen, since results of keys taken at those edges may be judged
+  // before the write task returns.
+  function automatic void note_command(input logic [11:0] address, input longint at_edge,
+                                       input bit response, input logic [1:0] resp);
+    int id;
+    id = commit_tracking;
+    if (address[11:2] != REG_COMMAND[11:2] || id < 0) return;
+    if (!response) begin
+      if (update_c[id] == NEVER) update_c[id] = at_edge;
+    end else if (resp === RESP_OKAY) begin
+      update_last_response[id] = at_edge;
+      if (!update_cut[id] && update_b[id] == NEVER) update_b[id] = at_edge;
+    end
+  endfunction
+
   task automatic axi_write_transfer(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                     output write_result_t result);
     int         episode;
@@ -1205,6 +1224,7 @@ module lpm_tb;
     end
     result.both_edge  = (aw_edge > w_edge) ? aw_edge : w_edge;
     write_outstanding = 1'b1;
+    note_command(address, result.both_edge, 1'b0, '0);
     axi_step();
     s_axi_awvalid = 1'b0;
     s_axi_wvalid  = 1'b0;
@@ -1223,6 +1243,7 @@ module lpm_tb;
         if (s_axi_bready) begin
           result.resp      = s_axi_bresp;
           result.resp_edge = edge_count + 1;
+          note_command(address, result.resp_edge, 1'b1, result.resp);
           break;
         end
         seen      = 1'b1;
@@ -2014,7 +2035,7 @@ module lpm_tb;
     cycles(800);
 
     // random phases, with every lane changing pattern on its own
-    phases = 16;
+    phases = 30;
     for (int phase = 0; phase < phases; phase++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         case (bench_random::random_range(0, 9))
@@ -2235,7 +2256,7 @@ module lpm_tb;
 
     // random updates of every table under mixed traffic
     traffic_all(80, 85);
-    for (int i = 0; i < 40; i++) begin
+    for (int i = 0; i < 80; i++) begin
       update_table(lpm_tables::random_word_change(bench_random::random_range(0, 5)));
       cycles(bench_random::random_range(0, 40));
     end
@@ -2267,7 +2288,55 @@ module lpm_tb;
     enable_lookups();
   endtask
 
+  // An AXI reset alone never cuts a captured update short, so after it the
+  // four lanes must give one answer for every key that the update changes.
+  task automatic check_lanes_agree();
+    lookup_t     before_update;
+    lookup_t     after_update;
+    logic [31:0] keys [$];
+    int          waited;
+    foreach (lpm_tables::key_pool[i]) begin
+      before_update = lpm_tables::lookup_key(lpm_tables::key_pool[i], '0);
+      after_update  = lpm_tables::lookup_key(lpm_tables::key_pool[i], open_change);
+      if ({before_update.hit, before_update.nexthop} != {after_update.hit, after_update.nexthop} && keys.size() < 24)
+        keys.push_back(lpm_tables::key_pool[i]);
+    end
+    if (keys.size() == 0) return;
+    sweep_agreed++;
+    drain();
+    record_results = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      recorded[lane].delete();
+      lane_keys[lane] = keys;
+      set_source(lane, SOURCE_KEYS, 100);
+    end
+    waited = 0;
+    while (lane_keys[0].size() + lane_keys[1].size() + lane_keys[2].size() + lane_keys[3].size() != 0 && waited < 2000) begin
+      @(negedge clk);
+      waited++;
+    end
+    drain();
+    record_results = 1'b0;
+    for (int lane = 1; lane < LANES; lane++) begin
+      if (recorded[lane].size() != keys.size() || recorded[0].size() != keys.size()) begin
+        report::fail($sformatf("lane %0d: %0d of %0d results recorded", lane, recorded[lane].size(), keys.size()));
+      end else begin
+        foreach (keys[i]) begin
+          if (recorded[lane][i] !== recorded[0][i])
+            report::fail($sformatf("key %h: lane 0 gives %h and lane %0d %h after an AXI reset during a commit",
+                                   keys[i], recorded[0][i], lane, recorded[lane][i]));
+        end
+      end
+    end
+    traffic_all(85, 95);
+  endtask
+
   // a reset at every cycle offset of a COMMAND write
+  int sweep_okay    = 0;
+  int sweep_slverr  = 0;
+  int sweep_dropped = 0;
+  int sweep_agreed  = 0;
+
   task automatic commit_with_resets(input int offset, input bit core, input bit axi);
     write_result_t result;
     change_t       change;
@@ -2299,6 +2368,9 @@ module lpm_tb;
     // A write taken after the core reset is an ordinary commit. One taken
     // before or during it is cut short, and the core must then stay idle
     // until the next commit. Around the last reset edge either may happen.
+    if (result.dropped) sweep_dropped++;
+    else if (result.resp === RESP_OKAY) sweep_okay++;
+    else sweep_slverr++;
     if (result.dropped) begin
       if (!axi) report::fail("a core reset dropped an AXI write");
       mark_cut(id, result.start_edge);
@@ -2319,6 +2391,10 @@ module lpm_tb;
 
     if (core) enable_lookups();
     cycles(60);
+    if (update_cut[id] && axi && !core) begin
+      wait_busy_clear();
+      check_lanes_agree();
+    end
     if (update_cut[id]) resolve_cut_update();
     else wait_update_done();
     cycles(30);
@@ -2370,6 +2446,15 @@ module lpm_tb;
     enable_lookups();
   endtask
 
+  task automatic report_sweep(input string name);
+    $display("%s sweep: %0d commits OKAY, %0d SLVERR, %0d dropped, %0d lane agreement checks",
+             name, sweep_okay, sweep_slverr, sweep_dropped, sweep_agreed);
+    sweep_okay    = 0;
+    sweep_slverr  = 0;
+    sweep_dropped = 0;
+    sweep_agreed  = 0;
+  endtask
+
   task automatic run_reset_core();
     edge_limit = 150000;
     power_up();
@@ -2394,6 +2479,7 @@ module lpm_tb;
     // in mid-update, across every cycle of the commit transfer
     traffic_all(85, 95);
     for (int offset = 0; offset < 20; offset++) commit_with_resets(offset, 1'b1, 1'b0);
+    report_sweep("core reset");
 
     // in a clear, which is then repeated and the tables reloaded
     commit_change(lpm_tables::clear_change());
@@ -2487,6 +2573,7 @@ module lpm_tb;
     // across every cycle of the commit transfer
     traffic_all(85, 95);
     for (int offset = 0; offset < 20; offset++) commit_with_resets(offset, 1'b0, 1'b1);
+    report_sweep("AXI reset");
 
     drain();
     check_counters(1'b0, 1'b0, 1'b0);
@@ -2533,6 +2620,7 @@ module lpm_tb;
     // both across every cycle of the commit transfer
     traffic_all(85, 95);
     for (int offset = 0; offset < 20; offset++) commit_with_resets(offset, 1'b1, 1'b1);
+    report_sweep("both resets");
 
     drain();
     check_counters(1'b0, 1'b0, 1'b0);
