@@ -590,13 +590,6 @@ module lpm_tb;
   bit     bench_running = 1'b0;
   longint edge_limit = 200000;
 
-
-  // xorshift generator, so that a run depends only on its seed
-
-
-
-
-
   // ---------------------------------------------------------------------------
   // clocks and the reset synchronizer model
 
@@ -644,29 +637,18 @@ module lpm_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // table shadow and lookup, from the interface document's Tables section
-
-
-
-
-
-
-
-
-
-
-  // ---------------------------------------------------------------------------
   // updates and their ordering windows
 
-  change_t update_change        [MAX_UPDATES];
-  longint  update_c             [MAX_UPDATES];
-  longint  update_b             [MAX_UPDATES];
-  longint  update_r             [MAX_UPDATES];
-  longint  update_last_response [MAX_UPDATES];
-  bit      update_cut           [MAX_UPDATES];
+  // Edges of each update: address and data of its COMMAND write accepted,
+  // its OKAY taken, and the address of a STATUS read that then found BUSY 0.
+  change_t update_change          [MAX_UPDATES];
+  longint  update_write_edge      [MAX_UPDATES];
+  longint  update_response_edge   [MAX_UPDATES];
+  longint  update_idle_edge       [MAX_UPDATES];
+  longint  update_commit_response [MAX_UPDATES];
+  bit      update_cut             [MAX_UPDATES];
   int      update_count = 0;
   int      open_update  = -1;
-  int      commit_tracking = -1;
   change_t open_change  = '0;
 
   // The record is opened a cycle before the COMMAND write is driven, so that
@@ -677,32 +659,30 @@ module lpm_tb;
     if (update_count >= MAX_UPDATES) report::fatal("too many updates for the bench");
     id = update_count;
     update_count++;
-    update_change[id]        = change;
-    update_c[id]             = NEVER;
-    update_b[id]             = NEVER;
-    update_r[id]             = NEVER;
-    update_last_response[id] = NEVER;
-    update_cut[id]           = 1'b0;
-    open_update              = id;
-    commit_tracking          = id;
-    open_change              = change;
-    open_change.valid        = 1'b1;
+    update_change[id]          = change;
+    update_write_edge[id]      = NEVER;
+    update_response_edge[id]   = NEVER;
+    update_idle_edge[id]       = NEVER;
+    update_commit_response[id] = NEVER;
+    update_cut[id]             = 1'b0;
+    open_update                = id;
+    open_change                = change;
+    open_change.valid          = 1'b1;
     return id;
   endfunction
 
   function automatic void close_update(input int id, input longint r_edge);
-    update_r[id] = r_edge;
+    update_idle_edge[id] = r_edge;
     lpm_tables::apply_change(update_change[id]);
-    open_update     = -1;
-    commit_tracking = -1;
-    open_change     = '0;
+    open_update = -1;
+    open_change = '0;
   endfunction
 
   // A reset cut the update short: any lane may hold either version until
   // the update is committed again and seen finished.
   function automatic void mark_cut(input int id, input longint start_edge);
     update_cut[id] = 1'b1;
-    if (update_c[id] > start_edge) update_c[id] = start_edge;
+    if (update_write_edge[id] > start_edge) update_write_edge[id] = start_edge;
   endfunction
 
   function automatic int window_of(input expect_t entry);
@@ -712,16 +692,16 @@ module lpm_tb;
     accepted = entry.accept_edge;
     if (entry.any) return WINDOW_ANY;
     if (id < 0) return WINDOW_OLD;
-    if (accepted >= update_r[id]) return WINDOW_NEW;
+    if (accepted >= update_idle_edge[id]) return WINDOW_NEW;
     if (update_cut[id]) begin
-      if (accepted < update_c[id]) return WINDOW_OLD;
+      if (accepted < update_write_edge[id]) return WINDOW_OLD;
       return update_change[id].clear ? WINDOW_ANY : WINDOW_EITHER;
     end
-    if (accepted >= update_b[id]) begin
+    if (accepted >= update_response_edge[id]) begin
       if (update_change[id].clear) return WINDOW_ANY;
       return (update_change[id].table_id == 3'd5) ? WINDOW_EITHER : WINDOW_NEW;
     end
-    if (accepted >= update_c[id]) return update_change[id].clear ? WINDOW_ANY : WINDOW_EITHER;
+    if (accepted >= update_write_edge[id]) return update_change[id].clear ? WINDOW_ANY : WINDOW_EITHER;
     return WINDOW_OLD;
   endfunction
 
@@ -1099,6 +1079,9 @@ module lpm_tb;
     end
   endfunction
 
+  // Every input is driven, and every output sampled, at the falling edge of
+  // clk, half a cycle away from the rising edge that the design's gated
+  // clocks follow. What is sampled there holds across the next rising edge.
   always @(negedge clk) begin
     if (bench_running) begin
       monitor_step();
@@ -1138,13 +1121,13 @@ module lpm_tb;
   function automatic void note_command(input logic [11:0] address, input longint at_edge,
                                        input bit response, input logic [1:0] resp);
     int id;
-    id = commit_tracking;
+    id = open_update;
     if (address[11:2] != REG_COMMAND[11:2] || id < 0) return;
     if (!response) begin
-      if (update_c[id] == NEVER) update_c[id] = at_edge;
+      if (update_write_edge[id] == NEVER) update_write_edge[id] = at_edge;
     end else if (resp === RESP_OKAY) begin
-      update_last_response[id] = at_edge;
-      if (!update_cut[id] && update_b[id] == NEVER) update_b[id] = at_edge;
+      update_commit_response[id] = at_edge;
+      if (!update_cut[id] && update_response_edge[id] == NEVER) update_response_edge[id] = at_edge;
     end
   endfunction
 
@@ -1477,7 +1460,7 @@ module lpm_tb;
       axi_read(REG_STATUS, result);
       if (!result.dropped) begin
         if (result.resp !== RESP_OKAY) report::fail("STATUS read refused");
-        if (result.data[0] === 1'b0 && result.address_edge > update_last_response[id]) begin
+        if (result.data[0] === 1'b0 && result.address_edge > update_commit_response[id]) begin
           close_update(id, result.address_edge);
           return;
         end
@@ -1512,13 +1495,13 @@ module lpm_tb;
       mark_cut(id, result.start_edge);
       return;
     end
-    update_c[id]             = result.both_edge;
-    update_last_response[id] = result.resp_edge;
+    update_write_edge[id]             = result.both_edge;
+    update_commit_response[id] = result.resp_edge;
     if (result.resp !== RESP_OKAY) begin
       report::fail($sformatf("commit of table %0d index %0d refused", change.table_id, change.index));
       mark_cut(id, result.both_edge);
     end else begin
-      update_b[id] = result.resp_edge;
+      update_response_edge[id] = result.resp_edge;
     end
   endtask
 
@@ -1533,7 +1516,7 @@ module lpm_tb;
     if (!update_change[id].clear) do_stage_change(update_change[id]);
     axi_write(REG_COMMAND, command_word(update_change[id]), 4'hF, result);
     if (result.dropped || result.resp !== RESP_OKAY) report::fail("repeated commit refused");
-    update_last_response[id] = result.resp_edge;
+    update_commit_response[id] = result.resp_edge;
     if (!update_cut[id]) mark_cut(id, result.both_edge);
     do_wait_update_done();
   endtask
@@ -2282,7 +2265,7 @@ module lpm_tb;
   task automatic core_reset_in_traffic(input int length);
     pulse_core_reset(length);
     wait_core_reset_done();
-    if (open_update >= 0) mark_cut(open_update, update_c[open_update] == NEVER ? edge_count : update_c[open_update]);
+    if (open_update >= 0) mark_cut(open_update, update_write_edge[open_update] == NEVER ? edge_count : update_write_edge[open_update]);
     check_idle_after_core_reset();
     check_register(REG_CONTROL, 32'h0);
     enable_lookups();
@@ -2375,8 +2358,8 @@ module lpm_tb;
       if (!axi) report::fail("a core reset dropped an AXI write");
       mark_cut(id, result.start_edge);
     end else begin
-      update_c[id]             = result.both_edge;
-      update_last_response[id] = result.resp_edge;
+      update_write_edge[id]             = result.both_edge;
+      update_commit_response[id] = result.resp_edge;
       if (core && result.both_edge <= core_reset_last) begin
         if (result.resp !== RESP_OKAY && result.resp !== RESP_SLVERR)
           report::fail($sformatf("commit with a core reset at offset %0d: response %0d", offset, result.resp));
@@ -2385,7 +2368,7 @@ module lpm_tb;
       end else begin
         if (result.resp !== RESP_OKAY)
           report::fail($sformatf("commit after a reset at offset %0d: response %0d", offset, result.resp));
-        update_b[id] = result.resp_edge;
+        update_response_edge[id] = result.resp_edge;
       end
     end
 
@@ -2413,7 +2396,7 @@ module lpm_tb;
     if (data[0] !== 1'b1) report::fail("BUSY is 0 while lane 0 holds the update's token");
     pulse_core_reset(4);
     wait_core_reset_done();
-    mark_cut(open_update, update_c[open_update]);
+    mark_cut(open_update, update_write_edge[open_update]);
     cycles(30);
     check_idle_after_core_reset();
     set_ready(0, READY_HIGH);
@@ -2609,7 +2592,7 @@ module lpm_tb;
       wait_core_reset_done();
       wait_axi_reset_done();
       check_register(REG_STATUS, 32'h0);
-      if (open_update >= 0) mark_cut(open_update, update_c[open_update] == NEVER ? edge_count : update_c[open_update]);
+      if (open_update >= 0) mark_cut(open_update, update_write_edge[open_update] == NEVER ? edge_count : update_write_edge[open_update]);
       enable_lookups();
       traffic_all(85, 90);
       cycles(100);
