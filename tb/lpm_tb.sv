@@ -2739,6 +2739,11 @@ module lpm_tb;
     end
     for (int register = 0; register < 7; register++) check_register(stage_address(register), staged_regs[register]);
 
+    // address bits 1:0 are ignored on writes too
+    write_register(REG_DATA0 | 12'h3, 32'h0BAD_F00D);
+    check_register(REG_DATA0, 32'h0BAD_F00D);
+    staged_regs[1] = 32'h0BAD_F00D;
+
     // write to a read-only register leaves it alone
     axi_write(REG_ID, 32'h0, 4'hF, write_scratch);
     check_register(REG_ID, ID_VALUE);
