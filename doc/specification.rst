@@ -239,8 +239,9 @@ Table updates
 Software stages an update in the AXI registers and commits it. The update
 engine in the core domain captures the whole staged word into its broadcast
 register, which feeds all four lanes and the leaf and stays unchanged until
-the update has finished. It then queues one write token in each lane's
-ingress, behind every key that the lane has accepted, and no key is accepted
+the update has finished. The word passes a second register on its way, which
+the placer puts between the north strip and the far lanes. At the edge that
+loads it, the engine queues one write token in each lane's ingress, behind every key that the lane has accepted, and no key is accepted
 on that lane until the token has entered the lane. A lookup accepted on a
 lane before that lane's token sees the old lane tables, and one accepted
 after sees the new.

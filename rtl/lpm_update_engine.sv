@@ -2,8 +2,10 @@
 //
 // A commit or clear arrives as a flip of the AXI request toggle. At the next
 // clk edge we load the staged word into the broadcast register, flip the
-// capture toggle that the AXI side waits for, set BUSY and start a token in
-// every ingress. BUSY falls with the last upd_done from the leaf (one for a
+// capture toggle that the AXI side waits for and set BUSY. The broadcast
+// word is registered once more on its way to the lanes, and the tokens start
+// in every ingress at that same edge, so that no token reaches a macro before
+// its data. BUSY falls with the last upd_done from the leaf (one for a
 // commit, 256 for a clear), so the broadcast register never changes under a
 // token that is still on its way.
 module lpm_update_engine
@@ -42,8 +44,15 @@ module lpm_update_engine
 
   logic       request_pending;
   logic       capture;
+  logic       capture_q;
+  logic       clear_q;
   logic [7:0] done_remaining;
   logic       broadcast_clk;
+  logic       repeat_clk;
+
+  logic [2:0]             broadcast_table;
+  logic [10:0]            broadcast_index;
+  logic [UPDATE_BITS-1:0] broadcast_data;
 
   // The AXI side raises CONTROL writes as a one-cycle axi_clk level, which we
   // apply at both clk edges that it spans. Applying a write twice is harmless.
@@ -61,8 +70,16 @@ module lpm_update_engine
   // command capture
   assign request_pending = request_toggle ^ capture_toggle;
   assign capture         = request_pending & ~busy;
-  assign token_start     = capture;
-  assign token_clear     = request_clear;
+  assign token_start     = capture_q;
+  assign token_clear     = clear_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      capture_q <= 1'b0;
+    end else begin
+      capture_q <= capture;
+    end
+  end
 
   // A core reset clears both toggles: ours here, and the request toggle on
   // the AXI side at every axi_clk edge that sees the core in reset. The AXI
@@ -101,15 +118,33 @@ module lpm_update_engine
   );
 
   always_ff @(posedge broadcast_clk) begin
-    upd_table <= staged_table;
-    upd_index <= staged_index;
-    upd_data  <= staged_data;
+    broadcast_table <= staged_table;
+    broadcast_index <= staged_index;
+    broadcast_data  <= staged_data;
+    clear_q         <= request_clear;
+  end
+
+  // The second register halves the distance from the north strip to the
+  // far lanes; the placer puts it between them.
+  lpm_clock_gate u_repeat_gate (
+    .clk       (clk),
+    .enable    (capture_q),
+    .scan_en   (scan_en),
+    .gated_clk (repeat_clk)
+  );
+
+  always_ff @(posedge repeat_clk) begin
+    upd_table <= broadcast_table;
+    upd_index <= broadcast_index;
+    upd_data  <= broadcast_data;
   end
 
   // checks
   assert property (@(posedge clk) disable iff (rst) upd_done |-> busy);
   assert property (@(posedge clk) disable iff (rst) request_pending |-> ~busy);
   assert property (@(posedge clk) disable iff (rst)
-    busy & $past(busy) |-> $stable(upd_table) && $stable(upd_index) && $stable(upd_data));
+    busy & $past(busy) |-> $stable(broadcast_table) && $stable(broadcast_index) && $stable(broadcast_data));
+  assert property (@(posedge clk) disable iff (rst)
+    busy & $past(busy) & $past(busy, 2) |-> $stable(upd_table) && $stable(upd_index) && $stable(upd_data));
 
 endmodule
