@@ -6,6 +6,7 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 
@@ -39,6 +40,7 @@ signoff-sabzevar_lpm: signoff-lpm_leaf $(BUILD)/sabzevar_lpm/final.def $(BUILD)/
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml
 
 signoff: signoff-sabzevar_lpm
+	$(MAKE) own-checks
 
 # Continuous integration: the design and testbench checks of every level,
 # with the mutants at the top, the lane's flow through placement with its
