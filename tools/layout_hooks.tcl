@@ -1,0 +1,7 @@
+# laypnr's own options for the layout stages after the clock tree
+
+# Hold repair pads every end that meets hold narrowly, for coupling and
+# variation. At the top that took over 2,000 buffers into the strips and
+# overflowed them, so a level may keep its hold repair to the ends that
+# miss.
+set repair_hold_missed_only {-hold_missed_only}
