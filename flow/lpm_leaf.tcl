@@ -1,6 +1,7 @@
 # Leaf partition settings
 
 set partition_views {}
+set partition_pin_pitch 0.048
 set site asap7sc7p5t
 
 # Floorplan
@@ -22,7 +23,7 @@ set pin_layer_vertical M5
 
 # Power grid
 set grid_kind partition
-set strap_pitch 5.4
+set strap_pitch 2.7
 
 # Taps
 set tap_distance 25
@@ -36,3 +37,23 @@ set repair_setup 1
 # Scan
 set scan_chains {0 clk 1 clk}
 set scan_band_width 10.0
+
+# Clock tree
+set min_clock_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_sram_buffer BUFx4_ASAP7_75t_L
+set clock_follow {}
+
+# Repair behind the tree, in ps
+set setup_margin 10
+set hold_margin 5
+set hold_missed_only 0
+set hold_delay_cells {}
+
+# Global route
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15}
+
+# Final database
+set final_from detail_route

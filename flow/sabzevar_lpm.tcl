@@ -1,13 +1,14 @@
 # Top level settings
 
 set partition_views {lpm_lane lpm_leaf}
+set partition_pin_pitch 0.048
 set site asap7sc7p5t
 
 # Floorplan
 set floorplan_kind top
 set core_margin 2.16
-set strip_utilization 0.45
-set min_strip 5.4
+set strip_utilization 0.25
+set min_strip 10.8
 set macro_halo_x 1.0
 set macro_halo_y 1.0
 set lane_instances {u_lane0 u_lane1 u_lane2 u_lane3}
@@ -40,3 +41,34 @@ set repair_setup 1
 # Scan
 set scan_chains {10 clk 11 axi_clk}
 set scan_band_width 10.0
+
+# Clock tree
+# The partitions' clock pins are sinks whose views carry their own tree's
+# latency, and the tree builder balances the top's registers against it.
+set min_clock_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_sram_buffer BUFx4_ASAP7_75t_L
+# axi_clk follows clk 40 ps late, which covers the 38 ps of hold
+# uncertainty between the two clocks on the AXI to core transfers without
+# hold buffers. The core to AXI paths have the slow clock's full cycle.
+set clock_follow {axi_clk clk 40}
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair behind the tree, in ps
+set setup_margin 10
+set hold_margin 5
+set hold_missed_only 1
+set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Global route
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+
+# Hold ECO on the routed database, in ps
+set eco_hold_margin 3
+set eco_max_ends 50
+set eco_hold_buffer BUFx2_ASAP7_75t_L
+
+# Final database
+set final_from eco

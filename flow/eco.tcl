@@ -1,0 +1,46 @@
+# Hold ECO on the routed database: a delay cell in front of each end that
+# misses hold by extracted timing, then an incremental route
+
+source [file join [file dirname [info script]] common.tcl]
+source $flow_dir/corners.tcl
+load_stage_corners detail_route
+read_constraints_after_tree
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# Ends under the margin at either corner
+set ends {}
+foreach corner {fast slow} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack \
+      -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[lsearch -exact $ends $pin] < 0 && [llength [get_pins -quiet $pin]] == 1} {
+      lappend ends $pin
+    }
+  }
+}
+puts "eco: [llength $ends] ends under $eco_hold_margin ps of hold"
+if {[llength $ends] > $eco_max_ends} {
+  fail "[llength $ends] ends miss hold, more than an ECO should take ($eco_max_ends)"
+}
+
+global_route -start_incremental
+set index 0
+foreach pin $ends {
+  insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco_hold_buffer \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  puts "eco: $eco_hold_buffer in front of $pin"
+  incr index
+}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer M1 \
+  -top_routing_layer $max_routing_layer -verbose 1
+
+set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
+if {$antennas > 0} {
+  fail "$antennas nets break the antenna rules"
+}
+report_corner_timing eco none
+save_stage eco
