@@ -61,11 +61,13 @@
       "+test=workload",
       "+test=latency",
       "+test=directed",
-      "+test=backpressure",
-      "+test=updates",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=updates +seed=1",
+      "+test=updates +seed=2",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both",
+      "+test=reset_both +seed=3",
       "+test=registers",
       "+test=scan"
     ]

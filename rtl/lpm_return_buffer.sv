@@ -266,8 +266,19 @@ module lpm_return_buffer
   end
 
   // checks
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds nothing but the checks, so synthesis
+  // drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    checks_armed <= checks_armed | rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !rst) begin
       overflow : assert (!(take && full));
       count_range : assert (count_q <= COUNT_BITS'(DEPTH));
       issue_offered : assert ((!issue0 || offer0_valid) && (!issue1 || offer1_valid));

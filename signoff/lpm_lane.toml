@@ -80,3 +80,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Power from the workload run's steady traffic, without the table load
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

@@ -17,6 +17,10 @@ sdc = ["constraints/lpm_leaf.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+# The lanes' base memories, which the top's testbench needs around the leaf
+[[macro]]
+name = "fakeram7_256x34"
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
@@ -92,3 +96,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after placement; the RTL ties scan_out low"
+
+# Power from the workload run's steady traffic, without the table load
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

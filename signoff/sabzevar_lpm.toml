@@ -78,3 +78,9 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "each reset port is synchronized on assertion and release by a two-flop chain in its own domain"
+
+# Power from the workload run's steady traffic, without the table load
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
