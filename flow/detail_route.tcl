@@ -6,7 +6,7 @@ load_stage_corners global_route
 read_constraints_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-detailed_route -output_drc $build_dir/detail_route.drc.rpt -bottom_routing_layer M1 \
+detailed_route -output_drc $build_dir/detail_route.drc.rpt -bottom_routing_layer $min_routing_layer \
   -top_routing_layer $max_routing_layer -verbose 1
 
 # The kit's technology LEF states no antenna rules and has no diode cell,
