@@ -45,7 +45,8 @@ signoff: signoff-sabzevar_lpm
 # Continuous integration: the design and testbench checks of every level,
 # with the mutants at the top, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
-# constraint checks of every level on its placed or synthesized design
+# constraint checks of every level on its placed design, the top with the
+# partitions' placed views
 CI_JOBS ?= 8
 CI_OUT := $(BUILD)/ci
 
@@ -62,10 +63,10 @@ ci-lane: place-lpm_lane
 	$(MAKE) floorplan-check-lpm_lane
 	$(MAKE) eqcheck-lpm_lane EQ_NETLIST_lpm_lane=$(BUILD)/lpm_lane/scan_stitch.v
 
-ci-early: place-lpm_lane place-lpm_leaf synth-sabzevar_lpm
+ci-early: place-lpm_lane place-lpm_leaf place-sabzevar_lpm
 	$(SIGNOFF) run signoff/lpm_lane.toml --early $(BUILD)/lpm_lane/detail_place.def --out $(CI_OUT)/early/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml --early $(BUILD)/lpm_leaf/detail_place.def --out $(CI_OUT)/early/lpm_leaf
-	$(SIGNOFF) run signoff/sabzevar_lpm.toml --early $(BUILD)/sabzevar_lpm/synth.v --out $(CI_OUT)/early/sabzevar_lpm
+	$(SIGNOFF) run signoff/sabzevar_lpm.toml --early $(BUILD)/sabzevar_lpm/detail_place.def --out $(CI_OUT)/early/sabzevar_lpm
 
 # Proof that a return buffer never overflows, at the ends and the chosen
 # point of the depth range (outside CI)
