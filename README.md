@@ -21,23 +21,27 @@ their pin edges.*
 
 The RTL, the testbench, the constraints of both modes and every level's
 placement are in place, and the design is **not signed off**. Clock trees,
-routing, GDS and the whole sign-off run are the next work; what fails stands
+routing, GDS and the whole sign-off run are in progress; what fails stands
 in `signoff/pending`. The figures below come from the commit that carries
 this README and the runs in `runs/`.
 
 | Target (the specification's) | Measured | Run |
 |---|---|---|
-| Four lookups per cycle, at least 3.5 on the random-route workload | 4.0 | bench `+test=workload` |
-| Key port to result port within 23 cycles without bank conflicts | 22 | bench `+test=latency` |
-| Core clock 943 ps at SS, lane WNS at placement | +41.6 ps | `runs/placement-1.rst` |
-| Core clock 943 ps at SS, leaf WNS at placement | +34.8 ps | `runs/placement-1.rst` |
-| Core clock 943 ps at SS, top WNS at placement | see `runs/placement-1.rst` | `runs/placement-1.rst` |
-| Starting utilization 52% per partition | lane 52.0%, leaf 51.9% | `make floorplan-check` |
-| Plain channels at most 14 um | 14 um (top), 8.7 um (lane macro channels) | `make floorplan-check` |
-| SLVT at most 25% of cells | lane 0.1%, leaf 2.0%, top 4.0% | `make floorplan-check` |
-| Setup 30 ps and hold 8 ps uncertainty, port budgets | in the constraints; early sign-off passes | `make ci` |
-| Hold at FF, static IR drop 3%, DRC, LVS | not yet run | |
-| Cells, about 114,000 placed | 47,500 synthesized (lane 4,852 x 4, leaf 19,837, top 8,285) | `runs/first-synthesis.rst` |
+| Four lookups per cycle, at least 3.5 on the random-route workload | 4.000 | bench `+test=workload` (`make ci`) |
+| Key port to result port within 23 cycles without bank conflicts | 22 | bench `+test=latency` (`make ci`) |
+| 943 ps at SS, lane, WNS at placement | +41.6 ps | place-lane-4 in `runs/README.rst` |
+| 943 ps at SS, leaf, WNS at placement | +33.6 ps | place-leaf-4 |
+| 943 ps at SS, top, WNS at placement | +81.0 ps | place-top-4 |
+| Hold at FF, slack after routing | see `runs/` once routed | |
+| Starting utilization 52% per partition | lane 52.0%, leaf 51.8% | `make floorplan-check` |
+| Plain channels at most 14 um | 14.0 um between partitions | `make floorplan-check` |
+| SLVT at most 25% of cells | lane 0.1%, leaf 1.0%, top 6.7% (placed) | `make floorplan-check` |
+| Uncertainty, port budgets, derates | held by the constraints; early sign-off passes at every level | `make ci` |
+| Static IR drop within 3%, DRC, LVS | not yet judged | |
+| About 114,000 placed cells | 88,300 placed with taps (lane 11,125 x 4, leaf 22,319, top 21,439); 44,200 synthesized | `runs/first-synthesis.rst` |
+
+The lane needs far fewer cells than planned (4,852 synthesized against
+22,000), and no logic is added to reach a size; the record says why.
 
 ## Using it
 
