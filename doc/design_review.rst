@@ -29,10 +29,10 @@ DR-4      serious  A leaf write waits for a request in another      The engine a
 DR-5      serious  A lane held for hundreds of cycles after a leaf  The order is specified by window: before the     Bench run ``updates``: one lane held during a
                    commit; a key on another lane after its token    token old, after the write new, in between       leaf write, each window checked.
                    still reads the old next hop.                    either.
-DR-6      serious  A reset reaches some flops one edge before       Assertion and release are both synchronized in   Bench run ``resets``: each reset alone and both,
-                   others, so a half-cleared commit or index        each domain and used as a synchronous reset; the in mid-traffic and mid-update, in every cycle
-                   slips through.                                   minimum length counts the synchronizer.          of a commit transfer, at minimum length, then
-                                                                                                                     the first access after release.
+DR-6      serious  A reset reaches some flops one edge before       Assertion and release are both synchronized in   Bench runs ``reset_core``, ``reset_axi``,
+                   others, so a half-cleared commit or index        each domain and used as a synchronous reset; the ``reset_both``: in traffic and mid-update, in
+                   slips through.                                   minimum length counts the synchronizer.          each cycle of a commit, at minimum length,
+                                                                                                                     then the first access after release.
 DR-7      serious  The north revision draws the same current from   Drop split 2.7% top and 0.3% per partition; the  Sign-off drop check at every level in both
                    92% of the area and breaks the 3% drop limit.    top grid aims at 2.5% in the base revision.      revisions (not run yet).
 DR-8      serious  The arbitration loop across a 498 um leaf is     Issue state and arbiters sit together at the     Placed timing of the leaf at the slow corner,
@@ -41,13 +41,13 @@ DR-8      serious  The arbitration loop across a 498 um leaf is     Issue state 
 DR-9      minor    A node's bitmap and base take two commits and a  One token writes both words of a node.           Bench run ``updates``: node rewrites under
                    lookup between them mixes new and old.                                                            traffic.
 DR-10     minor    Scan shift writes random words into the tables.  SRAM enables are forced off while ``scan_en`` is Bench run ``scan``; the scan shift simulation
-                                                                    high.                                            of the netlist (not run yet).
+                                                                    high.                                            of every chain (``make check-scan``).
 DR-11     minor    The leaf's flops make 0.10 um2 a cell too small  The leaf is sized from its synthesized area.     First synthesis and the floorplan check.
                    and start it above 52%.
 DR-12     minor    The throughput figure for one offer and one      Figures corrected; two offers and two issues     Bench run ``workload``, ``lookups_per_cycle``.
                    issue was misquoted.                             stand.
-DR-13     serious  A lane held by a full buffer has its clocks off  The core reset opens every lane clock gate and   Bench run ``resets``: a core reset while a lane
-                   during a one-edge core reset, keeps its          forces every macro enable low; that edge counts  is held with a write token inside.
+DR-13     serious  A lane held by a full buffer has its clocks off  The core reset opens every lane clock gate and   Bench run ``reset_core``: a core reset while a
+                   during a one-edge core reset, keeps its          forces every macro enable low; that edge counts  lane is held with a write token inside.
                    lookups, and releases them as results after the  in the minimum reset length.
                    reset; a held token writes at the reset edge.
 DR-14     serious  A commit written while an update is unfinished   A commit while BUSY gets SLVERR and changes      Bench run ``updates``: commit while BUSY, then
