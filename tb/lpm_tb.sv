@@ -600,6 +600,7 @@ module lpm_tb;
   // The model follows the interface document: the internal reset starts two
   // edges after the port falls and ends two edges after it rises. The
   // "acted" flags are set when the last edge was taken with the reset on.
+  // With scan_mode high a low port acts at once, bypassing the synchronizer.
   logic [1:0] core_sync = 2'b11;
   logic [1:0] axi_sync  = 2'b11;
   bit         core_reset_acted = 1'b0;
@@ -618,12 +619,12 @@ module lpm_tb;
       edge_count++;
       report::cycle = edge_count;
       if (!core_sync[1] && !core_reset_acted) core_reset_episode++;
-      core_reset_acted = !core_sync[1];
+      core_reset_acted = !core_sync[1] || (scan_mode && !rst_n);
       if (core_reset_acted) core_reset_last = edge_count;
       core_sync = {core_sync[0], rst_n};
       if (axi_clk) begin
         if (!axi_sync[1] && !axi_reset_acted) axi_reset_episode++;
-        axi_reset_acted = !axi_sync[1];
+        axi_reset_acted = !axi_sync[1] || (scan_mode && !axi_rst_n);
         axi_sync = {axi_sync[0], axi_rst_n};
       end
       if (edge_count >= edge_limit) report::fatal($sformatf("watchdog: %0d cycles exceeded", edge_limit));
@@ -2831,6 +2832,52 @@ module lpm_tb;
     check_counters(1'b0, 1'b0, 1'b0);
   endtask
 
+  // Reset ports in scan mode with shift off. Each domain must be in reset at
+  // the first edge after its port falls, which the monitor checks through
+  // the reset model; the resets end in functional mode.
+  task automatic scan_mode_resets();
+    for (int lane = 0; lane < LANES; lane++) begin
+      set_source(lane, SOURCE_POOL, 40);
+      set_ready(lane, READY_HIGH);
+    end
+    scan_mode = 1'b1;
+    cycles(200);
+
+    // AXI port idle and ready
+    axi_step();
+    if (s_axi_awready !== 1'b1 || s_axi_wready !== 1'b1 || s_axi_arready !== 1'b1)
+      report::fail("AXI port not ready before the reset in scan mode");
+    axi_rst_n = 1'b0;
+    axi_step();
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      report::fail("AXI ready outputs still high one axi_clk edge after axi_rst_n fell in scan mode");
+    cycles(20);
+
+    // key ports open, one result held
+    set_ready(0, READY_LOW);
+    while (res_valid[0] !== 1'b1) @(negedge clk);
+    if (key_ready[3:1] !== 3'b111) report::fail("key ports 1 to 3 not ready before the core reset in scan mode");
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (key_ready !== 4'b0000 || res_valid !== 4'b0000)
+      report::fail($sformatf("one clk edge after rst_n fell in scan mode key_ready is %b and res_valid %b",
+                             key_ready, res_valid));
+    cycles(6);
+
+    // back to functional mode with both resets held
+    scan_mode = 1'b0;
+    cycles(8);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
+    wait_core_reset_done();
+    wait_axi_reset_done();
+    check_register(REG_STATUS, 32'h0);
+    check_register(REG_CONTROL, 32'h0);
+    enable_lookups();
+    traffic_all(90, 95);
+    cycles(300);
+  endtask
+
   task automatic run_scan();
     edge_limit = 60000;
     power_up();
@@ -2871,6 +2918,7 @@ module lpm_tb;
     cycles(2000);
     for (int i = 0; i < 10; i++) update_table(lpm_tables::random_word_change(bench_random::random_range(0, 5)));
     cycles(300);
+    scan_mode_resets();
     drain();
     check_counters(1'b0, 1'b0, 1'b0);
   endtask
