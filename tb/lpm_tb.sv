@@ -851,6 +851,7 @@ module lpm_tb;
   logic [16:0] recorded [LANES][$];
 
   // counts since the last core reset or counter clear
+  longint      count_start_edge = 0;
   longint      count_lookups [LANES];
   longint      count_hits    [LANES];
   longint      count_misses  [LANES];
@@ -1041,6 +1042,7 @@ module lpm_tb;
   logic [31:0] staged_regs [7];
 
   function automatic void flush_core();
+    count_start_edge = edge_count;
     for (int lane = 0; lane < LANES; lane++) begin
       expected[lane].delete();
       lane_blocked[lane]  = 1'b1;
@@ -1659,6 +1661,10 @@ module lpm_tb;
         report::fail($sformatf("LANE%0d_HITS reads %0d, the bench counted %0d", lane, counter_value[lane][COUNT_HITS], count_hits[lane]));
       if (counter_value[lane][COUNT_MISSES] !== 32'(count_misses[lane]))
         report::fail($sformatf("LANE%0d_MISSES reads %0d, the bench counted %0d", lane, counter_value[lane][COUNT_MISSES], count_misses[lane]));
+      if (counter_value[lane][COUNT_STALLS] > 32'(edge_count - count_start_edge) ||
+          counter_value[lane][COUNT_CONFLICTS] > 32'(edge_count - count_start_edge))
+        report::fail($sformatf("lane %0d: %0d stall and %0d conflict cycles counted in %0d cycles", lane,
+                       counter_value[lane][COUNT_STALLS], counter_value[lane][COUNT_CONFLICTS], edge_count - count_start_edge));
       if (want_stalls && counter_value[lane][COUNT_STALLS] == 0)
         report::fail($sformatf("LANE%0d_STALLS is zero after back-pressure", lane));
       if (want_conflicts && counter_value[lane][COUNT_CONFLICTS] == 0)
@@ -1674,6 +1680,7 @@ module lpm_tb;
   endtask
 
   task automatic do_clear_counters();
+    count_start_edge = edge_count;
     do_write_register(REG_CONTROL, 32'h3);
     for (int lane = 0; lane < LANES; lane++) begin
       count_lookups[lane] = 0;
@@ -2690,8 +2697,11 @@ module lpm_tb;
     logic [31:0] expected_value;
     int          word;
     change_t     change;
+    longint      cleared_edge;
+    longint      held_edge;
+    longint      read_start;
 
-    edge_limit = 80000;
+    edge_limit = 160000;
     power_up();
 
     // identification and address bits 1:0
@@ -2823,6 +2833,26 @@ module lpm_tb;
     cycles(300);
     drain();
     check_counters(1'b0, 1'b0, 1'b0);
+
+    // a hold long enough for STALLS to carry into its upper half
+    clear_counters();
+    cleared_edge = edge_count;
+    traffic_all(100, 100);
+    cycles(100);
+    for (int lane = 0; lane < LANES; lane++) set_ready(lane, READY_LOW);
+    cycles(40);
+    while (key_ready !== 4'b0000) @(negedge clk);
+    held_edge = edge_count;
+    cycles(66000);
+    for (int lane = 0; lane < LANES; lane++) begin
+      read_start = edge_count;
+      read_register(REG_COUNTERS + 12'(32 * lane + 4 * COUNT_STALLS), data);
+      if (longint'(data) < read_start - held_edge || longint'(data) > edge_count - cleared_edge)
+        report::fail($sformatf("LANE%0d_STALLS reads %0d after %0d held cycles, at most %0d cycles since the clear",
+                               lane, data, read_start - held_edge, edge_count - cleared_edge));
+    end
+    drain();
+    check_counters(1'b1, 1'b0, 1'b0);
 
     // a core reset clears the counters
     traffic_all(90, 100);
