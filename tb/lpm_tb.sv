@@ -1925,25 +1925,28 @@ module lpm_tb;
     enable_lookups();
     clear_counters();
 
-    // Each lane owns two banks, so no two lanes ever meet on one bank.
+    // Each lane owns two banks, so no two lanes ever meet on one bank. The
+    // owners rotate, so that every lane offers to every bank.
     misses = 0;
-    for (int pass = 0; pass < 8; pass++) begin
-      for (int i = 0; i < key_total; i++) begin
-        if (list_result[i][16]) lane = int'(list_bank[i]) / 2;
-        else begin
-          lane = misses % LANES;
-          misses++;
-        end
-        lane_list[lane].push_back(i);
-      end
-    end
     measure_latency = 1'b1;
-    for (int n = 0; n < LANES; n++) begin
-      set_source(n, SOURCE_LIST, 100);
-      set_ready(n, READY_HIGH);
+    for (int turn = 0; turn < LANES; turn++) begin
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < key_total; i++) begin
+          if (list_result[i][16]) lane = (int'(list_bank[i]) / 2 + turn) % LANES;
+          else begin
+            lane = misses % LANES;
+            misses++;
+          end
+          lane_list[lane].push_back(i);
+        end
+      end
+      for (int n = 0; n < LANES; n++) begin
+        set_source(n, SOURCE_LIST, 100);
+        set_ready(n, READY_HIGH);
+      end
+      while (lane_list[0].size() + lane_list[1].size() + lane_list[2].size() + lane_list[3].size() != 0) @(negedge clk);
+      drain();
     end
-    while (lane_list[0].size() + lane_list[1].size() + lane_list[2].size() + lane_list[3].size() != 0) @(negedge clk);
-    drain();
 
     // single keys from an idle pipeline
     for (int i = 0; i < key_total; i++) begin
