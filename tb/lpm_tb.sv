@@ -2440,6 +2440,39 @@ module lpm_tb;
     enable_lookups();
   endtask
 
+  // A CONTROL write that sets LOOKUP_ENABLE, at one cycle offset from a core
+  // reset. The monitor is held off while the reset and the write overlap,
+  // and the outcome is then judged from the response: SLVERR leaves lookups
+  // disabled, and OKAY after the reset enables them. An OKAY before the end
+  // of the reset may have been cleared by it.
+  task automatic control_write_across_reset(input int offset);
+    write_result_t result;
+    logic [31:0]   data;
+    drain();
+    checks_suspended = 1'b1;
+    fork
+      pulse_core_reset(4);
+      begin
+        cycles(offset);
+        axi_write(REG_CONTROL, 32'h1, 4'hF, result);
+      end
+    join
+    wait_core_reset_done();
+    flush_core();
+    read_register(REG_CONTROL, data);
+    if (result.dropped || (result.resp !== RESP_OKAY && result.resp !== RESP_SLVERR))
+      report::fail($sformatf("CONTROL write at offset %0d of a core reset: response %0d", offset, result.resp));
+    else if ((result.resp === RESP_SLVERR && data !== 32'h0) ||
+             (result.resp === RESP_OKAY && result.resp_edge > core_reset_last && data !== 32'h1))
+      report::fail($sformatf("CONTROL write at offset %0d of a core reset got response %0d and CONTROL reads %h",
+                             offset, result.resp, data));
+    if (result.resp === RESP_OKAY) sweep_okay++;
+    else sweep_slverr++;
+    for (int lane = 0; lane < LANES; lane++) lane_blocked[lane] = (data !== 32'h1);
+    checks_suspended = 1'b0;
+    if (data !== 32'h1) enable_lookups();
+  endtask
+
   task automatic report_sweep(input string name);
     $display("%s sweep: %0d commits OKAY, %0d SLVERR, %0d dropped, %0d lane agreement checks",
              name, sweep_okay, sweep_slverr, sweep_dropped, sweep_agreed);
@@ -2463,6 +2496,14 @@ module lpm_tb;
     core_reset_in_traffic(bench_random::random_range(5, 12));
     cycles(200);
     long_core_reset_checks();
+    cycles(200);
+
+    // a CONTROL write at every cycle offset of a core reset
+    for (int offset = 0; offset < 16; offset++) control_write_across_reset(offset);
+    $display("CONTROL writes across a core reset: %0d OKAY, %0d SLVERR", sweep_okay, sweep_slverr);
+    sweep_okay   = 0;
+    sweep_slverr = 0;
+    traffic_all(85, 90);
     cycles(200);
 
     // with lane 0 full and a token waiting, for a lane table and the leaf
