@@ -332,13 +332,23 @@ module lpm_axi_regs
   end
 
   // checks
-  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge axi_clk) begin
+    checks_armed <= checks_armed | axi_rst;
+  end
+
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next || !checks_armed)
     command_accept |-> (capture_toggle == request_toggle));
-  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next || !checks_armed)
     s_axi_bvalid & ~s_axi_bready |=> s_axi_bvalid && $stable(s_axi_bresp));
-  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next || !checks_armed)
     s_axi_rvalid & ~s_axi_rready |=> s_axi_rvalid && $stable(s_axi_rdata));
-  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next)
+  assert property (@(posedge axi_clk) disable iff (axi_rst | axi_rst_next || !checks_armed)
     command_wait |-> ~aw_take & ~w_take);
 
 endmodule

@@ -145,12 +145,23 @@ module lpm_dpt_stage
   assign out_key = key_2;
   assign out_tag = tag_2;
 
+  // checks
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | rst;
+  end
+
   // Token writes
   // A write lands at the edge that moves its token into rank 1, and a held
   // stage sees no edge, so every token writes once.
   for (genvar m = 0; m < 2; m++) begin : g_check
-    assert property (@(posedge clk) !(entry_read[m] && entry_write[m]));
-    assert property (@(posedge clk) disable iff (rst) entry_write[m] && !stall |=> valid_1 && kind_1 != KIND_LOOKUP);
+    assert property (@(posedge clk) disable iff (!checks_armed) !(entry_read[m] && entry_write[m]));
+    assert property (@(posedge clk) disable iff (rst || !checks_armed) entry_write[m] && !stall |=> valid_1 && kind_1 != KIND_LOOKUP);
   end
 
 endmodule

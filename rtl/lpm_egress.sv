@@ -143,7 +143,17 @@ module lpm_egress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst)
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | rst;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
     queue_push |-> (queue_count != 2'(QUEUE_DEPTH)) || queue_pop);
 
 endmodule

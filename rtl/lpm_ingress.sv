@@ -138,8 +138,18 @@ module lpm_ingress
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) accept |-> ~spare_valid);
-  assert property (@(posedge clk) disable iff (rst) accept |-> ~token_pending);
-  assert property (@(posedge clk) disable iff (rst) token_start |-> ~token_pending);
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | rst;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) accept |-> ~spare_valid);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) accept |-> ~token_pending);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) token_start |-> ~token_pending);
 
 endmodule

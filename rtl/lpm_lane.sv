@@ -225,7 +225,18 @@ module lpm_lane
   logic unused_ports;
   assign unused_ports = ^{scan_in, upd_index[10:9]};
 
+  // checks
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | rst;
+  end
+
   // Every lookup has its answer once it leaves level 4
-  assert property (@(posedge clk) disable iff (rst) level4_valid && level4_kind == KIND_LOOKUP |-> level4_done);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) level4_valid && level4_kind == KIND_LOOKUP |-> level4_done);
 
 endmodule

@@ -320,10 +320,21 @@ module lpm_level_stage
     assign unused_word_bits = ^{bitmap_word[127:64], base_word[33:14]};
   end
 
+  // checks
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state. The flag feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= checks_armed | rst;
+  end
+
   // Token writes
   // A write lands at the edge that moves its token into rank A, and a held
   // stage sees no edge, so every token writes once.
-  assert property (@(posedge clk) !(node_read && node_write));
-  assert property (@(posedge clk) disable iff (rst) node_write && !stall |=> valid_a && kind_a != KIND_LOOKUP);
+  assert property (@(posedge clk) disable iff (!checks_armed) !(node_read && node_write));
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) node_write && !stall |=> valid_a && kind_a != KIND_LOOKUP);
 
 endmodule

@@ -140,11 +140,23 @@ module lpm_update_engine
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (rst) upd_done |-> busy);
-  assert property (@(posedge clk) disable iff (rst) request_pending |-> ~busy);
-  assert property (@(posedge clk) disable iff (rst)
+  // They start once a reset has been seen, because a gate-level run starts
+  // from random state, and stop in scan shift until the next reset, because
+  // the partitions' netlists then shift random items to the leaf. The flag
+  // feeds only the checks, so synthesis drops it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    checks_armed <= (checks_armed | rst) & ~scan_en;
+  end
+
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) upd_done |-> busy);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed) request_pending |-> ~busy);
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
     busy & $past(busy) |-> $stable(broadcast_table) && $stable(broadcast_index) && $stable(broadcast_data));
-  assert property (@(posedge clk) disable iff (rst)
+  assert property (@(posedge clk) disable iff (rst || !checks_armed)
     busy & $past(busy) & $past(busy, 2) |-> $stable(upd_table) && $stable(upd_index) && $stable(upd_data));
 
 endmodule

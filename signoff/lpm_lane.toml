@@ -86,3 +86,8 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+[[allow]]
+what = "unread_input"
+names = ["upd_index[9]", "upd_index[10]"]
+reason = "the broadcast index is shared with the leaf; the lane's tables need nine bits"
