@@ -308,8 +308,9 @@ Chains  Registers
 
 While ``scan_en`` is 1 no SRAM chip or write enable is asserted, so shift
 never changes a table. The tables must be cleared and reloaded after scan
-test. While ``scan_mode`` is 1 each internal reset follows its reset port
-directly, without the synchronizer.
+test. While ``scan_mode`` is 1 each internal reset is asserted as soon as its
+reset port falls, without the synchronizer, and acts at the next edge. Its
+release still takes the three edges of the synchronizer.
 
 Latency and throughput
 ----------------------
