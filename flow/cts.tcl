@@ -199,6 +199,53 @@ proc register_arrival {clock} {
   return [expr {$count ? $total / $count : 0.0}]
 }
 
+# Register leaves well ahead of the clock's mean
+# The tree builder leaves some leaves early, such as the top's egress
+# registers beside the leaf partition, and sign-off holds the port registers
+# within 5% of the period of the mean arrival. A delay buffer after the
+# driver of each leaf whose registers' mean lies more than the spread given
+# ahead of the clock's mean brings it in, one buffer a round.
+proc register_arrivals {clock} {
+  set found {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property $pin lib_pin_name] ne "CLK"} {
+      continue
+    }
+    dict set found [get_full_name $pin] [clock_arrival [get_full_name $pin]]
+  }
+  return $found
+}
+
+set delayed 0
+foreach {clock spread} $clock_leaf_spread {
+  for {set round 1} {$round <= 2} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set leaves [dict create]
+    dict for {pin time} $arrivals {
+      dict lappend leaves [get_full_name [get_nets -of_objects [get_pins $pin]]] $time
+    }
+    set early {}
+    dict for {net times} $leaves {
+      if {[tcl::mathop::+ {*}$times] / [llength $times] < $mean - $spread} {
+        lappend early $net
+      }
+    }
+    puts [format "clock: %s round %d, mean %.1f ps, %d leaves more than %.0f ps ahead" \
+      $clock $round $mean [llength $early] $spread]
+    foreach net $early {
+      insert_buffer -net $net -buffer_cell $clock_delay_buffer \
+        -buffer_name clock_leaf_delay_$delayed -net_name clock_leaf_delay_net_$delayed
+      incr delayed
+    }
+    if {[llength $early] == 0} {
+      break
+    }
+  }
+}
+
 # Trees that follow another
 # A clock that enters on a port of its own gets a tree far shallower than
 # one balanced against the partitions' insertion delays. Buffers at its root

@@ -88,12 +88,13 @@ FLOW_STEPS := pdn:floorplan taps:pdn scan_swap:taps global_place:scan_swap \
   scan_stitch:global_place repair:scan_stitch detail_place:repair \
   cts:detail_place post_cts:cts global_route:post_cts detail_route:global_route
 
-# The last stages of each level: the top takes a hold ECO on its routed
-# database before the final one
+# The last stages of each level: the top takes hold ECOs on its routed
+# database, in functional mode and in scan shift, before the final one
 flow_steps_lpm_lane := final:detail_route
 flow_steps_lpm_leaf := final:detail_route
-flow_steps_sabzevar_lpm := eco:detail_route final:eco
+flow_steps_sabzevar_lpm := eco:detail_route eco_shift:eco final:eco_shift
 flow_stage_inputs_eco = flow/corners.tcl $(LAYOUT_HOOKS)
+flow_stage_inputs_eco_shift = flow/eco.tcl flow/corners.tcl $(LAYOUT_HOOKS) constraints/$(1).shift.sdc
 
 $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call flow_stage_rule,$(level),floorplan,))\

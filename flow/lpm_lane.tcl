@@ -56,6 +56,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_max_skew 20
 set clock_sram_buffer BUFx4_ASAP7_75t_L
 set clock_follow {}
+set clock_leaf_spread {}
 
 # Repair behind the tree, in ps
 set setup_margin 10

@@ -55,6 +55,8 @@ set clock_sram_buffer BUFx4_ASAP7_75t_L
 # hold buffers. The core to AXI paths have the slow clock's full cycle.
 set clock_follow {axi_clk clk 40}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_spread {clk 35}
+set clock_buffer_delay 18
 
 # Repair behind the tree, in ps
 set setup_margin 10
@@ -66,10 +68,11 @@ set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_
 set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # Hold ECO on the routed database, in ps
-set eco_hold_margin 2
+set eco_hold_margin 6
 set eco_max_ends 100
 set eco_rounds 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
+set eco_buffer_delay 10
 
 # Final database
-set final_from eco
+set final_from eco_shift
