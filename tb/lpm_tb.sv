@@ -273,6 +273,12 @@ package lpm_tb_pkg;
         for (int i = 0; i < children; i++) child_bitmap[bench_random::random_range(0, 63)] = 1'b1;
         if (bench_random::chance(10)) child_bitmap[63] = 1'b1;
         if (bench_random::chance(10)) child_bitmap[0] = 1'b1;
+        // dense quarters, up to all sixteen ring nodes
+        if (bench_random::chance(8)) begin
+          child_bitmap = '0;
+          child_bitmap[16 * bench_random::random_range(0, 3) +: 16] =
+            bench_random::chance(50) ? 16'hFFFF : 16'(bench_random::random32() | bench_random::random32());
+        end
         count      = $countones(child_bitmap);
         child_base = {9'(bench_random::random32()), ring_node(bench_random::random_range(0, 16 - count))};
       end else begin
@@ -849,6 +855,8 @@ module lpm_tb;
   bit          result_held  [LANES];
   logic [24:0] result_fields [LANES];
   logic [16:0] recorded [LANES][$];
+  longint      recorded_accept [LANES][$];
+  longint      recorded_edge   [LANES][$];
 
   // counts since the last core reset or counter clear
   longint      count_start_edge = 0;
@@ -1015,7 +1023,11 @@ module lpm_tb;
       if (latency > latency_max) latency_max = latency;
       latency_count++;
     end
-    if (entry.record) recorded[lane].push_back(seen);
+    if (entry.record) begin
+      recorded[lane].push_back(seen);
+      recorded_accept[lane].push_back(entry.accept_edge);
+      recorded_edge[lane].push_back(edge_count + 1);
+    end
   endfunction
 
   function automatic void result_step(input int lane);
@@ -1963,6 +1975,218 @@ module lpm_tb;
     if (latency_count == 0) report::fail("no latency measured");
     if (latency_max > 23) report::fail($sformatf("conflict-free latency %0d cycles, the limit is 23", latency_max));
     check_counters(1'b0, 1'b0, 1'b1);
+
+    // known arbitration outcomes, every lane with each neighbour
+    for (int n = 0; n < LANES; n++) arbitration_pair(n, (n + 1) % LANES);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // leaf arbitration of two lanes with a known outcome
+
+  // Every bank grants one of the two lanes by rotating priority, so the lane
+  // that the bank did not grant last comes first. Keys carry the bank of
+  // their leaf and their accept edge. A key is written into its return
+  // buffer 16 edges after acceptance, its grant is registered at the edge
+  // that closes its offer cycle, its next hop is back two edges later, and
+  // results leave in order into the leaf output register, one per cycle, and
+  // are taken at the port two edges after that.
+  int     arbitration_last [8];
+  int     model_bank      [2][$];
+  longint model_accept    [2][$];
+  longint model_edge      [2][$];
+  int     model_conflicts [2];
+  int     model_occupancy;
+
+  function automatic void model_two_lanes(input int first_lane, input int second_lane);
+    int     lanes [2];
+    int     count [2];
+    longint arrival [2][$];
+    longint granted [2][$];
+    int     offer [2][2];
+    int     requester [8];
+    int     winner;
+    int     pending;
+    longint edge_now;
+    longint leaving;
+    int     held;
+
+    lanes = '{first_lane, second_lane};
+    pending = 0;
+    edge_now = NEVER;
+    for (int side = 0; side < 2; side++) begin
+      count[side] = model_bank[side].size();
+      arrival[side].delete();
+      granted[side].delete();
+      model_edge[side].delete();
+      model_conflicts[side] = 0;
+      foreach (model_accept[side][k]) begin
+        arrival[side].push_back(model_accept[side][k] + 16);
+        granted[side].push_back(NEVER);
+        if (model_accept[side][k] + 17 < edge_now) edge_now = model_accept[side][k] + 17;
+      end
+      pending += count[side];
+    end
+
+    while (pending != 0) begin
+      // offers: the two oldest waiting, or the oldest alone on one bank
+      for (int side = 0; side < 2; side++) begin
+        offer[side] = '{-1, -1};
+        for (int k = 0; k < count[side]; k++) begin
+          if (granted[side][k] != NEVER || arrival[side][k] >= edge_now) continue;
+          if (offer[side][0] < 0) offer[side][0] = k;
+          else begin
+            if (model_bank[side][k] != model_bank[side][offer[side][0]]) offer[side][1] = k;
+            break;
+          end
+        end
+      end
+
+      // grants
+      for (int bank = 0; bank < 8; bank++) requester[bank] = 0;
+      for (int side = 0; side < 2; side++) begin
+        for (int o = 0; o < 2; o++) begin
+          if (offer[side][o] >= 0) requester[model_bank[side][offer[side][o]]] |= 1 << side;
+        end
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        if (requester[bank] == 0) continue;
+        if (requester[bank] == 3) winner = (arbitration_last[bank] == lanes[0]) ? 1 : 0;
+        else winner = (requester[bank] == 2) ? 1 : 0;
+        arbitration_last[bank] = lanes[winner];
+        requester[bank] = 1 << winner;
+      end
+      for (int side = 0; side < 2; side++) begin
+        held = 0;
+        for (int o = 0; o < 2; o++) begin
+          if (offer[side][o] < 0) continue;
+          if (requester[model_bank[side][offer[side][o]]] == (1 << side)) begin
+            granted[side][offer[side][o]] = edge_now;
+            pending--;
+          end else held = 1;
+        end
+        model_conflicts[side] += held;
+      end
+      edge_now++;
+    end
+
+    // results in order, and the most entries a buffer holds
+    model_occupancy = 0;
+    for (int side = 0; side < 2; side++) begin
+      leaving = 0;
+      for (int k = 0; k < count[side]; k++) begin
+        leaving = (granted[side][k] + 3 > leaving + 1) ? granted[side][k] + 3 : leaving + 1;
+        model_edge[side].push_back(leaving + 2);
+      end
+      for (int k = 0; k < count[side]; k++) begin
+        held = k + 1;
+        for (int j = 0; j < k; j++) if (model_edge[side][j] - 2 <= arrival[side][k]) held--;
+        if (held > model_occupancy) model_occupancy = held;
+      end
+    end
+  endfunction
+
+  // Bursts of keys on two lanes, a third of them on one busy bank, so that
+  // queues build and each lane offers and issues two requests at once. Lane
+  // second_lane first takes one key on every bank alone, which fixes whom
+  // each bank serves first. Every result must come at its modelled edge and
+  // CONFLICTS must count the modelled cycles.
+  task automatic arbitration_pair(input int first_lane, input int second_lane);
+    int lanes [2];
+    int bank_keys [8][$];
+    int busy;
+    int bank;
+    int misses;
+    int conflicts [2];
+    int start_last [8];
+
+    lanes = '{first_lane, second_lane};
+    for (int i = 0; i < key_total; i++) if (list_result[i][16]) bank_keys[list_bank[i]].push_back(i);
+    for (int b = 0; b < 8; b++) begin
+      if (bank_keys[b].size() == 0) begin
+        report::fail($sformatf("case has no hit on bank %0d", b));
+        return;
+      end
+      lane_list[second_lane].push_back(bank_keys[b][0]);
+      arbitration_last[b] = second_lane;
+    end
+    set_source(second_lane, SOURCE_LIST, 100);
+    while (lane_list[second_lane].size() != 0) @(negedge clk);
+    drain();
+    clear_counters();
+
+    conflicts = '{0, 0};
+    for (int burst = 0; burst < 6; burst++) begin
+      // A burst that would come near a stall is drawn again, judged with
+      // both lanes taking a key every cycle from the same edge.
+      start_last = arbitration_last;
+      for (int attempt = 0; attempt < 20; attempt++) begin
+        busy = bench_random::random_range(0, 7);
+        for (int side = 0; side < 2; side++) begin
+          model_bank[side].delete();
+          model_accept[side].delete();
+          for (int k = 0; k < 32; k++) begin
+            model_bank[side].push_back(bench_random::chance(30) ? busy : bench_random::random_range(0, 7));
+            model_accept[side].push_back(longint'(k));
+          end
+        end
+        arbitration_last = start_last;
+        model_two_lanes(first_lane, second_lane);
+        arbitration_last = start_last;
+        if (model_occupancy <= 9) break;
+      end
+
+      for (int side = 0; side < 2; side++) begin
+        recorded[lanes[side]].delete();
+        recorded_accept[lanes[side]].delete();
+        recorded_edge[lanes[side]].delete();
+        foreach (model_bank[side][k]) begin
+          bank = model_bank[side][k];
+          lane_list[lanes[side]].push_back(bank_keys[bank][bench_random::random_range(0, bank_keys[bank].size() - 1)]);
+        end
+      end
+      record_results = 1'b1;
+      for (int side = 0; side < 2; side++) set_source(lanes[side], SOURCE_LIST, 100);
+      while (lane_list[first_lane].size() + lane_list[second_lane].size() != 0) @(negedge clk);
+      drain();
+      record_results = 1'b0;
+
+      for (int side = 0; side < 2; side++) begin
+        if (recorded_edge[lanes[side]].size() != model_bank[side].size()) begin
+          report::fail($sformatf("lane %0d: %0d of %0d results recorded", lanes[side],
+                         recorded_edge[lanes[side]].size(), model_bank[side].size()));
+          return;
+        end
+        model_accept[side] = recorded_accept[lanes[side]];
+      end
+      model_two_lanes(first_lane, second_lane);
+      if (model_occupancy > 11) report::fail($sformatf("lane pair %0d and %0d: the burst fills a return buffer to %0d entries, where the leaf stalls",
+                                                     first_lane, second_lane, model_occupancy));
+      for (int side = 0; side < 2; side++) begin
+        misses = 0;
+        foreach (model_edge[side][k]) begin
+          if (recorded_edge[lanes[side]][k] != model_edge[side][k]) begin
+            if (misses == 0) begin
+              report::fail($sformatf("lane %0d: key %0d of the burst on bank %0d, accepted at edge %0d, gave its result at edge %0d, the arbitration gives %0d",
+                             lanes[side], k, model_bank[side][k], model_accept[side][k],
+                             recorded_edge[lanes[side]][k], model_edge[side][k]));
+            end
+            misses++;
+          end
+        end
+        if (misses > 1) $display("lane %0d: %0d results of the burst off their modelled edge", lanes[side], misses);
+        conflicts[side] += model_conflicts[side];
+      end
+    end
+
+    read_counters();
+    for (int side = 0; side < 2; side++) begin
+      if (counter_value[lanes[side]][COUNT_CONFLICTS] !== 32'(conflicts[side]))
+        report::fail($sformatf("LANE%0d_CONFLICTS reads %0d, the arbitration gives %0d", lanes[side],
+                       counter_value[lanes[side]][COUNT_CONFLICTS], conflicts[side]));
+    end
+    $display("arbitration of lanes %0d and %0d: %0d and %0d conflict cycles", first_lane, second_lane,
+             conflicts[0], conflicts[1]);
+    check_counters(1'b0, 1'b0, 1'b0);
   endtask
 
   task automatic run_directed();
