@@ -42,8 +42,8 @@ signoff-sabzevar_lpm: signoff-lpm_leaf $(BUILD)/sabzevar_lpm/final.def $(BUILD)/
 signoff: signoff-sabzevar_lpm
 	$(MAKE) own-checks
 
-# Continuous integration: the design and testbench checks of every level,
-# with the mutants at the top, the lane's flow through placement with its
+# Continuous integration: the design, testbench, mutant and coverage checks
+# of every level, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
 # constraint checks of every level on its placed design, the top with the
 # partitions' placed views
@@ -55,9 +55,9 @@ CI_OUT := $(BUILD)/ci
 ci: ci-function ci-lane ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants --out $(CI_OUT)/sabzevar_lpm
-	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/lpm_lane
-	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/lpm_leaf
+	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
+	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
+	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 
 ci-lane: place-lpm_lane
 	$(MAKE) floorplan-check-lpm_lane
