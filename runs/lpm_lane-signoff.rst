@@ -2,11 +2,11 @@ Lane sign-off on the routed layout
 ==================================
 
 The lane was routed by ``make gds-lpm_lane`` and signed off whole by
-``signoff run signoff/lpm_lane.toml --record`` (4 min 15 s).
-The verdict is FAIL. Every layout, timing, electrical, drop and deck
-check passes. Two items fail on causes outside the layout, and the rest
-of the failing items were the stale pending rows written before any level
-was routed, which are now narrowed to the levels that still need them.
+``signoff run signoff/lpm_lane.toml --record`` (5 min 5 s). The verdict is
+FAIL. Every layout, timing, electrical, drop and deck check passes. Two
+items fail on causes outside the layout, and the other failing items were
+the pending rows written before any level was routed, which now name only
+the levels that still need them.
 
 Results
 -------
@@ -16,32 +16,35 @@ Figure                         Value
 ============================== ============================================
 Cells placed (taps, fill out)  7,853 (4,839 logic cells from synthesis)
 Utilization                    54.0% of a 20,744 um2 core
-Setup slack, func, SS          +61.3 ps (``out_kind[0]`` register to port)
+Setup slack, func, SS          +62.8 ps (``out_index[8]`` register to port)
 Hold slack, func, FF           +8.2 ps
-Clock latency, skew            208 ps, 17 ps; port registers within 12 ps
+Clock latency, skew            210 ps, 19 ps; port registers within 12 ps
                                of their mean (limit 47 ps)
-Clock slew at registers, TT    19.6 ps (limit 60)
-IR drop, VSS                   0.286% (limit 0.3%)
+Clock slew at registers, TT    19.8 ps (limit 60)
+IR drop, VSS                   0.266% (limit 0.3%)
 Router and deck                0 router violations, 0 DRC rules beyond the
-                               stock blocks' (17,869 stock markers)
+                               stock blocks' (17,976 stock markers)
+Global route overflow          0
 SLVT share                     0.2% of the logic cells
+Wire                           114 mm, 71,000 vias
 ============================== ============================================
 
 From the report::
 
-  slack output_setup/func/SS pass 0.061338 ns (at least 0), out_kind[0]$_SDFF_PP0_/QN to out_kind[0]
-  clocks port_skew/func/SS/clk pass 0.011912 ns (at most 0.04715), out_tag[3]$_DFF_P_/CLK at 0.1962, mean 0.2081
-  ir drop/VSS pass 0.286 % (at most 0.3), 2 mV at clkbuf_leaf_7__02296_ (128.682, 5.4)
-  routing opens pass 0 of 9423 signal nets open
+  slack output_setup/func/SS 0.062794 ns (at least 0), out_index[8]$_DFF_P_/QN to out_index[8]
+  slack hold/func/SS 0.02978 ns (at least 0), u_level1.index_b[4]$_DFF_P_/QN to u_level1.leaf_base_c[1]$_DFF_P_/SI
+  ir drop/VSS 0.26571 % (at most 0.3), 1.86 mV at clkbuf_leaf_7__02296_ (128.682, 5.4)
+  routing opens 0 of 9423 signal nets open
 
 Failing items
 -------------
 
-``gatesim`` fails in all 20 gate-level runs from seed 3 on, on the
-synthesized netlist as on the routed one, at the assertion on line 111 of
-``lpm_update_engine.sv`` at time 0. The update engine is top-level RTL, so
-the lane's netlists are not its cause. It is for the testbench and RTL
-owners.
+``gatesim`` fails in every gate-level run from seed 3 on, on the
+synthesized netlist as on the routed one, at an assertion of
+``lpm_update_engine.sv`` (line 144 in this revision, 111 in the one
+before). The update engine is top-level RTL, the lane's netlists are proved
+equal to their RTL, and the synthesized netlist fails alike, so the layout
+is not its cause.
 
 ``structure`` fails on two unread inputs, ``upd_index[9]`` and
 ``upd_index[10]``. The lane's RTL does not read them, and the configuration
@@ -61,9 +64,14 @@ figures above.
 Run          VDD drop     VSS drop     Grid and SRAM clock buffer
 ============ ============ ============ ====================================
 first        0.514%       0.511%       straps at 5.4 um, BUFx12f
-second       passed       0.312%       straps at 2.7 um, BUFx12f
+second       under 0.3%   0.312%       straps at 2.7 um, BUFx12f
 third        0.25%        0.286%       straps at 2.7 um, BUFx4
+last         0.25%        0.266%       as the third, routes from M2
 ============ ============ ============ ====================================
+
+The last run also routes from M2 up, as the other levels do, after the
+leaf's first run showed one ``V0.M1.AUX.3`` marker where an M1 routing
+patch widened a cell's M1 around its V0.
 
 A first run also failed ``port_buffers`` on ``upd_data[142]``: setup repair
 in the placement stages had split the port's net. The stages after the
