@@ -2,11 +2,13 @@ Lane sign-off on the routed layout
 ==================================
 
 The lane was routed by ``make gds-lpm_lane`` and signed off whole by
-``signoff run signoff/lpm_lane.toml --record`` (5 min 5 s). The verdict is
-FAIL. Every layout, timing, electrical, drop and deck check passes. Two
-items fail on causes outside the layout, and the other failing items were
-the pending rows written before any level was routed, which now name only
-the levels that still need them.
+``signoff run signoff/lpm_lane.toml --record`` four times as the RTL's
+assertions and the testbench changed (4 min 30 s for the last). The last
+verdict is FAIL on one item: 26 checks pass, every layout, timing,
+electrical, drop and deck check among them, and ``gatesim`` fails the
+scan test on the routed netlist. The run before it, with the testbench of
+an hour earlier, failed on nothing but the pending rows written before
+any level was routed, which are now gone.
 
 Results
 -------
@@ -39,16 +41,22 @@ From the report::
 Failing items
 -------------
 
-``gatesim`` fails in every gate-level run from seed 3 on, on the
-synthesized netlist as on the routed one, at an assertion of
-``lpm_update_engine.sv`` (line 144 in this revision, 111 in the one
-before). The update engine is top-level RTL, the lane's netlists are proved
-equal to their RTL, and the synthesized netlist fails alike, so the layout
-is not its cause.
+``gatesim`` fails ``test=scan`` on the routed netlist (seeds 1, 2, 3 and
+ones), since the testbench change that models the two-lane leaf
+arbitration: after the shift, lane 2 misses keys that hit before it. The
+synthesized netlist has no scan chains, so its shift changes nothing,
+while the routed one's stitched chains load random state. The test
+releases ``scan_en`` four cycles before it pulses the resets, and a random
+write in the table update path can reach the SRAMs in those cycles. The
+routed netlist is proved equal to the RTL with ``scan_en`` at 0, and the
+leaf fails the same test the same way. Whether the test or the write path
+should change is for the RTL and testbench owners.
 
-``structure`` fails on two unread inputs, ``upd_index[9]`` and
-``upd_index[10]``. The lane's RTL does not read them, and the configuration
-lists no ``[[allow]]`` for them.
+Two earlier failures are gone. ``gatesim`` failed at an assertion of the
+update engine, at time 0 of every run from a random state, until the RTL's
+checks waited for a first reset. ``structure`` listed ``upd_index[9]`` and
+``upd_index[10]``, which only the leaf reads, until the configuration
+allowed them.
 
 Drop
 ----

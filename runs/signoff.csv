@@ -37,16 +37,16 @@ sabzevar_lpm,bench_cycles,58197
 sabzevar_lpm,bench_lookups_per_cycle,4
 sabzevar_lpm,bench_workload_end_ns,54738.3
 sabzevar_lpm,bench_workload_start_ns,51118.1
-sabzevar_lpm,cell_area_um2,1912.97
+sabzevar_lpm,cell_area_um2,1927.18
 sabzevar_lpm,core_area_um2,147198
 sabzevar_lpm,die_area_um2,150625
 sabzevar_lpm,excepted_endpoints,8
 sabzevar_lpm,exceptions,4
-sabzevar_lpm,hold_slack_ns,-0.000149
+sabzevar_lpm,hold_slack_ns,0.001158
 sabzevar_lpm,max_delays_ns,0.943
 sabzevar_lpm,period_ns,0.943
-sabzevar_lpm,power_mw,276.676
+sabzevar_lpm,power_mw,276.702
 sabzevar_lpm,setup_slack_ns,0.025117
 sabzevar_lpm,synth_cells,8219
 sabzevar_lpm,timed_endpoints,11106
-sabzevar_lpm,wire_length_um,194306
+sabzevar_lpm,wire_length_um,194433
