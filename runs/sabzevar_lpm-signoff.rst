@@ -95,8 +95,9 @@ has no ``[[allow]]`` for them.
 ``crossings`` fails ``other/rst_n``: the shift entry names ``axi_rst_n``,
 which the shift constraints time as a synchronous input on ``axi_clk``.
 
-``levels`` waits for whole runs of both partitions that pass. The leaf's
-fails on its testbench (``runs/lpm_leaf-signoff.rst``).
+``levels`` waits for whole runs of both partitions that pass. The lane's
+fails the scan gate-level test alone, and the leaf's also its testbench
+(``runs/lpm_lane-signoff.rst``, ``runs/lpm_leaf-signoff.rst``).
 
 Not checked
 -----------
