@@ -69,9 +69,14 @@ reason = "scan flops are swapped in and stitched after placement; the RTL ties s
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "axi_rst_n"]
+from = ["rst_n"]
 modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the tester drives each domain's reset from its port"
+reason = "scan_mode bypasses the reset synchronizer, so the tester drives the core reset from its port; the shift constraints time axi_rst_n as a synchronous input"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is ignored, as the interface states"
 
 [[crossing]]
 scheme = "reset"

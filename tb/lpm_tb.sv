@@ -603,8 +603,8 @@ module lpm_tb;
   int     period_ps = 943;
   longint edge_count = 0;
 
-  // The model follows the interface document: the internal reset starts two
-  // edges after the port falls and ends two edges after it rises. The
+  // The model follows the interface document: the internal reset starts
+  // three edges after the port falls and ends three edges after it rises. The
   // "acted" flags are set when the last edge was taken with the reset on.
   // With scan_mode high a low port acts at once, bypassing the synchronizer.
   logic [1:0] core_sync = 2'b11;
@@ -624,12 +624,12 @@ module lpm_tb;
       axi_clk = ~axi_clk;
       edge_count++;
       report::cycle = edge_count;
-      if (!core_sync[1] && !core_reset_acted) core_reset_episode++;
+      if ((!core_sync[1] || (scan_mode && !rst_n)) && !core_reset_acted) core_reset_episode++;
       core_reset_acted = !core_sync[1] || (scan_mode && !rst_n);
       if (core_reset_acted) core_reset_last = edge_count;
       core_sync = {core_sync[0], rst_n};
       if (axi_clk) begin
-        if (!axi_sync[1] && !axi_reset_acted) axi_reset_episode++;
+        if ((!axi_sync[1] || (scan_mode && !axi_rst_n)) && !axi_reset_acted) axi_reset_episode++;
         axi_reset_acted = !axi_sync[1] || (scan_mode && !axi_rst_n);
         axi_sync = {axi_sync[0], axi_rst_n};
       end
@@ -3187,20 +3187,26 @@ module lpm_tb;
     // shift with random chain data, in the middle of traffic
     checks_suspended = 1'b1;
     @(negedge clk);
-    scan_en = 1'b1;
+    scan_mode = 1'b1;
+    scan_en   = 1'b1;
     for (int i = 0; i < 80; i++) begin
       scan_in = 12'(bench_random::random32());
       @(negedge clk);
     end
+
+    // Leave shift as the tester does: both resets go low in scan mode before
+    // scan_en falls, so that no register runs from the shifted state, and
+    // scan mode ends while they are still held.
+    rst_n     = 1'b0;
+    axi_rst_n = 1'b0;
+    cycles(2);
     scan_en = 1'b0;
     scan_in = '0;
     cycles(4);
-
-    // both domains were shifted, so both are reset
-    fork
-      pulse_core_reset(6);
-      pulse_axi_reset(4);
-    join
+    scan_mode = 1'b0;
+    cycles(8);
+    rst_n     = 1'b1;
+    axi_rst_n = 1'b1;
     wait_core_reset_done();
     wait_axi_reset_done();
     flush_core();
