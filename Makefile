@@ -29,18 +29,22 @@ $(foreach level,$(LEVELS),$(eval early-$(level): $(BUILD)/$(level)/synth.v ; \
 early: $(addprefix early-,$(LEVELS))
 
 # Whole sign-off, one level at a time: the partitions first, since the top
-# is timed through their views
+# is timed through their views and its levels check reads their runs. A
+# failing level does not stop the others; make signoff fails at the end.
 signoff-lpm_lane: $(BUILD)/lpm_lane/final.def $(BUILD)/lpm_lane/final.gds
 	$(SIGNOFF) run signoff/lpm_lane.toml
 
-signoff-lpm_leaf: signoff-lpm_lane $(BUILD)/lpm_leaf/final.def $(BUILD)/lpm_leaf/final.gds
+signoff-lpm_leaf: $(BUILD)/lpm_leaf/final.def $(BUILD)/lpm_leaf/final.gds
 	$(SIGNOFF) run signoff/lpm_leaf.toml
 
-signoff-sabzevar_lpm: signoff-lpm_leaf $(BUILD)/sabzevar_lpm/final.def $(BUILD)/sabzevar_lpm/final.gds
+signoff-sabzevar_lpm: $(BUILD)/sabzevar_lpm/final.def $(BUILD)/sabzevar_lpm/final.gds
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml
 
-signoff: signoff-sabzevar_lpm
-	$(MAKE) own-checks
+signoff:
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
 # of every level, the lane's flow through placement with its
