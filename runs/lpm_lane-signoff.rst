@@ -1,6 +1,21 @@
 Lane sign-off on the routed layout
 ==================================
 
+Last run: SIGNOFF PASS
+----------------------
+
+After the testbench's scan run was made to leave shift as the tester does
+(both resets low in scan mode before ``scan_en`` falls) and the RTL's checks
+were armed by the first reset, the same routed layout was signed off whole
+again by ``signoff run signoff/lpm_lane.toml --record`` at the RTL freeze.
+The verdict is SIGNOFF PASS with 27 checks passing and nothing pending
+(setup +62.8 ps at SS, hold +8.2 ps at FF, power 53.9 mW, the figures of the
+runs below otherwise unchanged). The earlier runs below are kept as they
+were recorded.
+
+Earlier runs
+------------
+
 The lane was routed by ``make gds-lpm_lane`` and signed off whole by
 ``signoff run signoff/lpm_lane.toml --record`` four times as the RTL's
 assertions and the testbench changed (4 min 30 s for the last). The last

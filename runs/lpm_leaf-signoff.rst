@@ -1,6 +1,21 @@
 Leaf sign-off on the routed layout
 ==================================
 
+Last run: SIGNOFF PASS
+----------------------
+
+After the testbench's scan run was made to leave shift as the tester does
+(both resets low in scan mode before ``scan_en`` falls) and the RTL's checks
+were armed by the first reset, the same routed layout was signed off whole
+again by ``signoff run signoff/lpm_leaf.toml --record`` at the RTL freeze.
+The verdict is SIGNOFF PASS with 27 checks passing and nothing pending
+(setup +35.7 ps at SS, hold +3.9 ps at FF, power 55.9 mW, the figures of the
+runs below otherwise unchanged). The earlier runs below are kept as they
+were recorded.
+
+Earlier runs
+------------
+
 The leaf was routed by ``make gds-lpm_leaf`` from the netlist of the
 return buffers of 14 entries, and signed off whole by ``signoff run
 signoff/lpm_leaf.toml --record`` three times as the testbench and the RTL's
