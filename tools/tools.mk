@@ -138,3 +138,6 @@ synth: $(foreach level,$(TOOL_LEVELS),synth-$(level))
 eqcheck: $(foreach level,$(TOOL_LEVELS),eqcheck-$(level))
 
 FORCE:
+
+# Tool-neutral names of the equivalence rules, for the Makefile and CI
+$(foreach level,$(TOOL_LEVELS),$(eval .PHONY: equivalence-$(level))$(eval equivalence-$(level): eqcheck-$(level)))
