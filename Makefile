@@ -65,7 +65,7 @@ ci-function:
 
 ci-lane: place-lpm_lane
 	$(MAKE) floorplan-check-lpm_lane
-	$(MAKE) eqcheck-lpm_lane EQ_NETLIST_lpm_lane=$(BUILD)/lpm_lane/scan_stitch.v
+	$(MAKE) equivalence-lpm_lane EQ_NETLIST_lpm_lane=$(BUILD)/lpm_lane/scan_stitch.v
 
 ci-early: place-lpm_lane place-lpm_leaf place-sabzevar_lpm
 	$(SIGNOFF) run signoff/lpm_lane.toml --early $(BUILD)/lpm_lane/detail_place.def --out $(CI_OUT)/early/lpm_lane

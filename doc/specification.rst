@@ -251,14 +251,15 @@ has a token there with no waiting request older than it, the four tokens
 retire together, and for a leaf update the write takes its bank for that
 cycle, through the same address register as a grant. Every lookup accepted
 before its lane's token therefore sees the old leaf, every lookup issued
-after the write sees the new one, and one accepted after its lane's token but
-issued before the write may see either. The barrier then raises
+after the write sees the new one, and one accepted after its lane's token
+but issued before the write may see either. The barrier then raises
 ``upd_done`` for one cycle for each set of tokens it retires, so the pulses
 of a clear can follow each other in consecutive cycles. The barrier tracks
 the order of tokens and lookups by one parity bit per waiting lookup, so
 with two or more tokens pending in a lane a younger lookup can delay the
-barrier until it issues. The delay is bounded and never breaks the order. The engine accepts the next commit only after that pulse, so
-the broadcast register never changes under a pending write.
+barrier until it issues. The delay is bounded and never breaks the order.
+The engine accepts the next commit only after that pulse, so the broadcast
+register never changes under a pending write.
 
 A clear queues 256 clear tokens in each lane, for words 0 to 255 in order.
 Each writes zero at its word in every lane macro, and each set of four

@@ -1,6 +1,23 @@
 Top sign-off on the routed layout
 =================================
 
+Last run: SIGNOFF PASS
+----------------------
+
+The top's configuration was then corrected (the AXI addresses' byte-offset
+bits allowed as unread, the shift-mode crossing entry narrowed to rst_n),
+the partitions passed their whole runs, and the top was signed off whole
+again by ``signoff run signoff/sabzevar_lpm.toml --record`` on the same
+routed layout at commit 9b27182, in 19 minutes. The verdict is SIGNOFF PASS
+with 29 checks passing, levels among them, and nothing pending: setup +25.1
+ps at SS, hold +1.2 ps at FF, 11,106 timed endpoints, power 276.7 mW on the
+workload window, IR drop 2.34% of the 2.7% allowed. The run just before it
+failed only on the stale pending row of the levels check, which the run
+reads at its start. The earlier runs below are kept as they were recorded.
+
+Earlier runs
+------------
+
 The top was routed by ``make gds-sabzevar_lpm`` with the partitions as
 blocks (their routed abstracts and one timing view per corner) and signed
 off whole by ``signoff run signoff/sabzevar_lpm.toml --record``, about

@@ -16,6 +16,7 @@ lpm_lane,setup_slack_ns,0.062794
 lpm_lane,synth_cells,4842
 lpm_lane,timed_endpoints,7574
 lpm_lane,wire_length_um,114073
+lpm_leaf,bench_conflict_free_latency_cycles,22
 lpm_leaf,bench_cycles,58197
 lpm_leaf,bench_lookups_per_cycle,4
 lpm_leaf,bench_workload_end_ns,54738.3
