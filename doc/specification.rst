@@ -27,6 +27,25 @@ leaf         lpm_leaf      u_leaf    return buffers, bank arbiters, request and
 The lanes are instantiated without parameter overrides, so one hardened
 lane serves all four.
 
+============ ===================== ======================= ===============
+Level        Synthesized cells     Placed cells, each copy Planned
+============ ===================== ======================= ===============
+lane         4,852                 about 11,100            about 5,000
+leaf         16,581                about 22,300            16,000
+top          8,285                 about 21,400            10,000
+block        about 44,000          about 88,000            114,000 placed
+============ ===================== ======================= ===============
+
+The first plan gave the lane 22,000 cells, which came from an estimate of
+its datapath before the RTL existed. The lane with its function complete
+needs about 5,000: five register stages a level, a 16-bit population count
+per bitmap quarter and the base adders, with the word registers making up
+most of it and the tables held in the macros. We add no logic to reach a
+size, so the lane is planned at about 5,000 cells and the block comes to
+about 88,000 placed cells (taps, scan, clock trees and repair included)
+against the first estimate of 114,000. The leaf's size is set by
+``RETURN_DEPTH``, chosen at 14 to come nearest its 16,000.
+
 Lookup
 ------
 
@@ -342,3 +361,48 @@ channel holding the return buffers and arbiters. The top's own logic lies in
 a north strip (AXI, counters, update engine), a west strip (ingress) and an
 east strip (egress). The outline, the partition sizes and the channels are
 derived in the floorplan scripts from the synthesized cell areas.
+
+Each partition's core is sized for 52% starting utilization (cells of the
+synthesized netlist with their scan flops, against the core area), and the
+top's strips for 25%, at least 10.8 um, because the AXI and update nets
+crowd them. The core margin is 2.16 um, eight rows, at every level. Every
+partition's corner sits on the 48 nm pitch of the M4 and M5 tracks, where
+its pins lie, so a channel comes out up to 48 nm under its target.
+
+Outline revisions
+-----------------
+
+Both revisions are built from the same synthesized netlist of every level.
+The north revision gives up a strip along the north edge for the packet
+buffer to our north. Its height is 92% of the base's height up to the
+core's north edge (448.08 um), rounded down to 2.16 um, which gives up
+39.84 um, 8.8% of the base die. The width, the strips and the west and east
+pins stay as they are, and the north pins keep their order and x positions
+on the new edge. Key and result pins are placed in both revisions within
+the rows that their lane has in both.
+
+To fit the lanes and the leaf into the lower height, the partitions get
+shorter and wider. The channels shrink from 14 um to 10 um, the lane height
+is what is left of the die for four lanes and three channels, and the width
+between the strips is shared between the lane and the leaf so that both
+start at the same utilization, which must stay at or below 56%. The lane
+keeps its macros in pipeline order from west to east, and the leaf its two
+bank columns.
+
+================================= ===================== =====================
+Figure                            Base                  North
+================================= ===================== =====================
+Die                               334.544 x 450.240 um  334.544 x 410.400 um
+Die area                          150,625 um2           137,297 um2
+West, east and north strips       10.8, 10.8, 15.12 um  10.8, 10.8, 15.12 um
+Lane outline                      227.664 x 97.200 um   229.936 x 90.180 um
+Lane starting utilization         52.0%                 55.7%
+Leaf outline                      66.960 x 430.800 um   68.688 x 390.720 um
+Leaf starting utilization         51.8%                 55.6%
+Channels (target)                 13.968 um (14)        9.968 to 9.996 um (10)
+================================= ===================== =====================
+
+The power grid is the same mesh over each outline. The top's M8 and M9
+straps keep their pitch, so the north die has proportionally fewer of
+them, which draws the same current from 92% of the area. Sign-off judges
+the static drop of each revision against the same limits.

@@ -1,7 +1,7 @@
 # Sabzevar-LPM lane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 10000
 
 [[timing.clock]]
 name = ["*"]
@@ -25,3 +25,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeram_256x128 = 2.5
 macro_mw.fakeram7_256x34 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 22240

@@ -67,3 +67,7 @@ min = 3.5
 [[goal]]
 figure = "bench_conflict_free_latency_cycles"
 max = 23
+
+[[goal]]
+figure = "die_area_um2"
+max = 151400
