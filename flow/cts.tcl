@@ -4,46 +4,19 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage detail_place
 
-# Partitions onto the routing grid
-# The floorplan stacks the partitions with 14 um channels, which leaves some
-# of them off the 48 nm pitch of the M4 and M5 tracks, and the router then
-# finds no access to their pins. Each is moved to the nearest grid point, at
-# most 24 nm, well inside its placement halo, before any clock or signal
-# wire exists.
+# Partitions on the routing grid
+# The floorplan puts every partition on the 48 nm pitch of the M4 and M5
+# tracks, where the router finds its pins; one off it stops the flow here,
+# before any clock or signal wire exists.
 set pitch [dbu $partition_pin_pitch]
-set moved 0
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ni $partition_views} {
     continue
   }
   lassign [$inst getLocation] x y
-  set snapped_x [expr {round(double($x) / $pitch) * $pitch}]
-  set snapped_y [expr {round(double($y) / $pitch) * $pitch}]
-  if {$snapped_x != $x || $snapped_y != $y} {
-    $inst setPlacementStatus PLACED
-    $inst setLocation $snapped_x $snapped_y
-    $inst setPlacementStatus FIRM
-    puts [format "partition: %s moved by %.3f %.3f um onto the track grid" [inst_name $inst] \
-      [microns [expr {$snapped_x - $x}]] [microns [expr {$snapped_y - $y}]]]
-    incr moved
-  }
-}
-
-# The grid's via stacks onto the moved partitions' supply pins are laid
-# again, with the halo less the largest move, so that it clears the rows
-if {$moved > 0} {
-  set macro_halo_x [expr {$macro_halo_x - $partition_pin_pitch / 2}]
-  set macro_halo_y [expr {$macro_halo_y - $partition_pin_pitch / 2}]
-  add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
-  add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
-  set_voltage_domain -name CORE -power VDD -ground VSS
-  suppress_message PDN 110
-  source $flow_dir/grid_$grid_kind.tcl
-  pdngen -ripup
-  pdngen
-  global_connect
-  foreach net {VDD VSS} {
-    check_power_grid -net $net
+  if {$x % $pitch != 0 || $y % $pitch != 0} {
+    fail [format "partition %s at %.3f %.3f um is off the %.3f um track grid" [inst_name $inst] \
+      [microns $x] [microns $y] $partition_pin_pitch]
   }
 }
 

@@ -80,7 +80,9 @@ proc level_outline {cell_area macro_area} {
     source $build_root/lpm_leaf/outline.tcl
     set leaf_area [expr {$outline_cell_area + $outline_macro_area}]
     set leaf_margin [lindex $outline_core 0]
-    set north_die_height [snap_down [expr {(1.0 - $north_share) * $die_height}] 2.16]
+    # The share is taken of the height up to the core's north edge, which
+    # gives up a little more than 8% of the die
+    set north_die_height [snap_down [expr {(1.0 - $north_share) * ($die_height - $core_margin)}] 2.16]
     set north_channel $partition_channel_north
     set north_lane_height [snap_down [expr {($north_die_height - 2 * $core_margin - $north_strip - 3 * $north_channel) / 4.0}] 0.54]
     set north_lane_height [expr {$north_lane_height + 2 * $lane_margin}]
@@ -116,20 +118,33 @@ proc level_outline {cell_area macro_area} {
   return [dict create die [list 0 0 $die_width $die_height] core $core figures $figures]
 }
 
-# South-west corner of each partition
+# South-west corner of each partition, on the 48 nm pitch of the M4 and M5
+# tracks, so that the router reaches the partitions' pins where their views
+# put them. The lanes stand on the lowest grid point at or above the core's
+# south edge and each one above the lane below it on the highest grid point
+# that keeps their channel at or below the target; the leaf likewise east of
+# the lanes.
 proc partition_places {outline} {
-  global lane_instances leaf_instance
+  global lane_instances leaf_instance partition_pin_pitch
   set core [dict get $outline core]
   set figures [dict get $outline figures]
-  set x [expr {[lindex $core 0] + [dict get $figures west_strip]}]
-  set y [lindex $core 1]
-  set pitch [expr {[dict get $figures lane_height] + [dict get $figures channel]}]
+  set grid $partition_pin_pitch
+  set lane_height [dict get $figures lane_height]
+  set channel [dict get $figures channel]
+  set x [snap_up [expr {[lindex $core 0] + [dict get $figures west_strip]}] $grid]
+  set y [snap_up [lindex $core 1] $grid]
+  set rows [list $y]
+  for {set lane 2} {$lane >= 0} {incr lane -1} {
+    set y [snap_down [expr {$y + $lane_height + $channel}] $grid]
+    lappend rows $y
+  }
   set places {}
   foreach name $lane_instances {
     set lane [scan $name {u_lane%d}]
-    lappend places $name [list $x [expr {$y + (3 - $lane) * $pitch}]]
+    lappend places $name [list $x [lindex $rows [expr {3 - $lane}]]]
   }
-  lappend places $leaf_instance [list [expr {$x + [dict get $figures lane_width] + [dict get $figures channel]}] $y]
+  set leaf_x [snap_down [expr {$x + [dict get $figures lane_width] + $channel}] $grid]
+  lappend places $leaf_instance [list $leaf_x [lindex $rows 0]]
   return $places
 }
 
@@ -214,7 +229,7 @@ proc port_names {pattern} {
 # vertical bands over the whole die, and the channels kept free of the
 # top's logic
 proc level_obstructions {outline} {
-  global noc_band_period noc_share
+  global noc_band_period noc_share leaf_instance
   set layer [[[ord::get_db] getTech] findLayer M7]
   set die [dict get $outline die]
   set width [expr {$noc_band_period * $noc_share}]
@@ -236,10 +251,12 @@ proc level_obstructions {outline} {
   set channels {}
   foreach lane {1 2 3} {
     lassign [dict get $places u_lane$lane] x y
-    lappend channels [list $x [expr {$y + $lane_height}] [expr {$x + $lane_width}] [expr {$y + $lane_height + $channel}]]
+    set above [lindex [dict get $places u_lane[expr {$lane - 1}]] 1]
+    lappend channels [list $x [expr {$y + $lane_height}] [expr {$x + $lane_width}] $above]
   }
   lassign [dict get $places u_lane3] x y
-  lappend channels [list [expr {$x + $lane_width}] $y [expr {$x + $lane_width + $channel}] [expr {$y + [dict get $figures leaf_height]}]]
+  set leaf_x [lindex [dict get $places $leaf_instance] 0]
+  lappend channels [list [expr {$x + $lane_width}] $y $leaf_x [expr {$y + [dict get $figures leaf_height]}]]
   foreach box $channels {
     set blockage [odb::dbBlockage_create [block] {*}[lmap value $box {dbu $value}]]
     $blockage setSoft

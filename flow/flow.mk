@@ -36,7 +36,9 @@ flow_netlist = $(or $(NETLIST_$(1)),$(BUILD)/$(1)/synth.v)
 # The layout tool's own options, kept with the tool's files
 LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
-FLOW_COMMON := flow/flow.mk flow/common.tcl
+# The stamps hold each session's environment and command line, so that an
+# edit to this file elsewhere than in a stage's own recipe redoes nothing
+FLOW_COMMON := flow/common.tcl
 
 # Inputs of each level's floorplan beyond its netlist and settings
 flow_floorplan_inputs_lpm_lane = flow/floorplan_lane.tcl
@@ -76,7 +78,7 @@ endef
 define flow_stage_rule
 $(call flow_dir,$(1))/$(2).inputs: $(if $(3),$(call flow_dir,$(1))/$(3).odb,$(call flow_netlist,$(1))) \
     $(call flow_stage_inputs_$(2),$(1)) flow/$(2).tcl flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
-	$$(call flow_stamp,THREADS=$(FLOW_THREADS) NORTH=$(NORTH))
+	$$(call flow_stamp,$(call flow_env,$(1)) $(PNR) -threads $(FLOW_THREADS) flow/$(2).tcl)
 
 $(call flow_dir,$(1))/$(2).odb: $(call flow_dir,$(1))/$(2).inputs
 	$(call flow_env,$(1)) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \
@@ -104,12 +106,23 @@ $(foreach level,$(FLOW_LEVELS),\
 $(foreach level,$(FLOW_LEVELS),$(call flow_dir,$(level))/outline.tcl): %/outline.tcl: %/floorplan.odb
 	@test -f $@
 
+# The north revision's floorplans start from the base revision's outlines
+# and top pins, which a make of the base revision builds
+ifeq ($(NORTH),1)
+$(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/outline.tcl) $(BUILD)/sabzevar_lpm/pins.tcl: base-floorplans
+	@test -f $@
+
+.PHONY: base-floorplans
+base-floorplans:
+	$(MAKE) --no-print-directory NORTH=0 $(foreach level,$(FLOW_LEVELS),$(BUILD)/$(level)/floorplan.odb)
+endif
+
 # Partition views for the top, from the routed database: abstract and one
 # timing view per corner, each corner in a session of its own
 define flow_view_rules
 $(call flow_dir,$(1))/views.inputs: $(call flow_dir,$(1))/final.odb flow/views.tcl \
     flow/$(1).tcl constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
-	$$(call flow_stamp,NORTH=$(NORTH))
+	$$(call flow_stamp,$(call flow_env,$(1)) $(PNR) -threads $(FLOW_THREADS) flow/views.tcl)
 
 $(call flow_dir,$(1))/$(1).lef: $(call flow_dir,$(1))/views.inputs
 	$(call flow_env,$(1)) VIEW=abstract $(PNR) -exit -no_splash -threads $(FLOW_THREADS) \

@@ -69,7 +69,7 @@ set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # Hold ECO on the routed database, in ps
 set eco_hold_margin 10
-set eco_max_ends 300
+set eco_max_ends 400
 set eco_rounds 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_buffer_delay 10
