@@ -31,19 +31,32 @@ early: $(addprefix early-,$(LEVELS))
 # Whole sign-off, one level at a time: the partitions first, since the top
 # is timed through their views and its levels check reads their runs. A
 # failing level does not stop the others; make signoff fails at the end.
-signoff-lpm_lane: $(BUILD)/lpm_lane/final.def $(BUILD)/lpm_lane/final.gds
-	$(SIGNOFF) run signoff/lpm_lane.toml
+# NORTH=1 selects the north revision: its layouts in the levels' -north
+# folders and the sign-off configuration's variant north.
+REVISION := $(if $(filter 1,$(NORTH)),north,base)
+SIGNOFF_VARS := -D variant=$(REVISION) -D suffix=$(FLOW_SUFFIX)
+SIGNOFF_FLAGS ?= --record
 
-signoff-lpm_leaf: $(BUILD)/lpm_leaf/final.def $(BUILD)/lpm_leaf/final.gds
-	$(SIGNOFF) run signoff/lpm_leaf.toml
+$(foreach level,$(LEVELS),$(eval signoff-$(level): $(call flow_dir,$(level))/final.def $(call flow_dir,$(level))/final.gds ; \
+  $(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)))
 
-signoff-sabzevar_lpm: $(BUILD)/sabzevar_lpm/final.def $(BUILD)/sabzevar_lpm/final.gds
-	$(SIGNOFF) run signoff/sabzevar_lpm.toml
+# One revision: every layout first, two stages side by side, then the
+# sign-off of each level, the floorplan checks and the own checks
+.PHONY: signoff-revision
+signoff-revision:
+	$(MAKE) -j2 gds views
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# Both revisions, base first, or the one that NORTH names on the command line
+SIGNOFF_REVISIONS := $(if $(filter command line,$(origin NORTH)),$(NORTH),0 1)
 
 signoff:
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
-	$(MAKE) own-checks || status=1; \
+	for north in $(SIGNOFF_REVISIONS); do $(MAKE) signoff-revision NORTH=$$north || status=1; done; \
 	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
@@ -56,7 +69,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-lane ci-early
 
-ci: ci-function ci-lane ci-early
+ci: ci-function ci-lane ci-early formal
 
 ci-function:
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
@@ -64,7 +77,7 @@ ci-function:
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 
 ci-lane: place-lpm_lane
-	$(MAKE) floorplan-check-lpm_lane
+	$(MAKE) floorplan-check-lpm_lane FLOORPLAN_STAGE=detail_place
 	$(MAKE) equivalence-lpm_lane EQ_NETLIST_lpm_lane=$(BUILD)/lpm_lane/scan_stitch.v
 
 ci-early: place-lpm_lane place-lpm_leaf place-sabzevar_lpm
@@ -73,7 +86,7 @@ ci-early: place-lpm_lane place-lpm_leaf place-sabzevar_lpm
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml --early $(BUILD)/sabzevar_lpm/detail_place.def --out $(CI_OUT)/early/sabzevar_lpm
 
 # Proof that a return buffer never overflows, at the ends and the chosen
-# point of the depth range (outside CI)
+# point of the depth range
 FORMAL_DEPTHS := 8 14 24
 
 .PHONY: formal

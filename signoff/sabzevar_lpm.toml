@@ -1,10 +1,18 @@
+# One configuration serves both outline revisions: -D variant=north -D
+# suffix=-north judges the north revision's layout, built from the same
+# synthesized netlist into the level's -north folder.
 include = "signoff/sabzevar_lpm.limits.toml"
+name = "sabzevar_lpm-$variant"
 design = "design.json"
+
+[vars]
+variant = "base"
+suffix = ""
 
 [files]
 synth = "build/sabzevar_lpm/synth.v"
-def = "build/sabzevar_lpm/final.def"
-gds = "build/sabzevar_lpm/final.gds"
+def = "build/sabzevar_lpm$suffix/final.def"
+gds = "build/sabzevar_lpm$suffix/final.gds"
 
 [[mode]]
 name = "func"
@@ -22,15 +30,17 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "lpm_lane"
-lef = "build/lpm_lane/lpm_lane.lef"
-gds = "build/lpm_lane/final.gds"
-lib = { slow = "build/lpm_lane/lpm_lane_slow.lib", typical = "build/lpm_lane/lpm_lane_typical.lib", fast = "build/lpm_lane/lpm_lane_fast.lib" }
+lef = "build/lpm_lane$suffix/lpm_lane.lef"
+gds = "build/lpm_lane$suffix/final.gds"
+report = "build/signoff/lpm_lane-$variant/report.json"
+lib = { slow = "build/lpm_lane$suffix/lpm_lane_slow.lib", typical = "build/lpm_lane$suffix/lpm_lane_typical.lib", fast = "build/lpm_lane$suffix/lpm_lane_fast.lib" }
 
 [[macro]]
 name = "lpm_leaf"
-lef = "build/lpm_leaf/lpm_leaf.lef"
-gds = "build/lpm_leaf/final.gds"
-lib = { slow = "build/lpm_leaf/lpm_leaf_slow.lib", typical = "build/lpm_leaf/lpm_leaf_typical.lib", fast = "build/lpm_leaf/lpm_leaf_fast.lib" }
+lef = "build/lpm_leaf$suffix/lpm_leaf.lef"
+gds = "build/lpm_leaf$suffix/final.gds"
+report = "build/signoff/lpm_leaf-$variant/report.json"
+lib = { slow = "build/lpm_leaf$suffix/lpm_leaf_slow.lib", typical = "build/lpm_leaf$suffix/lpm_leaf_typical.lib", fast = "build/lpm_leaf$suffix/lpm_leaf_fast.lib" }
 
 [[timing.port]]
 name = ["scan_*"]
