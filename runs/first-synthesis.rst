@@ -2,7 +2,9 @@ First synthesis and the return-buffer depth
 ===========================================
 
 The first synthesis of each level (``make synth``, slow corner, LVT, every
-register kept) gave the counts below. The top is counted without its five
+register kept) gave the counts below, with the RTL as first written: the
+return buffers were then 16 entries deep and still had the write-token
+fault that the next commit fixed. The top is counted without its five
 partition instances.
 
 ============= ======== ====== ============= ========== ===========
@@ -13,13 +15,27 @@ lpm_leaf      19,837   3,935  8             16,000     32,000
 sabzevar_lpm  8,093    1,926  (5 blocks)    10,000     20,000
 ============= ======== ====== ============= ========== ===========
 
-The lane is far below its planned 22,000 cells. Its logic is what the
-function needs: five register stages a level, a 16-bit counter tree per
-bitmap quarter and the base adders, with the word registers dominating. We
-add no logic to reach a size, so the whole block comes to about 47,000
-synthesized cells (lane 4,852 four times, leaf, top) against the plan's
-114,000 placed cells, and the placed count after taps, scan and repair is
-in the placement records.
+The shipped RTL (frozen at 58d8e5d, return buffers 14 deep) synthesizes
+to the counts below, from ``build/LEVEL/cells.txt`` of the current
+synthesis. The leaf's 16,581 is the depth-14 row of the table further
+down, and the top grew by the reset and scan changes made before the
+freeze. The specification now plans the lane at about 5,000 cells.
+
+============= ======== ====== ============= ========== ===========
+Level         Cells    Flops  Macros        Planned    Limit file
+============= ======== ====== ============= ========== ===========
+lpm_lane      4,852    1,389  10            5,000      10,000
+lpm_leaf      16,581   3,408  8             16,000     32,000
+sabzevar_lpm  8,285    1,946  (5 blocks)    10,000     20,000
+============= ======== ====== ============= ========== ===========
+
+The lane is far below the 22,000 cells that the plan first gave it. Its
+logic is what the function needs: five register stages a level, a 16-bit
+counter tree per bitmap quarter and the base adders, with the word
+registers dominating. We add no logic to reach a size, so the whole block
+comes to about 44,000 synthesized cells (lane 4,852 four times, leaf, top)
+and about 88,000 placed cells after taps, scan, the clock trees and repair,
+against the plan's first estimate of 114,000 placed cells.
 
 Depth
 -----
@@ -43,6 +59,6 @@ register policy, so its count is only a guide. Depth 14 lies 581 cells
 above the plan and depth 12 lies 703 below it, so ``RETURN_DEPTH`` is 14.
 The bench's workload run (``+test=workload``, all four lanes, every
 ``resN_ready`` high) accepted 4.000 keys per cycle at both 14 and 16, and
-the conflict-free latency stayed at 22 cycles. The leaf's no-overflow proof
-was run at depths 8, 16 and 24 and not at 14; the bench's back-pressure run
-passes at 14.
+the conflict-free latency stayed at 22 cycles. The return buffer's
+no-overflow proof (``make formal``) is run at depths 8, 14 and 24; the
+record of each proof is in ``runs/formal.rst``.
