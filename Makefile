@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/handoff.mk
 
 LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 

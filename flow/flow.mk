@@ -135,7 +135,10 @@ endef
 
 $(foreach p,$(FLOW_PARTITIONS),$(eval $(call flow_view_rules,$(p))))
 
-# Placed DEF, checks and picture of each level
+# Placed DEF, checks and picture of each level. The floorplan check reads
+# the DEF of FLOORPLAN_STAGE, and in the north revision that of the base too.
+FLOORPLAN_STAGE ?= final
+
 define flow_check_rules
 $(call flow_dir,$(1))/detail_place.def: $(call flow_dir,$(1))/detail_place.odb
 	@test -f $$@
@@ -145,9 +148,9 @@ global-place-$(1): $(call flow_dir,$(1))/scan_stitch.odb
 
 place-$(1): $(call flow_dir,$(1))/detail_place.odb
 
-floorplan-check-$(1): $(call flow_dir,$(1))/detail_place.def scripts/check_floorplan.py
+floorplan-check-$(1): $(call flow_dir,$(1))/$(FLOORPLAN_STAGE).def scripts/check_floorplan.py
 	$(PYTHON) scripts/check_floorplan.py --level $(1) --north $(NORTH) --build $(BUILD) \
-	  $(call flow_dir,$(1))/detail_place.def
+	  --base-def $(BUILD)/$(1)/$(FLOORPLAN_STAGE).def $(call flow_dir,$(1))/$(FLOORPLAN_STAGE).def
 
 image-$(1): $(call flow_dir,$(1))/detail_place.def flow/image.tcl
 	mkdir -p doc/images

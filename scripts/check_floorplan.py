@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
 """Holds a placed level to the floorplan and scan targets of the specification.
 
-Reads the placed DEF, the level's flow settings, the kit's and the partitions'
-LEF views and the synthesized netlist, prints every check with its figures,
-and exits with 1 if one of them misses.
+Reads the placed or routed DEF, the level's flow settings, the kit's and the
+partitions' LEF views and the synthesized netlist, and in the north revision
+the base revision's DEF, prints every check with its figures, and exits with 1
+if one of them misses.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -86,26 +88,46 @@ def read_lef(path, masters):
 
 
 # DEF
-def read_def(path):
+# Pin shapes are turned by the pin's orientation, as OpenDB does
+PIN_TURNS = {"N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+             "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, 1, 1, 0), "FE": (0, -1, -1, 0)}
+
+
+def pin_boxes(entry):
+    boxes = []
+    for port in entry.split("+ PORT"):
+        place = re.search(r"\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", port)
+        if place is None:
+            continue
+        x, y = int(place.group(1)), int(place.group(2))
+        a, b, c, d = PIN_TURNS[place.group(3)]
+        for layer, *rect in re.findall(r"\+ LAYER (\w+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", port):
+            x1, y1, x2, y2 = (int(v) for v in rect)
+            corners = [(a * px + b * py, c * px + d * py) for px, py in ((x1, y1), (x2, y2))]
+            xs = sorted(px for px, _ in corners)
+            ys = sorted(py for _, py in corners)
+            boxes.append((layer, x + xs[0], y + ys[0], x + xs[1], y + ys[1]))
+    return boxes
+
+
+def read_def(path, full=True):
     design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "special": [], "rows": 0}
     with open(path) as file:
         text = file.read()
-    design["units"] = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
-    scale = design["units"]
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-    design["die"] = tuple(int(v) / scale for v in die.groups())
+    if units is None or die is None:
+        raise ValueError(f"{path} has no UNITS or DIEAREA line")
+    design["units"] = float(units.group(1))
+    scale = design["units"]
+    design["die_dbu"] = tuple(int(v) for v in die.groups())
+    design["die"] = tuple(v / scale for v in design["die_dbu"])
     design["rows"] = len(re.findall(r"^ROW ", text, re.M))
 
     def section(name):
         match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
         return match.group(1) if match else ""
 
-    for entry in section("COMPONENTS").split(";"):
-        match = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
-        if match:
-            name, master, x, y, orient = match.groups()
-            design["components"][name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale,
-                                          "orient": orient}
     for entry in section("PINS").split(";"):
         match = re.search(r"- (\S+) \+ NET (\S+)", entry)
         if not match:
@@ -119,7 +141,17 @@ def read_def(path):
             "special": "+ SPECIAL" in entry,
             "layers": [layer[0] for layer in layers],
             "place": (int(places[0][0]) / scale, int(places[0][1]) / scale) if places else None,
+            "boxes": pin_boxes(entry),
         }
+    if not full:
+        return design
+
+    for entry in section("COMPONENTS").split(";"):
+        match = re.search(r"- (\S+) (\S+).*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", entry, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            design["components"][name] = {"master": master, "x": int(x) / scale, "y": int(y) / scale,
+                                          "orient": orient}
     for entry in section("NETS").split(";"):
         match = re.search(r"- (\S+)(.*)", entry, re.S)
         if not match:
@@ -140,6 +172,12 @@ def box_of(component, masters):
     if component["orient"] in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+# Fill and decap cells of the routed DEF count neither as placed area nor
+# as cells of a threshold voltage
+def is_filler(component, masters):
+    return masters[component["master"]]["class"] == "CORE SPACER"
 
 
 def overlaps(a, b):
@@ -175,6 +213,8 @@ def check_utilization(results, level, north, design, masters, core, netlist):
         start += width * height
     placed = 0.0
     for component in design["components"].values():
+        if is_filler(component, masters):
+            continue
         width, height = masters[component["master"]]["size"]
         placed += width * height
     start_share = start / core_area
@@ -344,6 +384,158 @@ def check_orientation(results, level, design, masters, macro_boxes):
                   + (f"; wrong: {wrong[:4]}" if wrong else ""))
 
 
+# North revision against the base
+def plain_name(name):
+    return name.replace("\\", "")
+
+
+def compare_top_pins(base, north):
+    base_pins = signal_pins(base)
+    north_pins = signal_pins(north)
+    top = north["die_dbu"][3]
+    found = {"missing": sorted(set(base_pins) - set(north_pins)),
+             "extra": sorted(set(north_pins) - set(base_pins)),
+             "unplaced": [], "sides": [], "moved": [], "in_strip": [], "north": [],
+             "shifted": [], "off_edge": [], "side_shift": 0, "north_shift": 0}
+    for name in sorted(set(base_pins) & set(north_pins)):
+        before = base_pins[name]
+        after = north_pins[name]
+        if not before["boxes"] or not after["boxes"] or before["place"] is None:
+            found["unplaced"].append(name)
+            continue
+        edge = pin_edge(before["place"], base["die"])
+        if edge in ("west", "east"):
+            found["sides"].append(name)
+            if sorted(before["boxes"]) != sorted(after["boxes"]):
+                found["moved"].append(name)
+                found["side_shift"] = max(found["side_shift"], box_shift(before["boxes"], after["boxes"]))
+            if max(box[4] for box in after["boxes"]) > top:
+                found["in_strip"].append(name)
+        elif edge == "north":
+            found["north"].append(name)
+            shape = sorted((box[0], box[1], box[3], box[4] - box[2]) for box in before["boxes"])
+            if shape != sorted((box[0], box[1], box[3], box[4] - box[2]) for box in after["boxes"]):
+                found["shifted"].append(name)
+                shift = box_shift(before["boxes"], after["boxes"], x_only=True)
+                found["north_shift"] = max(found["north_shift"], shift)
+            if max(box[4] for box in after["boxes"]) != top:
+                found["off_edge"].append(name)
+    found["base_order"] = sorted(found["north"], key=lambda name: (pin_x(base_pins[name]), name))
+    found["north_order"] = sorted(found["north"], key=lambda name: (pin_x(north_pins[name]), name))
+    found["highest_side"] = max((box[4] for name in found["sides"] for box in north_pins[name]["boxes"]), default=0)
+    return found
+
+
+def pin_x(pin):
+    return min(box[1] + box[3] for box in pin["boxes"]) / 2
+
+
+def box_shift(before, after, x_only=False):
+    if len(before) != len(after):
+        return float("inf")
+    shift = 0
+    for one, other in zip(sorted(before), sorted(after)):
+        pairs = zip(one[1:], other[1:])
+        shift = max(shift, max(abs(a - b) for index, (a, b) in enumerate(pairs) if not x_only or index % 2 == 0))
+    return shift
+
+
+def check_north_top(results, base, north, base_outline):
+    units = north["units"]
+    base_width = base["die_dbu"][2] - base["die_dbu"][0]
+    width = north["die_dbu"][2] - north["die_dbu"][0]
+    results.check("die width", width == base_width and base["units"] == units,
+                  f"{width / units:.3f} um, the base's {base_width / units:.3f} um")
+
+    height = (north["die_dbu"][3] - north["die_dbu"][1]) / units
+    if "core" not in base_outline:
+        results.check("die height", False, "the base revision's outline gives no core")
+    else:
+        core_top = float(base_outline["core"].split()[3])
+        limit = (1.0 - NORTH_SHARE) * core_top
+        results.check("die height", height <= limit + 1e-6,
+                      f"{height:.3f} um, {100 * height / core_top:.2f}% of the base's core top of {core_top:.3f} um, "
+                      f"at most {100 * (1.0 - NORTH_SHARE):.0f}% ({limit:.3f} um)")
+
+    found = compare_top_pins(base, north)
+    results.check("pins of both revisions",
+                  not found["missing"] and not found["extra"] and not found["unplaced"],
+                  f"{len(signal_pins(north))} signal pins, {len(found['missing'])} missing and "
+                  f"{len(found['extra'])} added against the base, {len(found['unplaced'])} without a shape"
+                  + (f", such as {(found['missing'] + found['extra'] + found['unplaced'])[:4]}"
+                     if found["missing"] or found["extra"] or found["unplaced"] else ""))
+    results.check("west and east pins kept", found["sides"] and not found["moved"],
+                  f"{len(found['sides'])} pins, {len(found['moved'])} with another layer or box than in the base"
+                  + (f" (up to {found['side_shift'] / units:.3f} um), such as {found['moved'][:4]}"
+                     if found["moved"] else ""))
+    top = north["die_dbu"][3] / units
+    results.check("west and east pins below the strip", found["sides"] and not found["in_strip"],
+                  f"highest pin top {found['highest_side'] / units:.3f} um, {len(found['in_strip'])} pins in the "
+                  f"strip from {top:.3f} to {base['die'][3]:.3f} um"
+                  + (f", such as {found['in_strip'][:4]}" if found["in_strip"] else ""))
+    pairs = enumerate(zip(found["base_order"], found["north_order"]))
+    first = next((index for index, (a, b) in pairs if a != b), None)
+    results.check("north pin order", found["north"] and first is None,
+                  f"{len(found['north'])} north pins from west to east"
+                  + (" in the base's order" if first is None else
+                     f", first out of order at place {first + 1}: {found['north_order'][first]} "
+                     f"where the base has {found['base_order'][first]}"))
+    results.check("north pin x", found["north"] and not found["shifted"],
+                  f"{len(found['north'])} pins, {len(found['shifted'])} with another x, width or layer than in "
+                  f"the base" + (f" (up to {found['north_shift'] / units:.3f} um), such as {found['shifted'][:4]}"
+                                 if found["shifted"] else ""))
+    results.check("north pins on the north edge", found["north"] and not found["off_edge"],
+                  f"{len(found['north']) - len(found['off_edge'])} of {len(found['north'])} pins with their top "
+                  f"on the die's north edge at {top:.3f} um"
+                  + (f"; off it: {found['off_edge'][:4]}" if found["off_edge"] else ""))
+
+
+def lane_macro_order(design, masters, settings):
+    macros = [(component["x"], plain_name(name)) for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")]
+    order = [name for _, name in sorted(macros)]
+    patterns = settings["lane_macro_order"].split()
+    in_pipeline = len(order) == len(patterns) and all(
+        fnmatch.fnmatchcase(name, pattern) for name, pattern in zip(order, patterns))
+    return order, in_pipeline
+
+
+def check_north_lane(results, base, north, masters, settings):
+    base_order, _ = lane_macro_order(base, masters, settings)
+    order, in_pipeline = lane_macro_order(north, masters, settings)
+    results.check("lane macro order", order == base_order and in_pipeline,
+                  f"{len(order)} macros west to east: {', '.join(name.split('.u_macro')[0] for name in order)}"
+                  + ("; the base's order" if order == base_order else
+                     f"; the base has {', '.join(name.split('.u_macro')[0] for name in base_order)}")
+                  + ("" if in_pipeline else "; not the pipeline order of the settings"))
+
+
+def leaf_columns(design, masters):
+    banks = {}
+    for name, component in design["components"].items():
+        match = re.search(r"g_bank\\?\[(\d+)\\?\]", name)
+        if match and masters[component["master"]]["class"].startswith("BLOCK"):
+            banks[int(match.group(1))] = component
+    columns = {}
+    for bank, component in banks.items():
+        columns.setdefault(component["x"], []).append((-component["y"], bank, component["orient"]))
+    return [[(bank, orient) for _, bank, orient in sorted(column)] for _, column in sorted(columns.items())]
+
+
+def check_north_leaf(results, base, north, masters):
+    base_columns = leaf_columns(base, masters)
+    columns = leaf_columns(north, masters)
+
+    def text(columns):
+        return "; ".join(f"column {index + 1} banks " + " ".join(f"{bank} {orient}" for bank, orient in column)
+                         for index, column in enumerate(columns))
+
+    shape = len(columns) == 2 and all(len(column) == 4 for column in columns)
+    results.check("leaf bank columns", shape and columns == base_columns,
+                  f"{len(columns)} columns from west to east, banks north to south: {text(columns)}"
+                  + ("; as in the base" if columns == base_columns else f"; the base has {text(base_columns)}"))
+
+
 def check_layers(results, level, design, settings):
     top_signal = settings["max_routing_layer"]
     limit = "M7" if level == "sabzevar_lpm" else "M6"
@@ -387,7 +579,8 @@ def check_noc_bands(results, design):
 
 
 def check_slvt(results, design, masters):
-    cells = [c for c in design["components"].values() if not masters[c["master"]]["class"].startswith("BLOCK")]
+    cells = [c for c in design["components"].values()
+             if not masters[c["master"]]["class"].startswith("BLOCK") and not is_filler(c, masters)]
     slvt = sum(1 for c in cells if c["master"].endswith("_SL"))
     share = slvt / len(cells) if cells else 0.0
     results.check("SLVT share", share <= SLVT_SHARE, f"{slvt} of {len(cells)} cells, {100 * share:.1f}%, at most 25%")
@@ -462,6 +655,26 @@ def check_scan(results, level, design, masters, settings):
     results.check("scan flops", not plain, f"{len(plain)} flops without scan")
 
 
+def check_north(results, args, design, masters, settings):
+    base_def = args.base_def or os.path.join(args.build, args.level, os.path.basename(args.def_file))
+    print(f"against the base revision: {base_def}")
+    if not os.path.exists(base_def):
+        results.check("base revision", False, f"{base_def} is missing")
+        return
+    if args.level == "sabzevar_lpm":
+        base_outline_path = args.base_outline or os.path.join(os.path.dirname(base_def), "outline.tcl")
+        if not os.path.exists(base_outline_path):
+            results.check("base revision", False, f"{base_outline_path} is missing")
+            return
+        base_outline = {key.replace("outline_", "", 1): value
+                        for key, value in read_settings(base_outline_path).items()}
+        check_north_top(results, read_def(base_def, full=False), design, base_outline)
+    elif args.level == "lpm_lane":
+        check_north_lane(results, read_def(base_def), design, masters, settings)
+    else:
+        check_north_leaf(results, read_def(base_def), design, masters)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -469,6 +682,8 @@ def main():
     parser.add_argument("--north", default="0")
     parser.add_argument("--build", default="build")
     parser.add_argument("--netlist")
+    parser.add_argument("--base-def", help="the base revision's DEF, by default that of the same stage")
+    parser.add_argument("--base-outline", help="the base revision's outline.tcl, by default beside its DEF")
     args = parser.parse_args()
     north = args.north == "1"
     suffix = "-north" if north else ""
@@ -512,6 +727,8 @@ def main():
     check_layers(results, args.level, design, settings)
     check_slvt(results, design, masters)
     check_scan(results, args.level, design, masters, settings)
+    if north:
+        check_north(results, args, design, masters, settings)
     print(f"{args.level}: {results.failed} checks failed")
     return 1 if results.failed else 0
 
