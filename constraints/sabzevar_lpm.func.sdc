@@ -48,6 +48,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
+# A flat session also sees the partitions' registers, whose mean is not the
+# top's. The project's flat timing check names the top's register nearest
+# the top's own mean in flat_port_reference (a pin), so that the budgets count from
+# the same clock arrival as in sign-off.
+if {[info exists ::flat_port_reference]} {
+  set core_outside [list -clock clk -reference_pin [dict get $::flat_port_reference clk]]
+  set axi_outside [list -clock axi_clk -reference_pin [dict get $::flat_port_reference axi_clk]]
+}
+
 # Keys, west edge
 set key_inputs [get_ports {key*_valid key*_addr* key*_tag*}]
 set_input_delay {*}$core_outside -max 380 $key_inputs

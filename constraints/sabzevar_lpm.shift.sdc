@@ -43,6 +43,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
+# A flat session also sees the partitions' registers, whose mean is not the
+# top's. The project's flat timing check names the top's register nearest
+# the top's own mean in flat_port_reference (a pin), so that the budgets count from
+# the same clock arrival as in sign-off.
+if {[info exists ::flat_port_reference]} {
+  set core_outside [list -clock clk -reference_pin [dict get $::flat_port_reference clk]]
+  set axi_outside [list -clock axi_clk -reference_pin [dict get $::flat_port_reference axi_clk]]
+}
+
 # Scan chains
 # Chains 0 to 10 are clocked by clk and chain 11 by axi_clk.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]}]

@@ -1,14 +1,19 @@
 # The project's own checks beside the sign-off command. They read what the
 # flow has built, the routed files once they exist, and build nothing.
+# NORTH=1 checks the north revision's layouts in the levels' -north folders
+# and writes to an output folder of its own.
 
 BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
-CHECK_DIR := $(BUILD)/own_checks
+CHECK_DIR := $(BUILD)/own_checks$(FLOW_SUFFIX)
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
+
+# Layout folders of levels, each as the flow names it for the revision
+check_layouts = $(foreach level,$(1),$(call flow_dir,$(level)))
 
 include tools/checks-tools.mk
 
@@ -31,8 +36,8 @@ scan_clocks_sabzevar_lpm := clk axi_clk
 define scan_check_rule
 .PHONY: check-scan-$(1)
 check-scan-$(1): $(CHECK_CELLS)
-	$(PYTHON) scripts/scan_shift/scan_shift.py --level $(1) --top $(1) --build $(BUILD) \
-	  $(addprefix --netlist-of ,$(scan_levels_$(1))) --cells $(CHECK_CELLS) \
+	$(PYTHON) scripts/scan_shift/scan_shift.py --level $(1) --top $(1) \
+	  $(addprefix --layout-dir ,$(call check_layouts,$(scan_levels_$(1)))) --cells $(CHECK_CELLS) \
 	  $(addprefix --model ,$(CHECK_MODELS)) $(addprefix --clock ,$(scan_clocks_$(1))) \
 	  $(addprefix --hold ,$(scan_holds_$(1))) --work $(CHECK_DIR)/scan/$(1) \
 	  --simulator '$(CHECK_SIM)'
@@ -53,9 +58,9 @@ check-xprop-rtl:
 	  --work $(CHECK_DIR)/xcheck/rtl --simulator '$(CHECK_SIM)'
 
 check-xprop-netlist: $(CHECK_CELLS)
-	$(PYTHON) scripts/xcheck/xcheck.py --label netlist --build $(BUILD) \
+	$(PYTHON) scripts/xcheck/xcheck.py --label netlist \
 	  $(addprefix --file ,$(CHECK_CELLS) $(CHECK_MODELS)) \
-	  $(addprefix --netlist-of ,$(scan_levels_sabzevar_lpm)) \
+	  $(addprefix --layout-dir ,$(call check_layouts,$(scan_levels_sabzevar_lpm))) \
 	  --work $(CHECK_DIR)/xcheck/netlist --simulator '$(CHECK_SIM)'
 
 check-xprop: check-xprop-rtl check-xprop-netlist
@@ -63,8 +68,8 @@ check-xprop: check-xprop-rtl check-xprop-netlist
 # Layout stage that the timing checks read: the routed one once every level
 # has its final database and netlist, else detailed placement for all three.
 # It is decided when the recipe runs, after the flow has written its files.
-check_stage = $$(for level in $(CHECK_LEVELS); do \
-  [ -f $(BUILD)/$$level/final.odb ] && [ -f $(BUILD)/$$level/final.v ] || { echo detail_place; exit 0; }; \
+check_stage = $$(for folder in $(call check_layouts,$(CHECK_LEVELS)); do \
+  [ -f $$folder/final.odb ] && [ -f $$folder/final.v ] || { echo detail_place; exit 0; }; \
   done; echo final)
 check_source = $$([ $$stage = final ] && echo routed || echo placed)
 
@@ -82,9 +87,10 @@ endef
 # Flat timing
 # Routed levels are extracted afresh from their final databases with the
 # kit's rules, so that the parasitics always match the netlists read. The
-# sign-off keeps its own under $(BUILD)/signoff/LEVEL/parasitics.
+# sign-off keeps its own under $(BUILD)/signoff/LEVEL-VARIANT/parasitics.
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
+flat_views = $(foreach partition,$(FLOW_PARTITIONS),$(call flow_dir,$(partition))/$(partition)_slow.lib)
 flat_spefs = $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_DIR)/flat/lpm_lane.spef) \
   u_leaf $(CHECK_DIR)/flat/lpm_leaf.spef - $(CHECK_DIR)/flat/sabzevar_lpm.spef
 
@@ -93,18 +99,21 @@ check-flat:
 	@mkdir -p $(CHECK_DIR)/flat
 	@stage=$(check_stage); source=$(check_source); status=0; \
 	echo "flat: $$source layouts of every level ($$stage)"; \
-	for level in $(CHECK_LEVELS); do \
-	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$$level \
-	    FLAT_BUILD=$(BUILD) FLAT_DB=$(BUILD)/$$level/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$$level.spef,\
-	    $(CHECK_DIR)/flat/$$level.parasitics.log,flat) \
-	done; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$(level) \
+	    FLAT_VIEWS="$(flat_views)" FLAT_DB=$(call flow_dir,$(level))/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$(level).spef,\
+	    $(CHECK_DIR)/flat/$(level).parasitics.log,flat)) \
 	[ $$status -eq 0 ] || { echo "flat timing: FAIL: parasitics"; exit 1; }; \
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
-	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=timing FLAT_SOURCE=$$source \
-	    FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/sabzevar_lpm.$$mode.sdc \
-	    FLAT_NETLISTS="$(foreach level,$(CHECK_LEVELS),$(BUILD)/$(level)/$$stage.v)" \
-	    FLAT_SPEFS="$(flat_spefs)" FLAT_REPORT=$(CHECK_DIR)/flat/$${corner}_$$mode.rpt,\
-	    $(CHECK_DIR)/flat/$${corner}_$$mode.log,flat) \
+	  for step in reference timing; do \
+	    [ $$source = routed ] || [ $$step = timing ] || continue; \
+	    $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=$$step FLAT_SOURCE=$$source \
+	      FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_SDC=constraints/sabzevar_lpm.$$mode.sdc \
+	      FLAT_NETLISTS="$(addsuffix /$$stage.v,$(call check_layouts,$(CHECK_LEVELS)))" \
+	      FLAT_SPEFS="$(flat_spefs)" FLAT_REPORT=$(CHECK_DIR)/flat/$${corner}_$$mode.rpt \
+	      FLAT_REFERENCE=$(CHECK_DIR)/flat/$${corner}_$$mode.reference.tcl,\
+	      $(CHECK_DIR)/flat/$${corner}_$$mode.$$step.log,flat) \
+	  done; \
 	done; done; \
 	if [ $$status -eq 0 ]; then echo "flat timing: PASS"; else echo "flat timing: FAIL"; exit 1; fi
 
@@ -112,21 +121,21 @@ check-flat:
 SLEW_CORNERS := slow typical fast
 SLEW_MODES := func shift
 SLEW_SDC_DIR ?= constraints
+slew_views = $(foreach partition,$(FLOW_PARTITIONS),$(call flow_dir,$(partition))/$(partition)_$$corner.lib)
 
 .PHONY: check-clock-slew
 check-clock-slew:
 	@mkdir -p $(CHECK_DIR)/slew
 	@status=0; echo "slew: SDC from $(SLEW_SDC_DIR)"; \
-	for level in $(CHECK_LEVELS); do \
-	  if [ -f $(BUILD)/$$level/final.odb ]; then stage=final; else stage=detail_place; fi; \
-	  source=$(check_source); echo "slew: $$level from its $$source layout ($$stage)"; \
+	$(foreach level,$(CHECK_LEVELS),\
+	  if [ -f $(call flow_dir,$(level))/final.odb ]; then stage=final; else stage=detail_place; fi; \
+	  source=$(check_source); echo "slew: $(level) from its $$source layout ($$stage)"; \
 	  for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
-	    $(call check_session,scripts/clock_slew.tcl,LEVEL=$$level SLEW_SOURCE=$$source \
-	      SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_BUILD=$(BUILD) SLEW_DB=$(BUILD)/$$level/$$stage.odb \
-	      SLEW_SDC=$(SLEW_SDC_DIR)/$$level.$$mode.sdc SLEW_REPORT=$(CHECK_DIR)/slew/$${level}_$${corner}_$$mode.rpt,\
-	      $(CHECK_DIR)/slew/$${level}_$${corner}_$$mode.log,slew\|clock slew) \
-	  done; done; \
-	done; \
+	    $(call check_session,scripts/clock_slew.tcl,LEVEL=$(level) SLEW_SOURCE=$$source \
+	      SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_VIEWS="$(slew_views)" SLEW_DB=$(call flow_dir,$(level))/$$stage.odb \
+	      SLEW_SDC=$(SLEW_SDC_DIR)/$(level).$$mode.sdc SLEW_REPORT=$(CHECK_DIR)/slew/$(level)_$${corner}_$$mode.rpt,\
+	      $(CHECK_DIR)/slew/$(level)_$${corner}_$$mode.log,slew\|clock slew) \
+	  done; done;) \
 	if [ $$status -eq 0 ]; then echo "clock slew: PASS"; else echo "clock slew: FAIL"; exit 1; fi
 
 # Every check runs even when one before it fails, and the target fails if

@@ -41,8 +41,11 @@ foreach sram {fakeram_256x128 fakeram7_256x34} {
 }
 puts "slew: $lib_corner cell libraries (LVT, SLVT) and the SRAMs' typical views from $lib_dir"
 if {$level eq "sabzevar_lpm"} {
-  foreach partition {lpm_lane lpm_leaf} {
-    read_liberty [need $::env(SLEW_BUILD)/$partition/${partition}_$corner.lib]
+  if {[llength $::env(SLEW_VIEWS)] == 0} {
+    fail "no partition views given"
+  }
+  foreach view $::env(SLEW_VIEWS) {
+    read_liberty [need $view]
   }
 }
 read_db [need $::env(SLEW_DB)]

@@ -43,8 +43,11 @@ if {$step eq "parasitics"} {
   set spef $::env(FLAT_SPEF)
   read_corner SS
   if {$::env(LEVEL) eq "sabzevar_lpm"} {
-    foreach partition {lpm_lane lpm_leaf} {
-      read_liberty [need $::env(FLAT_BUILD)/$partition/${partition}_slow.lib]
+    if {[llength $::env(FLAT_VIEWS)] == 0} {
+      fail "no partition views given"
+    }
+    foreach view $::env(FLAT_VIEWS) {
+      read_liberty [need $view]
     }
   }
   read_db [need $::env(FLAT_DB)]
@@ -65,7 +68,7 @@ if {$step eq "parasitics"} {
   exit 0
 }
 
-if {$step ne "timing"} {
+if {$step ni {reference timing}} {
   fail "unknown step $step"
 }
 
@@ -106,10 +109,62 @@ puts "flat: parasitics of [join $instances {, }] read with -path, and the top's 
 # netlists have no tree, so the clocks stay ideal there.
 if {$source eq "routed"} {
   set ::clock_tree_built 1
+  if {$step eq "timing"} {
+    source [need $::env(FLAT_REFERENCE)]
+    dict for {clock name} $::flat_port_reference {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        fail "reference $name of $clock is not one pin"
+      }
+      dict set ::flat_port_reference $clock $pin
+      puts "flat: $clock budgets count from $name"
+    }
+  }
 }
 read_sdc [need $::env(FLAT_SDC)]
 if {$source eq "routed"} {
   set_propagated_clock [all_clocks]
+}
+
+# Port reference of the top alone
+# Sign-off times the top with the partitions as views, so its port budgets
+# count from the register nearest the mean arrival of the top's own
+# registers. This step finds that register for each clock in the flat
+# session, for the timing step to hand to the constraints.
+if {$step eq "reference"} {
+  set lines {}
+  foreach clock {clk axi_clk} {
+    set found [::clock_arrival::sinks $clock]
+    if {[dict size $found] != 1} {
+      fail "[dict size $found] corners of clock arrivals for $clock, wanted one"
+    }
+    set arrivals {}
+    dict for {pin time} [lindex $found 1] {
+      set name [get_full_name $pin]
+      if {![string match {u_lane[0-3]/*} $name] && ![string match {u_leaf/*} $name]} {
+        dict set arrivals $name $time
+      }
+    }
+    if {[dict size $arrivals] == 0} {
+      fail "no register of the top's own on $clock"
+    }
+    set mean [::clock_arrival::mean $arrivals]
+    set best ""
+    dict for {pin time} $arrivals {
+      set off [expr {abs($time - $mean)}]
+      if {$best eq "" || $off < $best_off || ($off == $best_off && $pin < $best)} {
+        set best $pin
+        set best_off $off
+      }
+    }
+    puts [format "flat: %s reference %s, %d of the top's registers, mean %.1f ps, this one %.1f ps off" \
+      $clock $best [dict size $arrivals] $mean $best_off]
+    lappend lines [list dict set ::flat_port_reference $clock $best]
+  }
+  set file [open $::env(FLAT_REFERENCE) w]
+  puts $file [join $lines \n]
+  close $file
+  exit 0
 }
 
 # Nets without parasitics are listed, such as unread SRAM outputs and ties

@@ -249,12 +249,12 @@ def constant_bits(text, parser):
     return [("'" + digit.lower(), None) for digit in digits]
 
 
-def level_netlist(build, level):
-    """The routed netlist of a level once the flow has written it, the placed one before."""
-    routed = os.path.join(build, level, "final.v")
+def level_netlist(folder):
+    """The routed netlist in a level's layout folder once the flow has written it, the placed one before."""
+    routed = os.path.join(folder, "final.v")
     if os.path.isfile(routed):
         return routed, "routed"
-    return os.path.join(build, level, "detail_place.v"), "placed, not routed yet"
+    return os.path.join(folder, "detail_place.v"), "placed, not routed yet"
 
 
 def read_modules(paths):

@@ -138,9 +138,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--build", required=True)
-    parser.add_argument("--netlist-of", action="append", required=True, metavar="LEVEL",
-                        help="level whose netlist is read, the top first")
+    parser.add_argument("--layout-dir", action="append", required=True, metavar="FOLDER",
+                        help="layout folder of a level whose netlist is read, the top first")
     parser.add_argument("--cells", required=True, help="run-time copy of the cell models")
     parser.add_argument("--model", action="append", default=[], help="macro models")
     parser.add_argument("--clock", action="append", default=[])
@@ -160,8 +159,8 @@ def main():
                 raise CheckError(f"--hold {item} is not PORT=VALUE")
             holds[port] = int(value)
         netlists = []
-        for level in args.netlist_of:
-            path, stage = netlist.level_netlist(args.build, level)
+        for folder in args.layout_dir:
+            path, stage = netlist.level_netlist(folder)
             print(f"scan: netlist {path} ({stage})")
             netlists.append(path)
         for path in netlists + [args.cells] + args.model:

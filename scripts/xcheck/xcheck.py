@@ -37,9 +37,8 @@ def main():
     parser.add_argument("--label", required=True, help="what is simulated, for the verdict")
     parser.add_argument("--design", help="design description whose RTL files are simulated")
     parser.add_argument("--file", action="append", default=[], help="cell or macro model")
-    parser.add_argument("--build", default="build")
-    parser.add_argument("--netlist-of", action="append", default=[], metavar="LEVEL",
-                        help="level whose netlist is simulated")
+    parser.add_argument("--layout-dir", action="append", default=[], metavar="FOLDER",
+                        help="layout folder of a level whose netlist is simulated")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command with {files}, {top}, {work} and {seed} in place of its arguments")
@@ -59,8 +58,8 @@ def main():
         sources += args.file
         for path in args.file:
             print(f"xcheck: reads {path}")
-        for level in args.netlist_of:
-            path, stage = netlist.level_netlist(args.build, level)
+        for folder in args.layout_dir:
+            path, stage = netlist.level_netlist(folder)
             print(f"xcheck: reads {path} ({stage})")
             sources.append(path)
         sources.append(BENCH)
