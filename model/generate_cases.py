@@ -62,6 +62,13 @@ DIRECTED_PREFIXES = [
 
 DIRECTED_ZERO = {prefix("20.13.5.0/24")}
 
+# A level-1 node under 60.0.0.0/12 with children at positions 0 to 49, so
+# that a walk through position 48 or 49 adds three full child quarters of 16.
+# Each child holds one /24 at its own level-2 position, so a walk into the
+# wrong child misses or finds another next hop.
+FULL_QUARTER_BASE = address("60.0.0.0")
+FULL_QUARTER_POSITIONS = range(50)
+
 # hand-picked keys with the level at which each lookup ends and whether it hits
 DIRECTED_KEYS = {
     (0, False): ["0.0.0.0", "0.0.0.1", "30.16.0.0", "127.255.255.255", "100.1.2.3"],
@@ -83,6 +90,8 @@ DIRECTED_LEAF_START = model.LEAVES - 40
 def directed_routes(rng, default_route):
     prefixes = [(CHAIN_BASE & model.prefix_mask(length), length) for length in range(1, 13)]
     prefixes += [prefix(text) for text in DIRECTED_PREFIXES]
+    prefixes += [(FULL_QUARTER_BASE | (position << 14) | ((number + 1) << 8), 24)
+                 for number, position in enumerate(FULL_QUARTER_POSITIONS)]
     if default_route:
         prefixes.append((0, 0))
     return assign_nexthops(rng, prefixes, DIRECTED_ZERO)
@@ -108,6 +117,29 @@ def directed_keys(rng, routes):
         if key not in unique:
             unique.append(key)
     return unique
+
+
+def full_quarter_keys(image, keys, quarter):
+    """Keys that leave a level-1 node through a child above a full child
+    quarter, and that would end elsewhere if that quarter's count lost its
+    top bit and sent them to the child 16 places lower."""
+    found = []
+    for key in keys:
+        entry = image.dpt_entry(key >> 20)
+        if entry >> 14 != model.ENTRY_NODE:
+            continue
+        fields = image.node(1, entry & (model.NODES_PER_LEVEL - 1))
+        children = fields["child_bitmap"]
+        position = model.level_position(1, key)
+        if position < 16 * quarter + 16 or not (children >> position) & 1:
+            continue
+        if (children >> (16 * quarter)) & 0xFFFF != 0xFFFF:
+            continue
+        rank = model.popcount(children & ((2 << position) - 1))
+        wrong = (fields["child_base"] + rank - 1 - 16) % model.NODES_PER_LEVEL
+        if image.walk(2, wrong, key)[:2] != image.lookup(key)[:2]:
+            found.append(key)
+    return found
 
 
 def check_directed(image, stats, keys, default_route):
@@ -137,6 +169,11 @@ def check_directed(image, stats, keys, default_route):
         problems.append("no child or leaf range wraps")
     if not any(result.hit and result.nexthop == 0 for result in map(image.lookup, keys)):
         problems.append("no hit with next hop zero")
+    for quarter in range(3):
+        count = len(full_quarter_keys(image, keys, quarter))
+        if count < 4:
+            problems.append(f"{count} keys pass a level-1 child above a full quarter {quarter}, "
+                            f"at least 4 wanted")
     return problems
 
 

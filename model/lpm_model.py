@@ -221,8 +221,12 @@ class TableImage:
         if kind != ENTRY_NODE:
             return Result(False, 0, None, 0, 0, trace)
 
-        node = entry & (NODES_PER_LEVEL - 1)
-        for level in range(1, LEVELS + 1):
+        return self.walk(1, entry & (NODES_PER_LEVEL - 1), key, trace)
+
+    def walk(self, first_level, node, key, trace=None):
+        """The lookup from a node of the given level down."""
+        trace = [] if trace is None else trace
+        for level in range(first_level, LEVELS + 1):
             fields = self.node(level, node)
             position = level_position(level, key)
             mask = (2 << position) - 1

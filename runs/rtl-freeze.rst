@@ -58,15 +58,36 @@ reset term (the stall register clears at the first reset edge), and leaf
 mutants #12, #94, #96 and #98 (a return write or a leaf write that lands
 only during reset, and result fields while ``rsp_valid`` is low).
 
-Not yet answered by a test and not shown equivalent:
+Lane #25 is level 1's child count of quarter 1 stuck below 16. Bit 14 of the
+flattened ``child_count_c`` is bit 4 of quarter 1, which we first read as
+quarter 2. The directed case now holds a level-1 node under 60.0.0.0/12 with
+children at positions 0 to 49, so a walk through position 48 or 49 adds three
+full quarters of 16, and the case generator fails a case in which fewer than
+four keys pass a child above each full quarter 0 to 2. The directed run
+catches #25 in the default draw.
 
-* Leaf #16: the token-parity bit of return-buffer position 12 of lane 3 is
-  lost on a double issue. Showing it needs lane 3 nearly full of waiting
-  requests when it issues two at once, and then to be the last lane the
-  barrier waits for. A draft pass in ``updates`` did not catch it on two
-  seeds.
-* Lane #25: level 1's child count of quarter 2 stuck below 16. It needs a
-  node with a full quarter 2 and a child above bit 47, which is 17 children,
-  one more than the bench's node ring writes.
+Leaf #16 still survives, and it is not shown equivalent. It loses the token
+parity of the request that moves from position 12 to position 10 of lane 3's
+waiting queue when the lane issues two requests at once, so it needs 13
+waiting requests at a double issue. The buffer stalls its lane at 12 of 14
+entries, and rotating priority serves a waiting lane at least every fourth
+cycle. A cycle model of one buffer reaches 13 at a double issue only when the
+lane has been served on a single bank for several turns and then wins both
+banks in one cycle, the second bank at its first offer. Both arbiters then
+have to refuse the lane for the same cycles, which needs the other lanes to ask
+for both banks in step while lane 3 asks for one, and the two rotations then
+have different lengths and drift apart. None of the 12 runs reaches that
+state (lane 3 issues two at once up to 532 times in a run, never with
+position 12 valid), nor did 1,600 traffic variants of a directed pass that
+holds a leaf write behind a full lane 3.
 
-Both are listed as weaknesses of the bench; the bars pass without them.
+========== =============== =============== ==========================
+Level      Mutants, before Mutants, after  Caught by
+========== =============== =============== ==========================
+lpm_lane   28 of 30        29 of 30        #25 by ``+test=directed``
+lpm_leaf   28 of 30        28 of 30        #16 survives
+top        27 of 30        27 of 30
+========== =============== =============== ==========================
+
+The control draws are unchanged (lane 19 of 20, leaf 17 of 20, top 20 of 20),
+and the top's bench and coverage pass (lines 100%, branches 99.5%).
