@@ -295,3 +295,30 @@ proc bounded_endpoint {name} {
   set slack [get_property $pin slack_max]
   return [expr {[string is double -strict $slack] && abs($slack) < 1e20}]
 }
+
+# Routed parasitics
+# The layout tool's own extraction leaves out coupling capacitance and via
+# resistance, and read the top's clock trunks up to 22 ps faster than
+# sign-off, which hid hold misses and port-register skew from the ECO.
+# OpenROAD extracts the database as it stands, and the session reads the
+# result for both corners, which share one set of rules.
+proc extract_routed {} {
+  global build_dir tech_lef cell_lefs lef_dir sram_masters partition_views
+  set lefs [list $tech_lef {*}$cell_lefs]
+  foreach sram $sram_masters {
+    lappend lefs $lef_dir/$sram.lef
+  }
+  foreach partition $partition_views {
+    lappend lefs [level_dir $partition]/$partition.lef
+  }
+  set stem $build_dir/extract_[pid]
+  write_def $stem.def
+  file delete -force $stem.spef
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$stem.def EXTRACT_SPEF=$stem.spef \
+      $::env(OPENROAD) -no_splash -no_init -threads 1 -exit $::flow_dir/extract.tcl > $stem.log 2>@1} message] ||
+      ![file isfile $stem.spef]} {
+    fail "extraction failed, see $stem.log: $message"
+  }
+  read_spef $stem.spef
+  file delete $stem.def $stem.spef $stem.log
+}

@@ -16,7 +16,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # worst slack of each
 proc hold_misses {} {
   global eco_hold_margin platform_dir
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   set ends [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack \
@@ -56,7 +56,7 @@ proc slow_clock_arrival {pin} {
 }
 
 if {$eco_mode eq "func"} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_routed
   set delayed 0
   global_route -start_incremental
   foreach {clock spread} $clock_leaf_spread {

@@ -34,7 +34,7 @@ set violations [regexp -all -line {^\s*violation type} [read $file]]
 close $file
 puts "router check: $violations violations"
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 report_corner_timing final none
 report_clock_skew > $build_dir/final.skew.rpt
 report_design_area

@@ -38,7 +38,7 @@ LAYOUT_HOOKS ?= tools/layout_hooks.tcl
 
 # The stamps hold each session's environment and command line, so that an
 # edit to this file elsewhere than in a stage's own recipe redoes nothing
-FLOW_COMMON := flow/common.tcl
+FLOW_COMMON := flow/common.tcl flow/extract.tcl
 
 # Inputs of each level's floorplan beyond its netlist and settings
 flow_floorplan_inputs_lpm_lane = flow/floorplan_lane.tcl
@@ -63,7 +63,7 @@ flow_stage_inputs_final = flow/corners.tcl $(LAYOUT_HOOKS)
 
 # Environment of every layout session
 flow_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call flow_dir,$(1)) THREADS=$(FLOW_THREADS) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD) \
   NORTH=$(NORTH) NETLIST=$(call flow_netlist,$(1)) FUNC_SDC=constraints/$(1).func.sdc
 
 # Rewrites the stamp $@ only when the sums of its inputs or the words given change

@@ -33,8 +33,12 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Power grid
+# The north revision's lane draws the same current from 7% less core, and
+# its drop read 0.32% against the 0.3% limit with straps every 2.7 um.
+# Straps every eight rows (2.16 um) shorten the rails' run to a strap by a
+# fifth.
 set grid_kind partition
-set strap_pitch 2.7
+set strap_pitch [expr {$north ? 2.16 : 2.7}]
 
 # Taps
 set tap_distance 25

@@ -59,7 +59,7 @@ set clock_leaf_spread {clk 35}
 set clock_buffer_delay 18
 
 # Repair behind the tree, in ps
-set setup_margin 10
+set setup_margin 30
 set hold_margin 5
 set hold_missed_only 1
 set hold_delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
@@ -69,7 +69,7 @@ set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 
 # Hold ECO on the routed database, in ps
 set eco_hold_margin 10
-set eco_max_ends 400
+set eco_max_ends 800
 set eco_rounds 3
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 set eco_buffer_delay 10

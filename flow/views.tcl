@@ -21,5 +21,5 @@ set ::env(LPM_VIEWS) 1
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed
 write_timing_model -library_name ${level}_$view $build_dir/${level}_$view.lib
