@@ -66,28 +66,45 @@ full quarters of 16, and the case generator fails a case in which fewer than
 four keys pass a child above each full quarter 0 to 2. The directed run
 catches #25 in the default draw.
 
-Leaf #16 still survives, and it is not shown equivalent. It loses the token
-parity of the request that moves from position 12 to position 10 of lane 3's
-waiting queue when the lane issues two requests at once, so it needs 13
-waiting requests at a double issue. The buffer stalls its lane at 12 of 14
-entries, and rotating priority serves a waiting lane at least every fourth
-cycle. A cycle model of one buffer reaches 13 at a double issue only when the
-lane has been served on a single bank for several turns and then wins both
-banks in one cycle, the second bank at its first offer. Both arbiters then
-have to refuse the lane for the same cycles, which needs the other lanes to ask
-for both banks in step while lane 3 asks for one, and the two rotations then
-have different lengths and drift apart. None of the 12 runs reaches that
-state (lane 3 issues two at once up to 532 times in a run, never with
-position 12 valid), nor did 1,600 traffic variants of a directed pass that
-holds a leaf write behind a full lane 3.
+Leaf #16 loses the token parity of the request that moves from position 12
+to position 10 of lane 3's waiting queue when the lane issues two requests at
+once. It shows only with 13 requests waiting at a double issue, older than a
+leaf write's token in lane 3, when lane 3 is the last lane the barrier waits
+for. The barrier then sees the request with the wrong parity at the head,
+retires the write early, and the older lane-3 requests behind it read the
+new next hop. The buffer stalls its lane at 12 of 14 entries and rotating
+priority serves a waiting lane at least every fourth cycle, so ordinary
+traffic almost never gets there (none of the 12 runs did, nor 1,600 variants
+of a directed pass that held a leaf write behind a full lane 3).
 
-========== =============== =============== ==========================
-Level      Mutants, before Mutants, after  Caught by
-========== =============== =============== ==========================
-lpm_lane   28 of 30        29 of 30        #25 by ``+test=directed``
-lpm_leaf   28 of 30        28 of 30        #16 survives
-top        27 of 30        27 of 30
-========== =============== =============== ==========================
+We searched fixed bank patterns per lane with a cycle model of the buffers
+and arbiters and kept one that reaches the state again and again. The
+directed run now ends with that traffic. Lanes 0 to 2 repeat ``CBBCBBD``,
+``CCCDB`` and ``BCBCC`` and lane 3 repeats ``WCWWWWW``, where W reads the
+busiest leaf word of the directed case, B that word's bank, C a second bank
+and D a bank of the lane's own. A write of the word is committed at ten
+points 15 cycles apart, which spans the traffic's period of about 120 cycles,
+and each point is committed twice so that the token takes both parities.
+Every lane-3 key accepted before a commit must read the old next hop. In the
+run lane 3 issues two requests with 13 waiting 34 times and is the last lane
+at all 20 retires. The directed run grows from 19,787 to 29,545 cycles
+(0.5 s).
+
+============ =============== =============== ================================
+Level        Mutants, before Mutants, after  Caught by
+============ =============== =============== ================================
+lpm_lane     28 of 30        29 of 30        #25 by ``+test=directed``
+lpm_leaf     28 of 30        29 of 30        #16 by ``+test=directed``
+top          27 of 30        27 of 30
+============ =============== =============== ================================
+
+The figures come from ``signoff run signoff/LEVEL.toml --only mutants`` on
+each level in the default draw, whose ``mutants.csv`` names the run that
+caught each mutant. Outside the sign-off, #16 is also caught with the bench
+seeds 1 to 10 and with the directed case as it stood before #25's node was
+added, so the catch does not rest on one alignment of the traffic. The
+leaf's remaining survivors are #12 in the main draw and #94, #96 and #98 in
+the control draw, all judged equivalent above.
 
 The control draws are unchanged (lane 19 of 20, leaf 17 of 20, top 20 of 20),
 and the top's bench and coverage pass (lines 100%, branches 99.5%).

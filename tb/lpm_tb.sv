@@ -2189,6 +2189,96 @@ module lpm_tb;
     check_counters(1'b0, 1'b0, 1'b0);
   endtask
 
+  // Leaf-write barrier with lane 3 last
+  // Each lane repeats a fixed pattern: W keys read the busiest leaf word of
+  // the case, B keys its bank, C keys a second bank and D keys a bank of the
+  // lane's own. Lanes 0 to 2 leave lane 3 only the remainder of both banks,
+  // so its return buffer runs nearly full and now and then issues two
+  // requests at once with 13 waiting. Few patterns ever reach 13 waiting, and
+  // these were found by search, so change them only with a new search. The
+  // word is committed at ten points of that traffic, each twice so that the
+  // token takes both parities, and lane 3 is the last lane the barrier waits
+  // for. Every key that lane 3 took before the commit must read the old next
+  // hop.
+  localparam int BARRIER_LEAD   = 200;
+  localparam int BARRIER_STEP   = 15;
+  localparam int BARRIER_POINTS = 10;
+
+  task automatic barrier_waits_on_lane3();
+    lookup_t     result;
+    int          word_hits [2048];
+    int          bank_hits [8];
+    int          word;
+    int          bank;
+    int          other;
+    int          own [LANES];
+    int          count;
+    logic [31:0] word_keys [$];
+    logic [31:0] bank_keys [8][$];
+    string       pattern [LANES];
+    change_t     change;
+
+    pattern = '{"CBBCBBD", "CCCDB", "BCBCC", "WCWWWWW"};
+
+    // the busiest leaf word of the case and the busiest other bank
+    for (int i = 0; i < 2048; i++) word_hits[i] = 0;
+    for (int b = 0; b < 8; b++) bank_hits[b] = 0;
+    for (int i = 0; i < key_total; i++) begin
+      result = lpm_tables::lookup_key(list_key[i], '0);
+      if (result.hit) begin
+        word_hits[result.leaf_word]++;
+        bank_hits[result.bank]++;
+        bank_keys[result.bank].push_back(list_key[i]);
+      end
+    end
+    word = 0;
+    for (int i = 0; i < 2048; i++) if (word_hits[i] > word_hits[word]) word = i;
+    bank  = word % 8;
+    other = (bank + 1) % 8;
+    for (int b = 0; b < 8; b++) if (b != bank && bank_hits[b] > bank_hits[other]) other = b;
+    for (int i = 0; i < key_total; i++) begin
+      result = lpm_tables::lookup_key(list_key[i], '0);
+      if (result.hit && result.leaf_word == 11'(word)) word_keys.push_back(list_key[i]);
+    end
+    count = 0;
+    for (int b = 0; b < 8; b++) begin
+      if (b != bank && b != other && count < LANES) begin
+        own[count] = b;
+        count++;
+      end
+    end
+    if (word_keys.size() == 0 || bank_keys[bank].size() == 0 || bank_keys[other].size() == 0 ||
+        bank_keys[own[0]].size() == 0 || bank_keys[own[1]].size() == 0) begin
+      report::fail("directed case lacks the keys for the barrier traffic");
+      return;
+    end
+
+    for (int commit = 0; commit < 2 * BARRIER_POINTS; commit++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_keys[lane].delete();
+        for (int k = 0; k < 600; k++) begin
+          case (pattern[lane][k % pattern[lane].len()])
+            "W":     lane_keys[lane].push_back(word_keys[k % word_keys.size()]);
+            "B":     lane_keys[lane].push_back(bank_keys[bank][(k + 5 * lane) % bank_keys[bank].size()]);
+            "C":     lane_keys[lane].push_back(bank_keys[other][(k + 7 * lane) % bank_keys[other].size()]);
+            default: lane_keys[lane].push_back(bank_keys[own[lane]][k % bank_keys[own[lane]].size()]);
+          endcase
+        end
+        set_ready(lane, READY_HIGH);
+      end
+      change = lpm_tables::word_change(5, word, {34'd0, changed_leaf_word(lpm_tables::leaf_table[word])});
+      stage_change(change);
+      for (int lane = 0; lane < LANES; lane++) set_source(lane, SOURCE_KEYS, 100);
+      cycles(BARRIER_LEAD + BARRIER_STEP * (commit / 2));
+      commit_change(change);
+      wait_update_done();
+      drain();
+    end
+    $display("barrier with lane 3 last: %0d commits of leaf word %0d (bank %0d, second bank %0d)",
+             2 * BARRIER_POINTS, word, bank, other);
+    check_counters(1'b1, 1'b1, 1'b0);
+  endtask
+
   task automatic run_directed();
     edge_limit = 60000;
     power_up();
@@ -2214,6 +2304,8 @@ module lpm_tb;
     while (lane_list[0].size() + lane_list[1].size() + lane_list[2].size() + lane_list[3].size() != 0) @(negedge clk);
     drain();
     check_counters(1'b0, 1'b0, 1'b0);
+
+    barrier_waits_on_lane3();
   endtask
 
   task automatic random_ready(input int lane);
