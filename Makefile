@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
+include flow/handoff.mk
 
 LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 
@@ -40,6 +41,18 @@ SIGNOFF_FLAGS ?= --record
 
 $(foreach level,$(LEVELS),$(eval signoff-$(level): $(call flow_dir,$(level))/final.def $(call flow_dir,$(level))/final.gds ; \
   $(SIGNOFF) run signoff/$(level).toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)))
+
+# The top is fed at the chip's power bumps, whose points on the M9 straps
+# are written from the top's final DEF of each revision
+BUMP_SOURCES := signoff/sabzevar_lpm.bumps-$(REVISION).toml
+
+$(BUMP_SOURCES): $(call flow_dir,sabzevar_lpm)/final.def scripts/bump_sources.py
+	$(PYTHON) scripts/bump_sources.py $< --revision $(REVISION) --out $@
+
+.PHONY: bump-sources
+bump-sources: $(BUMP_SOURCES)
+
+signoff-sabzevar_lpm: $(BUMP_SOURCES)
 
 # One revision: every layout first, two stages side by side, then the
 # sign-off of each level, the floorplan checks and the own checks

@@ -1,7 +1,7 @@
 # One configuration serves both outline revisions: -D variant=north -D
 # suffix=-north judges the north revision's layout, built from the same
 # synthesized netlist into the level's -north folder.
-include = "signoff/sabzevar_lpm.limits.toml"
+include = ["signoff/sabzevar_lpm.limits.toml", "signoff/sabzevar_lpm.bumps-$variant.toml"]
 name = "sabzevar_lpm-$variant"
 design = "design.json"
 
