@@ -1,0 +1,181 @@
+Sabzevar-LPM hand-off
+=====================
+
+Chip integration receives Sabzevar-LPM as one hardened cell, ``sabzevar_lpm``,
+with its partitions ``lpm_lane`` (placed four times) and ``lpm_leaf`` inside
+it. It comes in two outline revisions built from the same synthesized
+netlist: the base revision, and the north revision, whose die gives up a
+strip along the north edge. The integration notes say how to place either
+one. This document lists the files that go with each revision and the run
+behind every file.
+
+``make handoff`` writes the base revision into ``build/handoff/base`` and the
+north revision into ``build/handoff/north``. It starts no layout stage. Each
+level of each revision needs a whole sign-off run that ends PASS, in
+``build/signoff/LEVEL-REVISION`` (``lpm_lane-base`` to
+``sabzevar_lpm-north``, made by ``make signoff``), and every file is taken
+from the layout that this run judged. The target stops with
+``HANDOFF FAIL`` and the reason when
+
+- a run is missing or ends other than PASS,
+- a file that a run read (layout, partition view, constraints, RTL) has
+  changed since,
+- the top's routed database no longer gives the DEF that its run judged, or
+- a shipped file differs from the one that its run judged.
+
+Runs made before the revisions were named, in ``build/signoff/LEVEL``
+without a suffix, are never read.
+
+Files
+-----
+
+Both revision folders hold the same files. ``REV`` is ``base`` or
+``north``, ``LEVEL`` is each of the three levels, ``MODE`` is ``func`` or
+``shift``, and ``CORNER`` is one of the corners below.
+
+=============================== ============================ ================================ ====================
+File                            Contents                     Made by                          Run
+=============================== ============================ ================================ ====================
+``gds/sabzevar_lpm.gds``        Top with the partitions      ``make gds`` (``flow/gds.py``)   ``sabzevar_lpm-REV``
+                                merged in
+``gds/lpm_lane.gds``            Lane partition alone         ``make gds``                     ``lpm_lane-REV``
+``gds/lpm_leaf.gds``            Leaf partition alone         ``make gds``                     ``lpm_leaf-REV``
+``lef/sabzevar_lpm.lef``        Abstract of the top          ``make handoff``                 ``sabzevar_lpm-REV``
+                                                             (``flow/handoff_views.tcl``)
+``lef/lpm_lane.lef``            Abstract of the lane         ``make views``                   ``sabzevar_lpm-REV``
+                                                             (``flow/views.tcl``)
+``lef/lpm_leaf.lef``            Abstract of the leaf         ``make views``                   ``sabzevar_lpm-REV``
+                                                             (``flow/views.tcl``)
+``lib/sabzevar_lpm_CORNER.lib`` Timing view of the top at    ``make handoff``                 ``sabzevar_lpm-REV``
+                                one corner                   (``flow/handoff_views.tcl``)
+``lib/lpm_lane_CORNER.lib``     Timing view of the lane at   ``make views``                   ``sabzevar_lpm-REV``
+                                one corner                   (``flow/views.tcl``)
+``lib/lpm_leaf_CORNER.lib``     Timing view of the leaf at   ``make views``                   ``sabzevar_lpm-REV``
+                                one corner                   (``flow/views.tcl``)
+``netlist/LEVEL.v``             Final netlist, without taps  the sign-off run, from the DEF   ``LEVEL-REV``
+                                and fillers                  it judged (``layout/final.v``)
+``spef/LEVEL_CORNER.spef``      Extracted parasitics at one  the sign-off run                 ``LEVEL-REV``
+                                corner                       (``parasitics/CORNER.spef``)
+``sdc/LEVEL.MODE.sdc``          Constraints of one mode      copied from ``constraints/``     ``LEVEL-REV``
+``reports/LEVEL.txt``           Timing and IR summary of the ``make handoff``                 ``LEVEL-REV``
+                                run                          (``scripts/handoff_reports.py``)
+``north_pin_map.rst``           Pins of both revisions side  ``make north-pin-map``           both revisions' DEF
+                                by side (north folder only)
+``MANIFEST.txt``                Every file with its sha256,  ``make handoff``                 all three
+                                run and source
+=============================== ============================ ================================ ====================
+
+The partitions' abstracts and timing views are inputs of the top's run,
+which records their sums, so that run is the one that judged them. The
+partitions' own runs judged their GDS, netlists and parasitics.
+
+The corners are the kit's:
+
+=========== ====== ======= ============
+Liberty     SPEF   Supply  Temperature
+=========== ====== ======= ============
+``slow``    ``SS`` 0.63 V  100 C
+``typical`` ``TT`` 0.70 V  25 C
+``fast``    ``FF`` 0.77 V  0 C
+=========== ====== ======= ============
+
+What the files hold
+-------------------
+
+GDS
+  The top's GDS holds the partitions' GDS and the kit's cell layouts. The
+  kit has no layout for its SRAMs, so the ``fakeram_256x128`` and
+  ``fakeram7_256x34`` cells (48 instances in the top) are empty in every
+  GDS, and the memory layouts must be put in at the chip level.
+
+Abstracts
+  The top's abstract has its signal pins on M4 (west and east edges) and M5
+  (north edge) and its supply pins ``VDD`` and ``VSS`` on the M9 straps. It
+  obstructs every layer from M1 to M9 over the whole die, except the NoC's
+  bands on M7, which stay free for the chip's router. The view script reads
+  the bands from the obstructions that the top's floorplan placed, so the
+  abstract follows the floorplan.
+
+Timing views
+  Each corner is written in a session of its own from the routed database,
+  with propagated clocks and extracted parasitics. With several corners
+  loaded, every view would get the slow corner's clock-to-output times,
+  which hide hold misses at the level above. The views are written from the
+  functional constraints without their ``set_driving_cell`` lines, because
+  a view would otherwise count the driving cell into every arc. The
+  partitions' constraints leave those lines out when ``LPM_VIEWS`` is set,
+  and the top's view session skips them while it reads its constraints.
+  The arcs include the block's own clock tree.
+
+Netlists and parasitics
+  The top's netlist instantiates ``lpm_lane`` four times (``u_lane0`` to
+  ``u_lane3``) and ``lpm_leaf`` once (``u_leaf``), and the three netlists
+  together give the whole design. The top's SPEF covers the top's own nets,
+  and a partition's SPEF is read once for each of its instances with
+  ``read_spef -path``. One set of extraction rules serves every corner, so
+  the three SPEF files of a level are identical, as their sums in the
+  manifest show.
+
+Constraints
+  The constraints source the sign-off command's SDC helper for
+  ``at_mean_arrival``, which counts every port budget from the mean clock
+  arrival at the level's port registers, through one reference register.
+  A tool without the helper can set the same budgets with that register as
+  ``-reference_pin``. Each summary names it, with its arrival.
+
+Summaries
+  Each ``reports/LEVEL.txt`` gives, from the level's run, the setup and hold
+  slack with the worst path of each mode and corner, the port budgets with
+  the worst slack through each group of ports, the clock latency and skew at
+  the port registers, and the static IR drop of each rail with its worst
+  point and the shapes that fed it. ``scripts/handoff_reports.py`` fails
+  when ``report.json`` lacks one of these sections, or the run lacks the
+  timing or IR files that it reads.
+
+Estimates
+---------
+
+Two kinds of figure rest on views that are not characterized, so they are
+estimates in both revisions.
+
+Timing through the SRAMs
+  ``fakeram_256x128`` and ``fakeram7_256x34`` have a typical timing view
+  only. Every corner uses it, with the delays derated by 10% and the setup
+  and hold times lengthened by 10%, as the constraints document gives. Every
+  slack of a path that starts or ends at an SRAM pin is therefore an
+  estimate. In the lane these are the paths of the DPT and level macros,
+  and in the leaf those of the banks. So are the arcs of the lane's timing views that
+  end at SRAM pins (its ``in_*``, ``upd_*`` and ``rst`` inputs), and the
+  top's paths through those arcs. The sign-off runs mark these paths, and
+  the summaries repeat their note.
+
+Power and IR drop
+  Each SRAM counts with the specification's power figure (2.5 mW for a
+  ``fakeram_256x128`` and 1.0 mW for a ``fakeram7_256x34``), on top of what
+  its view states. Every power figure and every static IR drop is therefore
+  an estimate, at every level.
+
+Sign-off figures
+----------------
+
+These are the main figures of the runs behind the hand-off, each from the run
+that its row names, in functional mode: setup slack at SS, hold slack at FF,
+the worse rail's static IR drop against its limit, and the power on the
+workload at TT. A figure marked (e) is an estimate as above, and *pending*
+marks a run that has not yet passed.
+
+====================== ========= ======== ======= ============= =========
+Run                    Verdict   Setup SS Hold FF IR drop (e)   Power (e)
+====================== ========= ======== ======= ============= =========
+``lpm_lane-base``      PASS      +62.8 ps +8.2 ps 0.27% of 0.3% 53.9 mW
+``lpm_leaf-base``      PASS      +35.7 ps +3.9 ps 0.16% of 0.3% 55.9 mW
+``sabzevar_lpm-base``  *pending*
+``lpm_lane-north``     *pending*
+``lpm_leaf-north``     PASS      +36.2 ps +7.6 ps 0.15% of 0.3% 55.9 mW
+``sabzevar_lpm-north`` *pending*
+====================== ========= ======== ======= ============= =========
+
+The worst setup paths of both partitions end at output ports and pass no
+SRAM. The lane's worst path that does, from ``rst`` to the chip enable of a
+DPT macro, has +68.4 ps at SS (e) in ``lpm_lane-base``.
+

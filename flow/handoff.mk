@@ -1,0 +1,124 @@
+# Hand-off to chip integration, both revisions
+#
+# Every file comes from a layout that the level's whole sign-off run judged,
+# so nothing here starts a layout stage. A run that is missing or not PASS,
+# or a file that has changed since its run read it, stops the hand-off.
+# $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SIGNOFF := build/signoff
+HANDOFF_THREADS := 4
+HANDOFF_REVISIONS := base north
+HANDOFF_TOP := sabzevar_lpm
+HANDOFF_PARTITIONS := lpm_lane lpm_leaf
+HANDOFF_LEVELS := $(HANDOFF_TOP) $(HANDOFF_PARTITIONS)
+HANDOFF_VIEWS := slow typical fast
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNOFF)
+
+# The north pin map, which the north-pin-map target writes from both
+# revisions' DEF
+HANDOFF_PIN_MAP ?= doc/north_pin_map.rst
+
+# Layout folder and sign-off run of a level: $(1) revision, $(2) level.
+# The sign-off configurations name their files under build/ itself.
+handoff_layout = build/$(2)$(if $(filter north,$(1)),-north)
+handoff_run = $(HANDOFF_SIGNOFF)/$(2)-$(1)
+handoff_work = $(HANDOFF_DIR)/work/$(1)
+handoff_targets = $(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_work,$(revision))/$(1))
+
+# Verdicts of a revision's runs, and the inputs that they judged
+$(call handoff_targets,runs.stamp): $(HANDOFF_DIR)/work/%/runs.stamp: scripts/handoff_reports.py FORCE
+	$(HANDOFF_REPORTS) check --revision $* --stamp $@ $(HANDOFF_LEVELS)
+
+# Top abstract and timing views of revision $(1), VIEW $(2), one session
+# each. The session first checks that the database gives the DEF that
+# sign-off judged.
+define handoff_view
+	@mkdir -p $(call handoff_work,$(1))/views
+	@echo "handoff: $(HANDOFF_TOP) $(2) view of the $(1) revision"
+	@digest=$$($(HANDOFF_REPORTS) digest --run $(call handoff_run,$(1),$(HANDOFF_TOP)) \
+	  $(call handoff_layout,$(1),$(HANDOFF_TOP))/final.def) && \
+	LEVEL=$(HANDOFF_TOP) BUILD_ROOT=build BUILD_DIR=$(call handoff_layout,$(1),$(HANDOFF_TOP)) \
+	  THREADS=$(HANDOFF_THREADS) NORTH=$(if $(filter north,$(1)),1,0) FUNC_SDC=constraints/$(HANDOFF_TOP).func.sdc \
+	  OPENROAD=$(OPENROAD) \
+	  VIEW=$(2) HANDOFF_OUT=$(call handoff_work,$(1))/views HANDOFF_DEF_SHA256=$$digest \
+	  $(PNR) -exit -no_splash -threads $(HANDOFF_THREADS) -log $(call handoff_work,$(1))/views/$(2).log \
+	  flow/handoff_views.tcl > $(call handoff_work,$(1))/views/$(2).out 2>&1 \
+	  || { tail -5 $(call handoff_work,$(1))/views/$(2).out; exit 1; }
+endef
+
+HANDOFF_VIEW_INPUTS := flow/handoff_views.tcl flow/common.tcl flow/extract.tcl flow/$(HANDOFF_TOP).tcl \
+  constraints/$(HANDOFF_TOP).func.sdc scripts/handoff_reports.py
+handoff_view_file = $(HANDOFF_TOP)$(if $(filter abstract,$(1)),.lef,_$(1).lib)
+
+define handoff_view_rule
+$(call handoff_targets,views/$(call handoff_view_file,$(1))): \
+    $(HANDOFF_DIR)/work/%/views/$(call handoff_view_file,$(1)): $(HANDOFF_DIR)/work/%/runs.stamp $(HANDOFF_VIEW_INPUTS)
+	$$(call handoff_view,$$*,$(1))
+endef
+
+$(foreach view,abstract $(HANDOFF_VIEWS),$(eval $(call handoff_view_rule,$(view))))
+
+# Copies $(2) into revision $(1) as $(3), and notes the run $(4) and,
+# where $(2) is no file of the flow's, how it was made ($(5))
+define handoff_ship
+	cp $(2) $(HANDOFF_DIR)/$(1)/$(3)
+	@printf '%s\t%s\t%s\n' '$(3)' '$(or $(5),$(2))' '$(4)' >> $(call handoff_work,$(1))/sources.tsv
+
+endef
+
+# Groups of files for revision $(1): the Liberty of level $(3) from folder
+# $(2), and the parasitics and constraints of level $(2)
+handoff_ship_libs = $(foreach view,$(HANDOFF_VIEWS),$(call handoff_ship,$(1),$(2)/$(3)_$(view).lib,lib/$(3)_$(view).lib,$(3)-$(1),$(4)))
+handoff_ship_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ship,$(1),$(call handoff_run,$(1),$(2))/parasitics/$(corner).spef,spef/$(2)_$(corner).spef,$(2)-$(1)))
+handoff_ship_sdcs = $(foreach mode,$(HANDOFF_MODES),$(call handoff_ship,$(1),constraints/$(2).$(mode).sdc,sdc/$(2).$(mode).sdc,$(2)-$(1)))
+
+# Summary of the run of level $(2) in revision $(1)
+define handoff_summary
+	$(HANDOFF_REPORTS) summary --run $(call handoff_run,$(1),$(2)) --level $(2) --revision $(1) \
+	  --out $(HANDOFF_DIR)/$(1)/reports/$(2).txt
+	@printf '%s\t%s\t%s\n' 'reports/$(2).txt' 'scripts/handoff_reports.py on $(call handoff_run,$(1),$(2))' '$(2)-$(1)' \
+	  >> $(call handoff_work,$(1))/sources.tsv
+
+endef
+
+# One revision
+handoff_view_origin = flow/handoff_views.tcl on $(call handoff_layout,$(1),$(HANDOFF_TOP))/final.odb
+HANDOFF_SHIPPED := gds lef lib netlist spef sdc reports
+
+.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+$(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/runs.stamp \
+    $(HANDOFF_DIR)/work/%/views/$(call handoff_view_file,abstract) \
+    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/work/%/views/$(call handoff_view_file,$(view)))
+	rm -rf $(addprefix $(HANDOFF_DIR)/$*/,$(HANDOFF_SHIPPED) MANIFEST.txt $(notdir $(HANDOFF_PIN_MAP))) \
+	  $(call handoff_work,$*)/sources.tsv
+	mkdir -p $(addprefix $(HANDOFF_DIR)/$*/,$(HANDOFF_SHIPPED))
+	touch $(call handoff_work,$*)/sources.tsv
+
+	$(call handoff_ship,$*,$(call handoff_layout,$*,$(HANDOFF_TOP))/final.gds,gds/$(HANDOFF_TOP).gds,$(HANDOFF_TOP)-$*)
+	$(call handoff_ship,$*,$(call handoff_work,$*)/views/$(HANDOFF_TOP).lef,lef/$(HANDOFF_TOP).lef,$(HANDOFF_TOP)-$*,$(call handoff_view_origin,$*))
+	$(call handoff_ship_libs,$*,$(call handoff_work,$*)/views,$(HANDOFF_TOP),$(call handoff_view_origin,$*))
+	$(foreach partition,$(HANDOFF_PARTITIONS),\
+	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/final.gds,gds/$(partition).gds,$(partition)-$*) \
+	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/$(partition).lef,lef/$(partition).lef,$(partition)-$*) \
+	  $(call handoff_ship_libs,$*,$(call handoff_layout,$*,$(partition)),$(partition)))
+	$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call handoff_ship,$*,$(call handoff_run,$*,$(level))/layout/final.v,netlist/$(level).v,$(level)-$*) \
+	  $(call handoff_ship_spefs,$*,$(level)) \
+	  $(call handoff_ship_sdcs,$*,$(level)))
+	$(if $(filter north,$*),$(call handoff_ship,$*,$(HANDOFF_PIN_MAP),$(notdir $(HANDOFF_PIN_MAP)),north-pin-map))
+
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_summary,$*,$(level)))
+	$(HANDOFF_REPORTS) manifest --revision $* --dir $(HANDOFF_DIR)/$* \
+	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
+	@echo "handoff: $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
+
+handoff-north: north-pin-map
+
+# Each session takes the hand-off's threads, so the revisions and their
+# views are made one after the other
+.NOTPARALLEL: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
