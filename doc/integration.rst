@@ -2,16 +2,129 @@ Sabzevar-LPM integration notes
 ==============================
 
 These notes are for the owner of the chip level that places two copies of
-Sabzevar-LPM, one per packet pipeline. The ports and registers are in the
-interface document.
+Sabzevar-LPM, one per packet pipeline. The block is one hardened cell,
+``sabzevar_lpm``. Its four lanes are stacked from north (lane 0) to south
+(lane 3) with the leaf column along their east ends, keys enter on the west
+edge, results leave on the east edge, and the register port, clocks, resets
+and scan pins are on the north edge. The ports and registers are in the
+interface document, and the files of the hand-off in the hand-off document.
+
+Timing, clock and IR figures name the sign-off run that gave them, where
+``LEVEL-base`` and ``LEVEL-north`` are the whole runs of each level in the
+two revisions. A figure marked *pending* comes from a run that has not yet
+passed. Outlines and pin positions are those of the layouts that the runs
+judge, as the abstracts in the hand-off give them.
+
+Revisions
+---------
+
+Both revisions are built from the same synthesized netlist, so they have the
+same ports, function, constraints and scan chains. The north revision gives
+up a strip along the north edge to the packet-buffer block north of it. Its
+die is 39.84 um lower, which is 8.8% of the base die's height. The
+floorplan takes 8% of the height up to the core's north edge and rounds the
+new height down to a multiple of 2.16 um.
+
+=================== ======================= ======================= =========
+Figure              Base                    North                   Unit
+=================== ======================= ======================= =========
+Die                 334.544 x 450.240       334.544 x 410.400       um
+Area                150,625                 137,297                 um2
+Lane partition      227.664 x 97.200        229.936 x 90.180        um
+Leaf partition      66.960 x 430.800        68.688 x 390.720        um
+Channel             14.0                    10.0                    um
+=================== ======================= ======================= =========
+
+Coordinates are from the die's south-west corner. In both revisions the west
+and east pins keep their positions, and the north pins keep their order and
+x positions on the lower north edge.
+
+Pick the base revision unless the packet buffer's larger capacity is
+approved, and the north revision if it is. Moving from the base to the north
+revision moves the north pins down by 39.84 um and changes nothing at the
+west and east edges. The two revisions must not be mixed. Both name their top
+``sabzevar_lpm`` and their partitions ``lpm_lane`` and ``lpm_leaf``, but the
+partitions' outlines differ, so a chip library takes every file from one
+revision's folder and none from the other.
+
+Pins
+----
+
+========== ===== ========================== ============================================
+Edge       Layer Ports                      Position
+========== ===== ========================== ============================================
+west       M4    ``keyN_*``                 y = 366.7 to 387.1 um
+                                            (lane 0), 255.7 to 277.1 (lane 1), 142.8
+                                            to 165.2 (lane 2), 34.6 to 61.1 (lane 3)
+east       M4    ``resN_*``                 y = 338.9 to 344.6 um (lane 0), 227.5 to
+                                            234.9 (lane 1), 174.2 to 183.6 (lane 2),
+                                            87.8 to 90.3 (lane 3)
+north      M5    ``s_axi_*``, ``clk``,      x = 5.1 to 329.4 um, on the north edge
+                 ``axi_clk``, ``rst_n``,    (y = 450.24 um in the base revision and
+                 ``axi_rst_n``, ``scan_*``  410.40 um in the north revision)
+south            none
+========== ===== ========================== ============================================
+
+Every west and east pin lies below y = 387.1 um, out of the strip that the
+north revision gives up. ``clk`` is at x = 105.996 um and ``axi_clk`` at
+x = 9.420 um. The exact position of every pin is in the top's abstract and in
+the north-pin map.
+
+NoC bands
+---------
+
+The chip's NoC crosses the block on M7 and takes a third of its tracks. The
+block keeps 17 vertical bands free for it, each 6.4 um wide on a 19.2 um
+period, over the whole height of the die. Band k covers x = 12.8 + 19.2k to
+19.2 + 19.2k um, for k = 0 to 16, so the first starts at 12.8 um and the
+last ends at 326.4 um. The bands lie at the same x in both revisions. All of
+the block's M7 wires and supply straps stand between them, and the top's
+abstract obstructs M7 only between them.
+
+Power
+-----
+
+The block's supply pins are its M9 straps, 2.0 um wide and 55 to a rail.
+The ``VSS`` straps are centred from x = 4.16 um and the ``VDD`` straps from
+x = 7.16 um, each rail on a 6 um pitch. Every strap runs from y = 2.151 um
+to 447.939 um in the base revision and to 408.249 um in the north revision.
+Under them an M8 mesh runs east to west with the same width and pitch, and
+M7 straps of 0.544 um between the NoC bands take the supply down to the
+partitions' M6 pins and the top's own rows.
+
+Sign-off feeds the top at the chip's power bumps, as the chip is built. On
+every 50 um by 50 um cell of the die, counted from its south-west corner,
+the ``VDD`` bump stands at (12.5, 25) um and the ``VSS`` bump 25 um east of
+it, at (37.5, 25) um. Each bump feeds its rail through the M9 straps under
+its 16 um pad, at three points on each strap (the pad's centre line and
+8 um either side). Bumps whose centre lies off the die are left out, which
+gives 63 ``VDD`` and 54 ``VSS`` bumps in the base revision and 56 and 48 in
+the north revision. The points are written from each revision's final DEF
+by ``make bump-sources`` into ``signoff/sabzevar_lpm.bumps-REVISION.toml``.
+A chip whose bumps stand elsewhere needs a new drop analysis of the block.
+The drop above the bumps belongs to the chip's own analysis. The limit of
+3% is shared out as 2.7% of the supply for the top and 0.3% for each
+partition, since their drops add.
+
+====== =============================== ================================= ======
+Level  Base                            North                             Limit
+====== =============================== ================================= ======
+top    *pending* ``sabzevar_lpm-base`` *pending* ``sabzevar_lpm-north``  2.7%
+lane   0.27% (``lpm_lane-base``)       *pending* ``lpm_lane-north``      0.3%
+leaf   0.16% (``lpm_leaf-base``)       0.15% (``lpm_leaf-north``)        0.3%
+====== =============================== ================================= ======
+
+Each figure is the worse of the two rails. All are estimates, since the SRAMs
+count with the specification's power per macro. The north revision draws the
+same current from less area.
 
 Clocks
 ------
 
-``clk`` runs at 1.06 GHz (943 ps) and ``axi_clk`` at half that rate, with its
-rising edges aligned to every other rising edge of ``clk``. The two domains
-exchange data on timed one-cycle paths with no synchronizers, so the skew
-between the two clock ports is part of every such path.
+``clk`` runs at 1.06 GHz (943 ps) and ``axi_clk`` at half that rate, with
+its rising edges aligned to every other rising edge of ``clk``. The two
+domains exchange data on timed one-cycle paths with no synchronizers, so the
+skew between the two clock ports is part of every such path.
 
 ============================================= ===========
 Requirement at the block's clock ports        Value
@@ -27,18 +140,40 @@ every path between the two clocks (60 ps for setup and 38 ps for hold), so a
 chip that keeps the skew within 30 ps needs no further margin on those paths.
 A larger skew needs a new sign-off of the block.
 
+The block's own tree takes each clock from its port to the registers. Its
+port budgets count from the mean arrival at the port registers, so the
+chip's tree must bring the clock to the block's pin earlier than to the
+registers on the other side of the ports, by the latency below, as for the
+insertion delay of any hard macro. The block's timing views carry the same
+latency in their arcs.
+
+======== ======== ================================ =================================
+Clock    Corner   Base (ps)                        North (ps)
+======== ======== ================================ =================================
+clk      SS       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+clk      TT       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+clk      FF       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+axi_clk  SS       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+axi_clk  TT       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+axi_clk  FF       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+======== ======== ================================ =================================
+
+The figures are the runs' ``clock_arrival`` figures, the mean latency from
+the clock port to the port registers in functional mode. Shift mode has the
+same tree.
+
 Resets
 ------
 
 Both resets are asynchronous at the ports and synchronized inside the
 block. After power-up both must be asserted, ``rst_n`` for at least 4
 cycles of ``clk`` and ``axi_rst_n`` for at least 4 cycles of ``axi_clk``,
-with both clocks running. Either can later be asserted alone; the interface
-document says what each does. After a core reset the tables are still in
-the SRAMs but lookups are disabled until software sets LOOKUP_ENABLE, and an
-update cut short by the reset must be repeated. After power-up and after
-scan test the tables hold random data and must be cleared (COMMAND 2) and
-reloaded.
+with both clocks running. Either can later be asserted alone, and the
+interface document says what each does. After a core reset the tables are
+still in the SRAMs but lookups are disabled until software sets
+LOOKUP_ENABLE, and an update cut short by the reset must be repeated. After
+power-up and after scan test the tables hold random data and must be cleared
+(COMMAND 2) and reloaded.
 
 Port timing
 -----------
@@ -56,12 +191,29 @@ Ports                        Input delay, max      Output delay, max
 ============================ ===================== ===================
 
 Each input is driven by the equivalent of a BUFx4 cell, and each output
-drives 8 fF.
+drives 8 fF. Every minimum delay is 0. The summaries in the hand-off give
+the worst slack through each group of ports in each revision.
 
 Scan
 ----
 
-The block has twelve scan chains with their own pins, listed in the
-interface document. The chip's test controller must drive ``scan_en`` and
-``scan_mode`` to 1 in shift and to 0 in functional mode. No SRAM is written
-while ``scan_en`` is 1.
+The block has twelve scan chains with their own pins. The chip's test
+controller must drive ``scan_en`` and ``scan_mode`` to 1 in shift and to 0
+in functional mode, and no SRAM is written while ``scan_en`` is 1. Both
+clocks run at 100 MHz from the tester in shift.
+
+====== ======== ========== ======================================
+Chains Clock    Flops      Registers
+====== ======== ========== ======================================
+0, 1   clk      694, 695   lane 0
+2, 3   clk      694, 695   lane 1
+4, 5   clk      694, 695   lane 2
+6, 7   clk      694, 695   lane 3
+8, 9   clk      1,704 each leaf
+10     clk      1,852      top, ``clk`` domain
+11     axi_clk  274        top, ``axi_clk`` domain
+====== ======== ========== ======================================
+
+The longest chain, 10, takes 1,852 shift cycles (18.5 us at 100 MHz) to
+load. The lengths are from the scan stitch reports (``scan_chains.rpt``)
+of both revisions' layouts, which agree.
