@@ -100,7 +100,7 @@ check-flat:
 	@stage=$(check_stage); source=$(check_source); status=0; \
 	echo "flat: $$source layouts of every level ($$stage)"; \
 	$(foreach level,$(CHECK_LEVELS),\
-	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$(level) \
+	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$(level) FLAT_OPENROAD=$(OPENROAD) \
 	    FLAT_VIEWS="$(flat_views)" FLAT_DB=$(call flow_dir,$(level))/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$(level).spef,\
 	    $(CHECK_DIR)/flat/$(level).parasitics.log,flat)) \
 	[ $$status -eq 0 ] || { echo "flat timing: FAIL: parasitics"; exit 1; }; \

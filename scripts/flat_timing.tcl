@@ -52,8 +52,25 @@ if {$step eq "parasitics"} {
   }
   read_db [need $::env(FLAT_DB)]
   if {$source eq "routed"} {
-    extract_parasitics -ext_model_file [need $platform_dir/rcx_patterns.rules]
-    write_spef $spef
+    # The flow's extraction, with coupling and via resistance, in OpenROAD
+    # on a DEF of the database
+    set lefs {}
+    foreach lef {asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a
+                 fakeram_256x128 fakeram7_256x34} {
+      lappend lefs [need $platform_dir/lef/$lef.lef 1]
+    }
+    if {$::env(LEVEL) eq "sabzevar_lpm"} {
+      foreach view $::env(FLAT_VIEWS) {
+        lappend lefs [need [regsub {_slow\.lib$} $view .lef]]
+      }
+    }
+    write_def $spef.def
+    file delete -force $spef
+    if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$spef.def EXTRACT_SPEF=$spef \
+        $::env(FLAT_OPENROAD) -no_splash -no_init -threads 1 -exit [need flow/extract.tcl] > $spef.log 2>@1} message]} {
+      fail "extraction failed, see $spef.log: $message"
+    }
+    file delete $spef.def
     puts "flat: $::env(LEVEL) extracted from its routed layout into $spef"
   } elseif {$source eq "placed"} {
     source [need $platform_dir/setRC.tcl]
