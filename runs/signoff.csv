@@ -1,1 +1,105 @@
 name,figure,value
+lpm_lane-base,bench_conflict_free_latency_cycles,22
+lpm_lane-base,bench_cycles,58197
+lpm_lane-base,bench_lookups_per_cycle,4
+lpm_lane-base,bench_workload_end_ns,54738.3
+lpm_lane-base,bench_workload_start_ns,51118.1
+lpm_lane-base,cell_area_um2,1113.81
+lpm_lane-base,core_area_um2,20744.2
+lpm_lane-base,die_area_um2,22128.9
+lpm_lane-base,excepted_endpoints,0
+lpm_lane-base,exceptions,2
+lpm_lane-base,hold_slack_ns,0.008191
+lpm_lane-base,period_ns,0.943
+lpm_lane-base,power_mw,53.9253
+lpm_lane-base,setup_slack_ns,0.062794
+lpm_lane-base,synth_cells,4842
+lpm_lane-base,timed_endpoints,7574
+lpm_lane-base,wire_length_um,114073
+lpm_lane-north,bench_conflict_free_latency_cycles,22
+lpm_lane-north,bench_cycles,58197
+lpm_lane-north,bench_lookups_per_cycle,4
+lpm_lane-north,bench_workload_end_ns,54738.3
+lpm_lane-north,bench_workload_start_ns,51118.1
+lpm_lane-north,cell_area_um2,1107.56
+lpm_lane-north,core_area_um2,19371
+lpm_lane-north,die_area_um2,20735.6
+lpm_lane-north,excepted_endpoints,0
+lpm_lane-north,exceptions,2
+lpm_lane-north,hold_slack_ns,0.006234
+lpm_lane-north,period_ns,0.943
+lpm_lane-north,power_mw,53.852
+lpm_lane-north,setup_slack_ns,0.057149
+lpm_lane-north,synth_cells,4842
+lpm_lane-north,timed_endpoints,7574
+lpm_lane-north,wire_length_um,119806
+lpm_leaf-base,bench_conflict_free_latency_cycles,22
+lpm_leaf-base,bench_cycles,58197
+lpm_leaf-base,bench_lookups_per_cycle,4
+lpm_leaf-base,bench_workload_end_ns,54738.3
+lpm_leaf-base,bench_workload_start_ns,51118.1
+lpm_leaf-base,cell_area_um2,2847.2
+lpm_leaf-base,core_area_um2,26705.3
+lpm_leaf-base,die_area_um2,28846.4
+lpm_leaf-base,excepted_endpoints,0
+lpm_leaf-base,exceptions,2
+lpm_leaf-base,hold_slack_ns,0.003947
+lpm_leaf-base,period_ns,0.943
+lpm_leaf-base,power_mw,55.8691
+lpm_leaf-base,setup_slack_ns,0.035662
+lpm_leaf-base,synth_cells,16573
+lpm_leaf-base,timed_endpoints,16054
+lpm_leaf-base,wire_length_um,201267
+lpm_leaf-north,bench_conflict_free_latency_cycles,22
+lpm_leaf-north,bench_cycles,58197
+lpm_leaf-north,bench_lookups_per_cycle,4
+lpm_leaf-north,bench_workload_end_ns,54738.3
+lpm_leaf-north,bench_workload_start_ns,51118.1
+lpm_leaf-north,cell_area_um2,2820.19
+lpm_leaf-north,core_area_um2,24869.9
+lpm_leaf-north,die_area_um2,26837.8
+lpm_leaf-north,excepted_endpoints,0
+lpm_leaf-north,exceptions,2
+lpm_leaf-north,hold_slack_ns,0.007619
+lpm_leaf-north,period_ns,0.943
+lpm_leaf-north,power_mw,55.8747
+lpm_leaf-north,setup_slack_ns,0.036232
+lpm_leaf-north,synth_cells,16573
+lpm_leaf-north,timed_endpoints,16054
+lpm_leaf-north,wire_length_um,201077
+sabzevar_lpm-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm-base,bench_cycles,58197
+sabzevar_lpm-base,bench_lookups_per_cycle,4
+sabzevar_lpm-base,bench_workload_end_ns,54738.3
+sabzevar_lpm-base,bench_workload_start_ns,51118.1
+sabzevar_lpm-base,cell_area_um2,1988.73
+sabzevar_lpm-base,core_area_um2,147198
+sabzevar_lpm-base,die_area_um2,150625
+sabzevar_lpm-base,excepted_endpoints,8
+sabzevar_lpm-base,exceptions,4
+sabzevar_lpm-base,hold_slack_ns,0.003577
+sabzevar_lpm-base,max_delays_ns,0.943
+sabzevar_lpm-base,period_ns,0.943
+sabzevar_lpm-base,power_mw,277.051
+sabzevar_lpm-base,setup_slack_ns,0.016017
+sabzevar_lpm-base,synth_cells,8219
+sabzevar_lpm-base,timed_endpoints,11106
+sabzevar_lpm-base,wire_length_um,199663
+sabzevar_lpm-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm-north,bench_cycles,58197
+sabzevar_lpm-north,bench_lookups_per_cycle,4
+sabzevar_lpm-north,bench_workload_end_ns,54738.3
+sabzevar_lpm-north,bench_workload_start_ns,51118.1
+sabzevar_lpm-north,cell_area_um2,2029.74
+sabzevar_lpm-north,core_area_um2,134092
+sabzevar_lpm-north,die_area_um2,137297
+sabzevar_lpm-north,excepted_endpoints,8
+sabzevar_lpm-north,exceptions,4
+sabzevar_lpm-north,hold_slack_ns,0.010029
+sabzevar_lpm-north,max_delays_ns,0.943
+sabzevar_lpm-north,period_ns,0.943
+sabzevar_lpm-north,power_mw,276.751
+sabzevar_lpm-north,setup_slack_ns,0.037662
+sabzevar_lpm-north,synth_cells,8219
+sabzevar_lpm-north,timed_endpoints,11106
+sabzevar_lpm-north,wire_length_um,192761
