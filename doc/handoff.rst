@@ -161,19 +161,20 @@ Sign-off figures
 These are the main figures of the runs behind the hand-off, each from the run
 that its row names, in functional mode: setup slack at SS, hold slack at FF,
 the worse rail's static IR drop against its limit, and the power on the
-workload at TT. A figure marked (e) is an estimate as above, and *pending*
-marks a run that has not yet passed.
+workload at TT. A figure marked (e) is an estimate as above. The figures
+are those of the clean-checkout run (``runs/signoff-clean.rst``), which the
+release run repeated.
 
-====================== ========= ======== ======= ============= =========
-Run                    Verdict   Setup SS Hold FF IR drop (e)   Power (e)
-====================== ========= ======== ======= ============= =========
-``lpm_lane-base``      PASS      +62.8 ps +8.2 ps 0.27% of 0.3% 53.9 mW
-``lpm_leaf-base``      PASS      +35.7 ps +3.9 ps 0.16% of 0.3% 55.9 mW
-``sabzevar_lpm-base``  *pending*
-``lpm_lane-north``     *pending*
-``lpm_leaf-north``     PASS      +36.2 ps +7.6 ps 0.15% of 0.3% 55.9 mW
-``sabzevar_lpm-north`` *pending*
-====================== ========= ======== ======= ============= =========
+====================== ======= ======== ======== ============= =========
+Run                    Verdict Setup SS Hold FF  IR drop (e)   Power (e)
+====================== ======= ======== ======== ============= =========
+``lpm_lane-base``      PASS    +62.8 ps +8.2 ps  0.27% of 0.3% 53.9 mW
+``lpm_leaf-base``      PASS    +35.7 ps +3.9 ps  0.16% of 0.3% 55.9 mW
+``sabzevar_lpm-base``  PASS    +16.0 ps +3.6 ps  2.27% of 2.7% 277.1 mW
+``lpm_lane-north``     PASS    +57.1 ps +6.2 ps  0.23% of 0.3% 53.9 mW
+``lpm_leaf-north``     PASS    +36.2 ps +7.6 ps  0.15% of 0.3% 55.9 mW
+``sabzevar_lpm-north`` PASS    +37.7 ps +10.0 ps 2.16% of 2.7% 276.8 mW
+====================== ======= ======== ======== ============= =========
 
 The worst setup paths of both partitions end at output ports and pass no
 SRAM. The lane's worst path that does, from ``rst`` to the chip enable of a

@@ -11,8 +11,8 @@ interface document, and the files of the hand-off in the hand-off document.
 
 Timing, clock and IR figures name the sign-off run that gave them, where
 ``LEVEL-base`` and ``LEVEL-north`` are the whole runs of each level in the
-two revisions. A figure marked *pending* comes from a run that has not yet
-passed. Outlines and pin positions are those of the layouts that the runs
+two revisions, from the clean-checkout run (``runs/signoff-clean.rst``).
+Outlines and pin positions are those of the layouts that the runs
 judge, as the abstracts in the hand-off give them.
 
 Revisions
@@ -109,8 +109,8 @@ partition, since their drops add.
 ====== =============================== ================================= ======
 Level  Base                            North                             Limit
 ====== =============================== ================================= ======
-top    *pending* ``sabzevar_lpm-base`` *pending* ``sabzevar_lpm-north``  2.7%
-lane   0.27% (``lpm_lane-base``)       *pending* ``lpm_lane-north``      0.3%
+top    2.27% (``sabzevar_lpm-base``)   2.16% (``sabzevar_lpm-north``)    2.7%
+lane   0.27% (``lpm_lane-base``)       0.23% (``lpm_lane-north``)        0.3%
 leaf   0.16% (``lpm_leaf-base``)       0.15% (``lpm_leaf-north``)        0.3%
 ====== =============================== ================================= ======
 
@@ -150,12 +150,12 @@ latency in their arcs.
 ======== ======== ================================ =================================
 Clock    Corner   Base (ps)                        North (ps)
 ======== ======== ================================ =================================
-clk      SS       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
-clk      TT       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
-clk      FF       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
-axi_clk  SS       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
-axi_clk  TT       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
-axi_clk  FF       *pending* ``sabzevar_lpm-base``  *pending* ``sabzevar_lpm-north``
+clk      SS       548.4 (``sabzevar_lpm-base``)    484.4 (``sabzevar_lpm-north``)
+clk      TT       418.0 (``sabzevar_lpm-base``)    366.1 (``sabzevar_lpm-north``)
+clk      FF       343.0 (``sabzevar_lpm-base``)    298.7 (``sabzevar_lpm-north``)
+axi_clk  SS       539.2 (``sabzevar_lpm-base``)    502.9 (``sabzevar_lpm-north``)
+axi_clk  TT       398.1 (``sabzevar_lpm-base``)    371.7 (``sabzevar_lpm-north``)
+axi_clk  FF       313.6 (``sabzevar_lpm-base``)    293.3 (``sabzevar_lpm-north``)
 ======== ======== ================================ =================================
 
 The figures are the runs' ``clock_arrival`` figures, the mean latency from

@@ -23,7 +23,28 @@ signoff-lane-5       e846512   lpm_lane      sign-off     +62.8     0.0       +8
 signoff-leaf-4       e846512   lpm_leaf      sign-off     +35.7     0.0       +3.9      0        0     28,846     lpm_leaf-signoff.rst
 signoff-top-4        e846512   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
 signoff-top-5        9b27182   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
+gr-lane-north-1      be630ab~  lpm_lane      global route +41.1     0.0       +8.3      2        n/r   20,736     north-revision.rst
+gr-leaf-north-1      be630ab~  lpm_leaf      global route +9.6      0.0       +8.5      13       n/r   26,838     north-revision.rst
+gr-top-north-1       be630ab~  sabzevar_lpm  global route +31.3     0.0       +5.3      1        n/r   137,297    north-revision.rst
+signoff-top-base-6   5d30bfa~  sabzevar_lpm  sign-off     +16.1     0.0       -5.3      n/r      0     150,625    north-revision.rst
+signoff-lane-north-1 5d30bfa~  lpm_lane      sign-off     +54.1     0.0       +7.7      n/r      0     20,736     north-revision.rst
+signoff-leaf-north-1 5d30bfa~  lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     north-revision.rst
+ir-top-base-1        0ee0fb6~  sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
+ir-top-base-2        0ee0fb6   sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
+clean-1 lane base    7aee1e7   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     signoff-clean.rst
+clean-1 leaf base    7aee1e7   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     signoff-clean.rst
+clean-1 top base     7aee1e7   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    signoff-clean.rst
+clean-1 lane north   7aee1e7   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     signoff-clean.rst
+clean-1 leaf north   7aee1e7   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     signoff-clean.rst
+clean-1 top north    7aee1e7   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    signoff-clean.rst
+flat-1 base          2141f27   all levels    flat timing  +15.8     0.0       +3.5      n/r      n/r   n/r        own-checks.rst
+flat-1 north         2141f27   all levels    flat timing  +37.6     0.0       +7.6      n/r      n/r   n/r        own-checks.rst
 ==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
-n/r: not reached or not read at that stage. The top's area is its die's
+n/r: not reached or not read at that stage. A commit with ``~`` was run with
+uncommitted changes on top of it. ir-top-base-1 read 2.92% (VDD) and 3.43%
+(VSS) with the top fed at the bumps on the old mesh, ir-top-base-2 1.94%
+and 2.27% on the 2 um mesh. signoff-top-base-6 also failed port-register
+skew (55 ps) and signoff-lane-north-1 the drop (0.318%); the clean-1 runs
+all pass. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

@@ -1,10 +1,29 @@
 Own checks on the routed layouts
 ================================
 
-``make own-checks`` ran the project's four checks beside the sign-off on the
-routed layouts of every level (commit after the RTL freeze, with the scan
-run of the bench fixed), in about 10 minutes on four threads. Every check
-passed.
+The latest runs are those of the clean checkout (clean-1, commit 7aee1e7,
+inside ``make signoff``) and flat-1 (commit 2141f27, ``make check-flat``
+and ``make check-flat NORTH=1`` on the same layouts, whose ``final.v``
+files have the same sums):
+
+=============================== ====================== ======================
+Check                           Base                   North
+=============================== ====================== ======================
+Scan shift, 12 chains at the    PASS, 0 wrong bits, no PASS, 0 wrong bits, no
+top, through every partition    SRAM enable in shift   SRAM enable in shift
+Four-state reset, RTL and       PASS, 0 unknown of     PASS, 0 unknown of
+routed netlists                 1,332 samples          1,332 samples
+Flat timing, clean-1            FAIL, FF hold -1.7 ps  PASS, SS +33.0 ps,
+(layout tool's extraction)                             FF hold +4.7 ps
+Flat timing, flat-1 (coupled    PASS, SS +15.8 ps,     PASS, SS +37.6 ps,
+extraction, as the flow)        FF hold +3.5 ps        FF hold +7.6 ps
+Clock slew, every tree pin, 3   PASS                   PASS
+corners, both modes
+=============================== ====================== ======================
+
+The sections below describe each check as first run on the base revision's
+earlier layout (commit after the RTL freeze), in about 10 minutes on four
+threads.
 
 Scan shift
   Every chain of every level, through the stitched netlists with the kit's
