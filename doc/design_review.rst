@@ -34,7 +34,9 @@ DR-6      serious  A reset reaches some flops one edge before       Assertion an
                    slips through.                                   minimum length counts the synchronizer.          each cycle of a commit, at minimum length,
                                                                                                                      then the first access after release.
 DR-7      serious  The north revision draws the same current from   Drop split 2.7% top and 0.3% per partition; the  Sign-off drop check at every level in both
-                   92% of the area and breaks the 3% drop limit.    top grid aims at 2.5% in the base revision.      revisions (not run yet).
+                   92% of the area and breaks the 3% drop limit.    top grid aims at 2.5% in the base revision.      revisions, fed at the bumps: top 2.27% and
+                                                                                                                     2.16%, lane 0.27% and 0.23%, leaf 0.16% and
+                                                                                                                     0.15% (run clean-1).
 DR-8      serious  The arbitration loop across a 498 um leaf is     Issue state and arbiters sit together at the     Placed timing of the leaf at the slow corner,
                    1,022 ps against 943.                            leaf's mid-height; the bank address is           read on the arbitration paths.
                                                                     registered after the grant.
