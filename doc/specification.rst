@@ -30,10 +30,10 @@ lane serves all four.
 ============ ===================== ======================= ===============
 Level        Synthesized cells     Placed cells, each copy Planned
 ============ ===================== ======================= ===============
-lane         4,852                 about 11,100            about 5,000
-leaf         16,581                about 22,300            16,000
-top          8,285                 about 21,400            10,000
-block        about 44,000          about 88,000            114,000 placed
+lane         4,852                 about 13,400            about 5,000
+leaf         16,581                about 24,100            16,000
+top          8,285                 about 25,900            10,000
+block        about 44,000          about 104,000           114,000 placed
 ============ ===================== ======================= ===============
 
 The first plan gave the lane 22,000 cells, which came from an estimate of
@@ -42,7 +42,7 @@ needs about 5,000: five register stages a level, a 16-bit population count
 per bitmap quarter and the base adders, with the word registers making up
 most of it and the tables held in the macros. We add no logic to reach a
 size, so the lane is planned at about 5,000 cells and the block comes to
-about 88,000 placed cells (taps, scan, clock trees and repair included)
+about 104,000 placed cells (taps, scan, clock trees and repair included)
 against the first estimate of 114,000. The leaf's size is set by
 ``RETURN_DEPTH``, chosen at 14 to come nearest its 16,000.
 

@@ -34,8 +34,9 @@ logic is what the function needs: five register stages a level, a 16-bit
 counter tree per bitmap quarter and the base adders, with the word
 registers dominating. We add no logic to reach a size, so the whole block
 comes to about 44,000 synthesized cells (lane 4,852 four times, leaf, top)
-and about 88,000 placed cells after taps, scan, the clock trees and repair,
-against the plan's first estimate of 114,000 placed cells.
+and about 104,000 placed cells after taps, scan, the clock trees and repair
+(base revision, run clean-1), against the plan's first estimate of 114,000
+placed cells.
 
 Depth
 -----
