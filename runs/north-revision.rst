@@ -103,5 +103,25 @@ Equivalence
 
 Each north level's routed netlist (``final.v``, scan stitched, repair
 buffers in) was compared with the RTL by ``make equivalence-LEVEL
-EQ_NETLIST_LEVEL=build/LEVEL-north/final.v``, with ``scan_en`` held at 0.
-The results are in the clean-checkout record.
+EQ_NETLIST_LEVEL=build/LEVEL-north/final.v``, with ``scan_en`` (and
+``scan_mode`` at the top) held at 0 and the scan outputs taken off. The
+netlists are the same files as clean-1's (equal sums).
+
+============ ============ ===================================================
+Level        Verdict      Job
+============ ============ ===================================================
+lpm_lane     EQUIVALENT   mode replace, from 4 ticks of reset
+lpm_leaf     EQUIVALENT   mode replace, from 4 ticks of reset, an unknown of
+                          the RTL may take any value
+sabzevar_lpm EQUIVALENT   mode replace, from 4 ticks of both resets, control
+                          rule off (two clocks)
+============ ============ ===================================================
+
+The leaf first ended INCONCLUSIVE twice: without a reset (no relation
+between the registers found) and with it (the search used its 2,600 s).
+With registers paired one to one it named 158 register inputs whose
+difference rests on an unknown bit of the RTL, and with such unknowns free
+to take any value the proof closed in two minutes. The sign-off command's
+own equivalence check proves the same netlist equal to the synthesized one
+register by register (3,408 registers, 113 outputs, 1,112 macro inputs) in
+run clean-1.
