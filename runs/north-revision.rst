@@ -117,6 +117,9 @@ sabzevar_lpm EQUIVALENT   mode replace, from 4 ticks of both resets, control
                           rule off (two clocks)
 ============ ============ ===================================================
 
+The base revision's routed netlists, compared by the same jobs, are
+EQUIVALENT at all three levels too.
+
 The leaf first ended INCONCLUSIVE twice: without a reset (no relation
 between the registers found) and with it (the search used its 2,600 s).
 With registers paired one to one it named 158 register inputs whose
