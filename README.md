@@ -15,60 +15,100 @@ one lookup slot. The block is a two-level hierarchy: the lane partition
 
 *The routed top (`make gds`, base revision): lanes 0 to 3 from north to
 south, the leaf along their east ends, key pins on the west edge, result
-pins on the east edge, and the M7 bands kept free for the chip's NoC.*
+pins on the east edge, and the M7 bands kept free for the chip's NoC. The
+north revision is in `doc/images/sabzevar_lpm-north_routed.png`.*
 
 ## Status
 
-Every level is routed to GDS and has been through the whole sign-off run
-in both modes (`func`, `shift`) at the slow and fast corners, and every
-level ends **SIGNOFF PASS** in the base revision: the lane, the leaf and the
-top with its levels check (runs signoff-lane-5, signoff-leaf-4 and
-signoff-top-5). The project's own checks
-(`make own-checks`: scan shift through every chain, four-state reset, flat
-timing, clock slew) pass on the routed layouts. The RTL is frozen at commit
-58d8e5d (`runs/rtl-freeze.rst`); a later RTL change needs a reason from a
-report, a review finding or a failing test. The revision that gives up the
-north 8% of the die height has been placed (`make place NORTH=1`) but not
-yet routed or signed off. Figures name their run in `runs/README.rst`.
+Two outline revisions are built from the same synthesized netlist of every
+level: the base revision (334.544 x 450.240 um) and the north revision,
+which gives up a strip along the north edge for the packet buffer to our
+north (334.544 x 410.400 um). One `make signoff` from a clean checkout at
+commit 7aee1e7, with an empty `build/`, rebuilt every level of both
+revisions to GDS and ran the sign-off command on each, and every level of
+both revisions ends **SIGNOFF PASS** (`runs/signoff-clean.rst`). The same
+run's own checks failed flat timing of the base by 1.7 ps on the layout
+tool's own extraction; with the flow's coupled extraction (commit 2141f27)
+the own checks pass on the same layouts. The release run at commit 53c7abd (release-1) repeated it with the
+release bars: every level of both revisions **SIGNOFF PASS**, the
+floorplan and own checks passing in both, and `make handoff` complete for
+both revisions.
 
-| Target (the specification's) | Measured | Run |
-|---|---|---|
-| At least 3.5 lookups per cycle on the random-route workload | 4.000 | bench `+test=workload` |
-| Key port to result port within 23 cycles without bank conflicts | 22 | bench `+test=latency` |
-| 943 ps at SS, setup, whole sign-off | lane +62.8 ps, leaf +35.7 ps, top +25.1 ps | signoff-lane-5, -leaf-4, -top-5 |
-| Hold at FF, whole sign-off | lane +8.2 ps, leaf +3.9 ps, top +1.2 ps | same runs |
-| Flat timing across the hierarchy | SS setup +34.9 ps, FF hold +3.2 ps | `runs/own-checks.rst` |
-| Port registers within 5% of the period of their mean | lane 12 ps, leaf 16 ps, top 39 ps (limit 47) | same runs |
-| Static IR drop, 0.3% per partition and 2.7% at the top | lane 0.27%, leaf 0.16%, top 2.34% | same runs |
-| DRC and LVS | clean at every level (no rule beyond a stock block's) | same runs |
-| Starting utilization 52% per partition | lane 52.0%, leaf 51.8% | `make floorplan-check` |
-| Plain channels at most 14 um | 14.0 um between partitions | `make floorplan-check` |
-| SLVT at most 25% of cells | lane 0.2%, leaf 5.8%, top 3.7% of logic cells | whole runs |
-| Uncertainty, port budgets, 5% OCV | held by the constraints; sign-off's sdc check passes | whole runs |
-| About 114,000 placed cells | 88,300 placed with taps (lane 11,125 x 4, leaf 22,319, top 21,439); 44,200 synthesized | `runs/first-synthesis.rst` |
+The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
+run in `runs/README.rst`.
 
-The lane needs far fewer cells than planned (4,852 synthesized against
-22,000), and no logic is added to reach a size; the record says why. Power
-and drop rest on the SRAMs' typical views and the specification's power
-figures for them, so they are estimates.
+| Target (the specification's) | Base | North | Run |
+|---|---|---|---|
+| At least 3.5 lookups per cycle on the random-route workload | 4.000 | same RTL | bench `+test=workload`, clean-1 |
+| Key port to result port within 23 cycles without bank conflicts | 22 | same RTL | bench `+test=latency`, clean-1 |
+| 943 ps at SS with OCV and uncertainty, setup | lane +62.8, leaf +35.7, top +16.0 ps | lane +57.1, leaf +36.2, top +37.7 ps | clean-1 |
+| Hold at FF | lane +8.2, leaf +3.9, top +3.6 ps | lane +6.2, leaf +7.6, top +10.0 ps | clean-1 |
+| Flat timing across the hierarchy, SS setup and FF hold | +15.8, +3.5 ps | +37.6, +7.6 ps | flat-1, release-1 |
+| Port registers within 5% of the period (47 ps) of their mean | lane 12, leaf 16, top 36 ps | lane 9, leaf 15, top 37 ps | clean-1 |
+| Static IR drop, 0.3% per partition, 2.7% at the top, fed at the bumps | lane 0.27%, leaf 0.16%, top 2.27% | lane 0.23%, leaf 0.15%, top 2.16% | clean-1 |
+| DRC and LVS | clean at every level | clean at every level | clean-1 |
+| Die area (locked goals 22,240, 29,000 and 151,400 um2) | lane 22,129, leaf 28,846, top 150,625 um2 | lane 20,736, leaf 26,838, top 137,297 um2 | clean-1 |
+| North revision: height at most 92% of 448.08 um, pins kept | | 410.40 um; every west, east and north pin kept | `make floorplan-check NORTH=1` |
+| Starting utilization 52% (base), at most 56% (north) | lane 52.0%, leaf 51.8% | lane 55.7%, leaf 55.6% | `make floorplan-check` |
+| Plain channels at most 14 um (base), 10 um (north) | 13.97 um | 9.97 to 10.00 um | `make floorplan-check` |
+| SLVT at most 25% of cells | lane 0.2%, leaf 5.8%, top 12.2% | lane 0.4%, leaf 4.8%, top 12.9% | layout flow, final stage |
+| Clock-tree slew at most 60 ps at TT | lane 20, leaf 25, top 44 ps | lane 27, leaf 25, top 35 ps | clean-1 |
+| Routed netlist equal to the RTL (`make equivalence-LEVEL`) | lane, leaf, top EQUIVALENT | lane, leaf, top EQUIVALENT | `runs/north-revision.rst` |
+| Planned size (lane about 5,000, leaf 16,000, top 10,000 synthesized) | lane 4,842, leaf 16,573, top 8,219 synthesized; 103,730 placed in all with taps (lane 13,415 each, leaf 24,139, top 25,931) | same netlists | clean-1 |
+
+The lane needs far fewer cells than the first plan's 22,000, and no logic
+is added to reach a size; the specification says why. Power and drop rest
+on the SRAMs' typical views and the specification's power figures for
+them, so they are estimates, and so is every path through an SRAM.
+
+## Release 1.0
+
+Release 1.0 is the design at commit 53c7abd: the RTL frozen at 58d8e5d,
+both outline revisions, and the record of sign-off figures from run
+clean-1. From a clean checkout of 53c7abd beside the specification's lock,
+with an empty `build/`, `make signoff SIGNOFF_FLAGS=--release` rebuilt
+every level of both revisions and ran the sign-off command with the
+release bars on each, then `make handoff` wrote the hand-off views of both
+revisions (run release-1, `runs/release-1.0.rst`). Every level of both revisions ended SIGNOFF PASS with nothing open, its
+figures equal to the record, the lock check passing, and the floorplan and
+own checks passing in both revisions; the hand-off holds 36 files for the
+base and 37 for the north revision. Every figure in this README was
+compared with that run. The
+commits after 53c7abd change documents and records only, and no file that
+a layout or a sign-off run reads.
+
+Closed: every target in the table above for both revisions, the two bench
+weaknesses (lane mutant #25 and leaf mutant #16 are now caught), the
+return buffer's proof at depths 8, 14 and 24, and the routed netlists of
+both revisions proved equal to the RTL.
+
+Open, and written down where it is: the top's timing through the
+partitions' Liberty views is checked flat only by the project's own check;
+timing through the SRAMs, power and IR drop rest on typical-only SRAM
+views and the specification's per-macro power, so they are estimates; and
+the lock check is N/A in a clone with no lock beside it (clean-1).
 
 ## Using it
 
 The tools the project needs are the sign-off command `signoff`, Verilator,
-Yosys, OpenROAD and KLayout, and the team's synthesis, layout, simulation
-and equivalence tools named in [tools/README.rst](tools/README.rst), which
-also says which tool runs each step.
+Yosys, OpenROAD, KLayout and SymbiYosys, and the team's synthesis, layout,
+simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
+which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, and early sign-off of every level |
+| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
 | `make synth` | Synthesis of the three levels into `build/LEVEL/synth.v` |
-| `make place` | Floorplan, grid, taps, scan, placement and views of every level |
-| `make floorplan-check` | Utilization, channels, pin sides, macro orientation, chains, layers and SLVT share of the placed levels |
-| `make gds` | Clock trees, repair, routing, fill, GDS and the partitions' views of every level |
-| `make signoff` | Every level from a clean checkout to GDS, the sign-off command on each level, partitions first, then the project's own checks |
-| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts |
-| `make formal` | Proof that a return buffer never overflows |
+| `make place`, `make gds` | Layout of every level to placement, or to GDS and the partitions' views; `NORTH=1` builds the north revision into `build/LEVEL-north` |
+| `make floorplan-check` | Utilization, channels, pin sides and edges, macro order and orientation, chains, layers and SLVT share of each level's final DEF; with `NORTH=1` also against the base revision's DEF |
+| `make signoff` | Both revisions from a clean checkout to GDS, the sign-off command on each level (partitions first), the floorplan checks and the project's own checks; `NORTH=1` or `NORTH=0` runs one revision |
+| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision) |
+| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions in `build/handoff/REVISION` (`doc/handoff.rst`) |
+| `make north-pin-map` | `doc/north_pin_map.rst` from both revisions' final DEFs; fails if a pin moved |
+| `make bump-sources` | The top's supply feed points at the chip's bumps, for sign-off |
+| `make north-faults` | The north revision's floorplan checks and the pin map, each seen failing on an altered DEF |
+| `make formal` | Proof that a return buffer never overflows, at depths 8, 14 and 24 |
+| `make equivalence-LEVEL` | Equivalence of a level's netlist with its RTL (`EQ_NETLIST_LEVEL` names a routed one) |
 | `python3 model/generate_cases.py` | Rebuilds the testbench's route cases in `tests/cases/` |
 
 `build/` may be a link to a folder elsewhere; it is never committed.
@@ -77,7 +117,7 @@ also says which tool runs each step.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface, integration notes, constraints, design review |
+| `doc/` | Specification, interface, integration notes, hand-off views, north-pin map, constraints, design review |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | The top-level testbench, and cell models for the project's own simulations |
 | `model/` | The Python reference model and the case generator |
