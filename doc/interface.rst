@@ -53,7 +53,8 @@ Port               Dir   Width  Description
 ================== ===== ====== ===========================================
 resN_valid         out   1      A result is offered; driven by a register
 resN_ready         in    1      The action stage takes the result
-resN_nexthop       out   16     Next-hop index, zero on a miss
+resN_nexthop       out   16     Next-hop index; on a miss, the value of
+                                MISS_NEXT_HOP that the result took
 resN_hit           out   1      1 when a route matched
 resN_tag           out   8      The key's tag
 ================== ===== ====== ===========================================
@@ -122,6 +123,8 @@ Address   Name             Type  Contents
                                  LOOKUP_ENABLE
 0x00C     COMMAND          WO    Bits 7:0 operation: 1 commit, 2 clear
 0x010     UPDATE_TARGET    RW    Bits 18:16 TABLE, bits 10:0 INDEX
+0x014     MISS_NEXT_HOP    RW    Bits 15:0, the next hop of a miss
+                                 (release 1.1)
 0x020     UPDATE_DATA0     RW    Staged data bits 31:0
 0x024     UPDATE_DATA1     RW    Staged data bits 63:32
 0x028     UPDATE_DATA2     RW    Staged data bits 95:64
@@ -146,6 +149,24 @@ CONTROL
   which a core reset clears. While the core is in reset a write to CONTROL
   has no effect and gets SLVERR. A write with ``s_axi_wstrb[0]`` low gets
   OKAY and does nothing.
+
+MISS_NEXT_HOP
+  The next hop that a result with ``hit`` 0 carries in ``resN_nexthop``,
+  so that the action stage can steer misses to its slow path without a
+  multiplexer of its own. Its reset value is 0, with which every result is
+  that of release 1.0. Results with ``hit`` 1 are not changed. The
+  register belongs to the core as LOOKUP_ENABLE does: a core reset sets it
+  to zero and an AXI reset leaves it alone. A write gets OKAY and honours
+  ``s_axi_wstrb[0]`` and ``s_axi_wstrb[1]`` on bits 7:0 and 15:8, unless
+  the core is in reset in the ``axi_clk`` cycle after the write's address
+  and data have both been accepted. Then it gets SLVERR and has no effect.
+  A core reset that starts later still clears the register, whatever the
+  response said. A write cut short by an AXI reset takes effect if the
+  AXI reset acts at the second ``axi_clk`` edge after that acceptance or
+  later, and has no effect otherwise. A read returns the core's value,
+  sampled at the edge that accepts the read address, so a read accepted
+  after the first edge of a core reset returns zero. Release 1.0 answers
+  this address as an unlisted one, with SLVERR.
 
 STATUS
   BUSY is 1 from the edge at which the core captures a commit or a clear
@@ -214,8 +235,8 @@ Level 4 ignores its child bitmap and child base. Leaf word ``w`` holds the
 next hops of the leaf indices ``{w[10:3], e, w[2:0]}``, entry ``e`` in data
 bits ``16e+15:16e``, so that leaf index ``x`` lies in bank ``x[2:0]``, word
 ``x[13:6]`` and entry ``x[5:3]``. A lookup that reaches a leaf returns its
-next hop with ``hit`` 1, whatever its value. A miss returns ``hit`` 0 and a
-next hop of zero.
+next hop with ``hit`` 1, whatever its value. A miss returns ``hit`` 0 and
+the next hop in MISS_NEXT_HOP.
 
 The clear operation writes zero to every word of every table. A zero DPT
 entry is a miss, so every lookup after a clear misses.
@@ -239,6 +260,31 @@ after a read of STATUS returned BUSY 0,      after                     after
 counted from that read's address transfer
 ============================================ ========================= =================
 
+A result takes the value of MISS_NEXT_HOP when it enters its lane's result
+buffer, which holds up to four results, and keeps it while it waits there.
+So a result that is held behind a low ``resN_ready`` can leave the port
+after a write to MISS_NEXT_HOP with the value from before it. Counted from
+the edge at which a write of MISS_NEXT_HOP has had both its address and
+data accepted (A) and the edge of its response transfer (B), a miss result
+carries:
+
+============================================ ==============================
+Result                                       MISS_NEXT_HOP value
+============================================ ==============================
+transferred at or before edge A              before the write
+transferred after A, key accepted before B   before or after the write
+key accepted at or after edge B              after the write
+============================================ ==============================
+
+On each lane the miss results change from the old value to the new one
+once, because the results enter the buffer in order: after a miss with the
+new value, no later miss on that lane carries the old one. The rows hold
+with any ``resN_ready`` pattern and on every lane alike. A read of
+MISS_NEXT_HOP accepted at edge A returns the old value, one accepted at or
+after edge B the new value, and one accepted in between either value. A
+core reset in between drops every result in flight, and the register is
+zero afterwards.
+
 A node update writes its bitmap word and its base word together, so no
 lookup sees one without the other. A lane held by its result port holds
 its own lookups and the leaf write, but never the lookups of another lane,
@@ -257,9 +303,10 @@ release, by two flip-flops followed by the domain's reset register. After power-
 Reset      Minimum length            What it clears
 ========== ========================= ================================================
 rst_n      4 cycles of ``clk``       lanes, return buffers, ingress and egress
-                                     buffers, update engine, counters, lookup enable
+                                     buffers, update engine, counters, lookup
+                                     enable, MISS_NEXT_HOP
 axi_rst_n  4 cycles of ``axi_clk``   AXI port state, staged update, CONTROL
-                                     write pending
+                                     and MISS_NEXT_HOP writes pending
 ========== ========================= ================================================
 
 The internal reset of a domain is asserted from the third of its edges
@@ -275,8 +322,8 @@ A core reset alone
   internal reset, every lookup in flight is dropped without a result, and
   the update in progress ends. ``keyN_ready`` stays low after the reset
   until software sets LOOKUP_ENABLE again. The AXI port keeps working:
-  STATUS shows CORE_RESET, a counter reads zero, and a write to CONTROL or
-  COMMAND gets SLVERR. A commit whose write response has not been sent when
+  STATUS shows CORE_RESET, a counter and MISS_NEXT_HOP read zero, and a
+  write to CONTROL, COMMAND or MISS_NEXT_HOP gets SLVERR. A commit whose write response has not been sent when
   the core enters reset gets SLVERR; one that got OKAY may have reached only
   some lanes.
 
@@ -307,8 +354,9 @@ Chains  Registers
 ======= ====================================
 
 While ``scan_en`` is 1 no SRAM chip or write enable is asserted, so shift
-never changes a table. The tables must be cleared and reloaded after scan
-test. While ``scan_mode`` is 1 each internal reset is asserted as soon as its
+never changes a table. After scan test both resets must be applied, since
+the shifted data is left in every register (LOOKUP_ENABLE and MISS_NEXT_HOP
+among them), and the tables must be cleared and reloaded. While ``scan_mode`` is 1 each internal reset is asserted as soon as its
 reset port falls, without the synchronizer, and acts at the next edge. Its
 release still takes the three edges of the synchronizer.
 

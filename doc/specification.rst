@@ -310,6 +310,50 @@ Counters
 The counters are in the core domain and the AXI read path samples them
 directly, on a timed path. Each counts one event per cycle at most.
 
+Miss next hop (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds MISS_NEXT_HOP, a next hop that software sets for misses.
+It is a late change to a signed-off block, so it is made as an engineering
+change order (ECO) on the routed top of each outline revision, and the lane
+and leaf partitions are reused unchanged. The RTL, model and testbench of
+release 1.0 stay as they are, and the change to them is a patch in
+``eco/`` that the build applies to a copy.
+
+The register is 16 bits in the update engine, next to LOOKUP_ENABLE, and
+crosses from the AXI side the same way. A write to 0x014 that is not
+refused sets one level bit for each written byte (``s_axi_wstrb[0]`` and
+``[1]``) for one ``axi_clk`` cycle, and the core loads that byte from the
+AXI write-data register at both ``clk`` edges that the level spans. The
+write-data register cannot change then, because the next write data is
+accepted only after the response. The AXI side refuses the write with
+SLVERR when it sees the core in reset, as for CONTROL. A core reset clears
+the register. The read path samples it directly, as it does the counters.
+
+Each lane's egress replaces the next hop of an arriving result whose
+``hit`` is 0 with the register, ahead of both the queue and the head
+register, so a result takes the value once, when it enters the buffer, and
+the port fields stay stable while ``resN_valid`` is high. The leaf sends a
+next hop of zero with every miss, so with the register at zero the results
+are those of release 1.0.
+
+With the write's address and data both accepted at ``axi_clk`` edge A, the
+write executes in the next ``axi_clk`` cycle, the level is high in the
+cycle after that, and the register takes the new value at the ``clk`` edge
+in its middle, three ``clk`` edges after A. The response can be transferred
+at the end of that cycle at the earliest (edge B, at least four ``clk``
+edges after A). A result transferred at or before A entered the buffer
+before the change. A key accepted at or after B has its result enter the
+buffer at least 18 edges later (21 for a hit, 18 for a miss, which skips
+the leaf's banks), so after the change. This gives the order
+table in the interface document.
+
+The change adds, in each revision's top, two AXI-side level registers, the
+write decode and the read multiplexer's new word, 16 register bits with
+their byte enables and reset, and one 2-to-1 multiplexer per next-hop bit of
+each lane (64). The new registers are scan flip-flops, stitched at the end
+of the top's chains 10 (``clk``) and 11 (``axi_clk``).
+
 Clocks, resets and modes
 ------------------------
 
