@@ -30,14 +30,20 @@ SYNTH_LIBS += $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211
 endif
 SYNTH_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
 
-# RTL of each level, in the order of its design description
+# RTL of each level, in the order of its design description. The ECO level
+# is the top's patched copy: its own name, the top's module and constraints.
+TOOL_LEVELS += sabzevar_lpm_eco1
 design_json_lpm_lane := designs/lpm_lane.json
 design_json_lpm_leaf := designs/lpm_leaf.json
 design_json_sabzevar_lpm := design.json
+design_json_sabzevar_lpm_eco1 := eco/sabzevar_lpm_eco1.json
+synth_top_sabzevar_lpm_eco1 := sabzevar_lpm
+synth_top = $(or $(synth_top_$(1)),$(1))
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
 # The top is built with its partitions as black boxes.
 synth_boxes_sabzevar_lpm := lpm_lane lpm_leaf
+synth_boxes_sabzevar_lpm_eco1 := lpm_lane lpm_leaf
 
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>&1)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
@@ -53,14 +59,14 @@ endef
 
 # Synthesis of one level, and its cell counts
 define synth_rules
-$(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) constraints/$(1).func.sdc \
+$(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) constraints/$(call synth_top,$(1)).func.sdc \
     tools/synth.tcl tools/tools.mk FORCE
 	$$(call tool_stamp,$(GATESYN_VERSION) THREADS=$(THREADS) $(SYNTH_LIBS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	rm -rf $(BUILD)/$(1)/stages $(BUILD)/$(1)/synth.v
-	SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(1) $(BUILD)/$(1) \
-	  constraints/$(1).func.sdc $(THREADS) $(addprefix box=,$(synth_boxes_$(1))) \
+	SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(call synth_top,$(1)) $(BUILD)/$(1) \
+	  constraints/$(call synth_top,$(1)).func.sdc $(THREADS) $(addprefix box=,$(synth_boxes_$(1))) \
 	  $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth.log || true
@@ -98,17 +104,17 @@ define eqcheck_rules
 eqcheck-$(1): $(call eq_netlist,$(1))
 	rm -rf $(call eq_dir,$(1))
 	mkdir -p $(call eq_dir,$(1))/in
-	$(PYTHON) tools/drop_outputs.py $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v $(1) scan_out
+	$(PYTHON) tools/drop_outputs.py $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v $(call synth_top,$(1)) scan_out
 	cp -r $(BUILD)/$(1)/stages $(call eq_dir,$(1))/in/stages
-	$(GATESYN) ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
+	$(GATESYN) ref --top $(call synth_top,$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
 	  --remove-port scan_out --ignore-assertions --threads $(THREADS) -o $(call eq_dir,$(1))/in/ref.v \
 	  --findings $(call eq_dir,$(1))/in/findings.txt $(call rtl_files,$(1))
 	printf '%s\n' \
 	  "input_paths:" \
 	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	  "  - ['in/netlist.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(1)'" \
-	  "verilog_design2_top: '$(1)'" \
+	  "verilog_design1_top: '$(call synth_top,$(1))'" \
+	  "verilog_design2_top: '$(call synth_top,$(1))'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
 	  "mode: $(EQ_MODE)" \
 	  $(EQ_EXTRA) \
@@ -135,6 +141,8 @@ eq_clocks_lpm_lane := clk
 eq_clocks_lpm_leaf := clk
 eq_clocks_sabzevar_lpm := clk axi_clk
 eq_constants_sabzevar_lpm := , scan_mode: 0
+eq_clocks_sabzevar_lpm_eco1 := $(eq_clocks_sabzevar_lpm)
+eq_constants_sabzevar_lpm_eco1 := $(eq_constants_sabzevar_lpm)
 
 # Registers that only the reset sets to a known value leave the checker no
 # relation to start from in a routed netlist, so each level is compared
@@ -143,6 +151,7 @@ EQ_RESET_CYCLES := 4
 eq_reset_lpm_lane := rst: 1
 eq_reset_lpm_leaf := rst: 1
 eq_reset_sabzevar_lpm := rst_n: 0, axi_rst_n: 0
+eq_reset_sabzevar_lpm_eco1 := $(eq_reset_sabzevar_lpm)
 
 # The leaf's RTL leaves some result fields unknown where no one reads them.
 # Its routed netlist proved equal only once such an unknown may take any
