@@ -9,6 +9,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include flow/handoff.mk
+include eco/eco1.mk
 
 LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 
@@ -54,15 +55,25 @@ bump-sources: $(BUMP_SOURCES)
 
 signoff-sabzevar_lpm: $(BUMP_SOURCES)
 
-# One revision: every layout first, two stages side by side, then the
-# sign-off of each level, the floorplan checks and the own checks
+# Release 1.1: the ECO's top on release 1.0's partitions, judged with the
+# patched RTL and its synthesis
+.PHONY: signoff-sabzevar_lpm_eco1
+signoff-sabzevar_lpm_eco1: $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(BUMP_SOURCES) \
+    $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched
+	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
+# One revision: every layout first, two stages side by side, and the ECO
+# on the routed top, then the sign-off of each level and of the ECO, the
+# floorplan checks and the own checks of both releases
 .PHONY: signoff-revision
 signoff-revision:
 	$(MAKE) -j2 gds views
+	$(MAKE) eco-gds
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS) sabzevar_lpm_eco1; do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks ECO=1 || status=1; \
 	exit $$status
 
 # Both revisions, base first, or the one that NORTH names on the command line
