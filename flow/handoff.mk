@@ -5,13 +5,18 @@
 # or a file that has changed since its run read it, stops the hand-off.
 # $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
 
-HANDOFF_DIR := $(BUILD)/handoff
+# Release 1.0, or 1.1 with the ECO's top (HANDOFF_RELEASE=1.1); make
+# handoff delivers both side by side
+HANDOFF_RELEASE ?= 1.0
+HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
 HANDOFF_PARTITIONS := lpm_lane lpm_leaf
-HANDOFF_LEVELS := $(HANDOFF_TOP) $(HANDOFF_PARTITIONS)
+HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(HANDOFF_TOP))
+HANDOFF_LEVELS := $(HANDOFF_TOP_RUN) $(HANDOFF_PARTITIONS)
+handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(1))
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -19,7 +24,7 @@ HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNO
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
-HANDOFF_PIN_MAP ?= doc/north_pin_map.rst
+HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),doc/north_pin_map.rst)
 
 # Layout folder and sign-off run of a level: $(1) revision, $(2) level.
 # The sign-off configurations name their files under build/ itself.
@@ -37,10 +42,10 @@ $(call handoff_targets,runs.stamp): $(HANDOFF_DIR)/work/%/runs.stamp: scripts/ha
 # sign-off judged.
 define handoff_view
 	@mkdir -p $(call handoff_work,$(1))/views
-	@echo "handoff: $(HANDOFF_TOP) $(2) view of the $(1) revision"
-	@digest=$$($(HANDOFF_REPORTS) digest --run $(call handoff_run,$(1),$(HANDOFF_TOP)) \
-	  $(call handoff_layout,$(1),$(HANDOFF_TOP))/final.def) && \
-	LEVEL=$(HANDOFF_TOP) BUILD_ROOT=build BUILD_DIR=$(call handoff_layout,$(1),$(HANDOFF_TOP)) \
+	@echo "handoff: $(HANDOFF_TOP_RUN) $(2) view of the $(1) revision"
+	@digest=$$($(HANDOFF_REPORTS) digest --run $(call handoff_run,$(1),$(HANDOFF_TOP_RUN)) \
+	  $(call handoff_layout,$(1),$(HANDOFF_TOP_RUN))/final.def) && \
+	LEVEL=$(HANDOFF_TOP) BUILD_ROOT=build BUILD_DIR=$(call handoff_layout,$(1),$(HANDOFF_TOP_RUN)) \
 	  THREADS=$(HANDOFF_THREADS) NORTH=$(if $(filter north,$(1)),1,0) FUNC_SDC=constraints/$(HANDOFF_TOP).func.sdc \
 	  OPENROAD=$(OPENROAD) \
 	  VIEW=$(2) HANDOFF_OUT=$(call handoff_work,$(1))/views HANDOFF_DEF_SHA256=$$digest \
@@ -72,23 +77,23 @@ endef
 # Groups of files for revision $(1): the Liberty of level $(3) from folder
 # $(2), and the parasitics and constraints of level $(2)
 handoff_ship_libs = $(foreach view,$(HANDOFF_VIEWS),$(call handoff_ship,$(1),$(2)/$(3)_$(view).lib,lib/$(3)_$(view).lib,$(3)-$(1),$(4)))
-handoff_ship_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ship,$(1),$(call handoff_run,$(1),$(2))/parasitics/$(corner).spef,spef/$(2)_$(corner).spef,$(2)-$(1)))
-handoff_ship_sdcs = $(foreach mode,$(HANDOFF_MODES),$(call handoff_ship,$(1),constraints/$(2).$(mode).sdc,sdc/$(2).$(mode).sdc,$(2)-$(1)))
+handoff_ship_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ship,$(1),$(call handoff_run,$(1),$(2))/parasitics/$(corner).spef,spef/$(call handoff_module,$(2))_$(corner).spef,$(2)-$(1)))
+handoff_ship_sdcs = $(foreach mode,$(HANDOFF_MODES),$(call handoff_ship,$(1),constraints/$(call handoff_module,$(2)).$(mode).sdc,sdc/$(call handoff_module,$(2)).$(mode).sdc,$(2)-$(1)))
 
 # Summary of the run of level $(2) in revision $(1)
 define handoff_summary
 	$(HANDOFF_REPORTS) summary --run $(call handoff_run,$(1),$(2)) --level $(2) --revision $(1) \
-	  --out $(HANDOFF_DIR)/$(1)/reports/$(2).txt
-	@printf '%s\t%s\t%s\n' 'reports/$(2).txt' 'scripts/handoff_reports.py on $(call handoff_run,$(1),$(2))' '$(2)-$(1)' \
+	  --out $(HANDOFF_DIR)/$(1)/reports/$(call handoff_module,$(2)).txt
+	@printf '%s\t%s\t%s\n' 'reports/$(call handoff_module,$(2)).txt' 'scripts/handoff_reports.py on $(call handoff_run,$(1),$(2))' '$(2)-$(1)' \
 	  >> $(call handoff_work,$(1))/sources.tsv
 
 endef
 
 # One revision
-handoff_view_origin = flow/handoff_views.tcl on $(call handoff_layout,$(1),$(HANDOFF_TOP))/final.odb
+handoff_view_origin = flow/handoff_views.tcl on $(call handoff_layout,$(1),$(HANDOFF_TOP_RUN))/final.odb
 HANDOFF_SHIPPED := gds lef lib netlist spef sdc reports
 
-.PHONY: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
+.PHONY: handoff handoff-release $(addprefix handoff-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/runs.stamp \
     $(HANDOFF_DIR)/work/%/views/$(call handoff_view_file,abstract) \
     $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/work/%/views/$(call handoff_view_file,$(view)))
@@ -97,15 +102,15 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	mkdir -p $(addprefix $(HANDOFF_DIR)/$*/,$(HANDOFF_SHIPPED))
 	touch $(call handoff_work,$*)/sources.tsv
 
-	$(call handoff_ship,$*,$(call handoff_layout,$*,$(HANDOFF_TOP))/final.gds,gds/$(HANDOFF_TOP).gds,$(HANDOFF_TOP)-$*)
-	$(call handoff_ship,$*,$(call handoff_work,$*)/views/$(HANDOFF_TOP).lef,lef/$(HANDOFF_TOP).lef,$(HANDOFF_TOP)-$*,$(call handoff_view_origin,$*))
+	$(call handoff_ship,$*,$(call handoff_layout,$*,$(HANDOFF_TOP_RUN))/final.gds,gds/$(HANDOFF_TOP).gds,$(HANDOFF_TOP_RUN)-$*)
+	$(call handoff_ship,$*,$(call handoff_work,$*)/views/$(HANDOFF_TOP).lef,lef/$(HANDOFF_TOP).lef,$(HANDOFF_TOP_RUN)-$*,$(call handoff_view_origin,$*))
 	$(call handoff_ship_libs,$*,$(call handoff_work,$*)/views,$(HANDOFF_TOP),$(call handoff_view_origin,$*))
 	$(foreach partition,$(HANDOFF_PARTITIONS),\
 	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/final.gds,gds/$(partition).gds,$(partition)-$*) \
 	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/$(partition).lef,lef/$(partition).lef,$(partition)-$*) \
 	  $(call handoff_ship_libs,$*,$(call handoff_layout,$*,$(partition)),$(partition)))
 	$(foreach level,$(HANDOFF_LEVELS),\
-	  $(call handoff_ship,$*,$(call handoff_run,$*,$(level))/layout/final.v,netlist/$(level).v,$(level)-$*) \
+	  $(call handoff_ship,$*,$(call handoff_run,$*,$(level))/layout/final.v,netlist/$(call handoff_module,$(level)).v,$(level)-$*) \
 	  $(call handoff_ship_spefs,$*,$(level)) \
 	  $(call handoff_ship_sdcs,$*,$(level)))
 	$(if $(filter north,$*),$(call handoff_ship,$*,$(HANDOFF_PIN_MAP),$(notdir $(HANDOFF_PIN_MAP)),north-pin-map))
@@ -113,12 +118,16 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_summary,$*,$(level)))
 	$(HANDOFF_REPORTS) manifest --revision $* --dir $(HANDOFF_DIR)/$* \
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
-	@echo "handoff: $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
+	@echo "handoff: release $(HANDOFF_RELEASE), $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
 
-handoff-north: north-pin-map
+handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,north-pin-map)
 
 # Each session takes the hand-off's threads, so the revisions and their
 # views are made one after the other
 .NOTPARALLEL: handoff $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+handoff-release: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff:
+	$(MAKE) handoff-release HANDOFF_RELEASE=1.0
+	$(MAKE) handoff-release HANDOFF_RELEASE=1.1

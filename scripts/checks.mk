@@ -1,19 +1,22 @@
 # The project's own checks beside the sign-off command. They read what the
 # flow has built, the routed files once they exist, and build nothing.
 # NORTH=1 checks the north revision's layouts in the levels' -north folders
-# and writes to an output folder of its own.
+# and writes to an output folder of its own. ECO=1 checks release 1.1: the
+# ECO's top with release 1.0's partitions, and the patched RTL.
 
 BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
-CHECK_DIR := $(BUILD)/own_checks$(FLOW_SUFFIX)
+CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1)
+CHECK_DIR := $(BUILD)/own_checks$(CHECK_ECO)$(FLOW_SUFFIX)
+CHECK_DESIGN := $(if $(CHECK_ECO),eco/sabzevar_lpm_eco1.json,design.json)
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout folders of levels, each as the flow names it for the revision
-check_layouts = $(foreach level,$(1),$(call flow_dir,$(level)))
+check_layouts = $(foreach level,$(1),$(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(ECO1_DIR),$(call flow_dir,$(level))))
 
 include tools/checks-tools.mk
 
@@ -53,7 +56,7 @@ check-scan: $(addprefix check-scan-,$(CHECK_LEVELS))
 # instantiates; the netlists take the kit's own cell models.
 .PHONY: check-xprop check-xprop-rtl check-xprop-netlist
 check-xprop-rtl:
-	$(PYTHON) scripts/xcheck/xcheck.py --label RTL --design design.json \
+	$(PYTHON) scripts/xcheck/xcheck.py --label RTL --design $(CHECK_DESIGN) --root . \
 	  $(addprefix --file ,$(wildcard tb/models/*.sv)) \
 	  --work $(CHECK_DIR)/xcheck/rtl --simulator '$(CHECK_SIM)'
 
@@ -101,7 +104,7 @@ check-flat:
 	echo "flat: $$source layouts of every level ($$stage)"; \
 	$(foreach level,$(CHECK_LEVELS),\
 	  $(call check_session,scripts/flat_timing.tcl,FLAT_STEP=parasitics FLAT_SOURCE=$$source LEVEL=$(level) FLAT_OPENROAD=$(OPENROAD) \
-	    FLAT_VIEWS="$(flat_views)" FLAT_DB=$(call flow_dir,$(level))/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$(level).spef,\
+	    FLAT_VIEWS="$(flat_views)" FLAT_DB=$(call check_layouts,$(level))/$$stage.odb FLAT_SPEF=$(CHECK_DIR)/flat/$(level).spef,\
 	    $(CHECK_DIR)/flat/$(level).parasitics.log,flat)) \
 	[ $$status -eq 0 ] || { echo "flat timing: FAIL: parasitics"; exit 1; }; \
 	for corner in $(FLAT_CORNERS); do for mode in $(FLAT_MODES); do \
@@ -128,11 +131,11 @@ check-clock-slew:
 	@mkdir -p $(CHECK_DIR)/slew
 	@status=0; echo "slew: SDC from $(SLEW_SDC_DIR)"; \
 	$(foreach level,$(CHECK_LEVELS),\
-	  if [ -f $(call flow_dir,$(level))/final.odb ]; then stage=final; else stage=detail_place; fi; \
+	  if [ -f $(call check_layouts,$(level))/final.odb ]; then stage=final; else stage=detail_place; fi; \
 	  source=$(check_source); echo "slew: $(level) from its $$source layout ($$stage)"; \
 	  for corner in $(SLEW_CORNERS); do for mode in $(SLEW_MODES); do \
 	    $(call check_session,scripts/clock_slew.tcl,LEVEL=$(level) SLEW_SOURCE=$$source \
-	      SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_VIEWS="$(slew_views)" SLEW_DB=$(call flow_dir,$(level))/$$stage.odb \
+	      SLEW_CORNER=$$corner SLEW_MODE=$$mode SLEW_VIEWS="$(slew_views)" SLEW_DB=$(call check_layouts,$(level))/$$stage.odb \
 	      SLEW_SDC=$(SLEW_SDC_DIR)/$(level).$$mode.sdc SLEW_REPORT=$(CHECK_DIR)/slew/$(level)_$${corner}_$$mode.rpt,\
 	      $(CHECK_DIR)/slew/$(level)_$${corner}_$$mode.log,slew\|clock slew) \
 	  done; done;) \

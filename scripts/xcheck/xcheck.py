@@ -36,6 +36,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--label", required=True, help="what is simulated, for the verdict")
     parser.add_argument("--design", help="design description whose RTL files are simulated")
+    parser.add_argument("--root", help="folder that the description's paths start from (default: its own)")
     parser.add_argument("--file", action="append", default=[], help="cell or macro model")
     parser.add_argument("--layout-dir", action="append", default=[], metavar="FOLDER",
                         help="layout folder of a level whose netlist is simulated")
@@ -52,7 +53,7 @@ def main():
         if args.design:
             with open(args.design) as handle:
                 description = json.load(handle)
-            base = os.path.dirname(os.path.abspath(args.design))
+            base = os.path.abspath(args.root) if args.root else os.path.dirname(os.path.abspath(args.design))
             sources += [os.path.join(base, path) for path in description["files"]]
             print(f"xcheck: RTL of {description['top']} from {args.design}, {len(description['files'])} files")
         sources += args.file
