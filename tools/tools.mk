@@ -105,7 +105,7 @@ eqcheck-$(1): $(call eq_netlist,$(1))
 	rm -rf $(call eq_dir,$(1))
 	mkdir -p $(call eq_dir,$(1))/in
 	$(PYTHON) tools/drop_outputs.py $(call eq_netlist,$(1)) $(call eq_dir,$(1))/in/netlist.v $(call synth_top,$(1)) scan_out
-	cp -r $(BUILD)/$(1)/stages $(call eq_dir,$(1))/in/stages
+	cp -r $(or $(eq_hints_$(1)),$(BUILD)/$(1)/stages) $(call eq_dir,$(1))/in/stages
 	$(GATESYN) ref --top $(call synth_top,$(1)) $(addprefix --lib ,$(SYNTH_LIBS)) $(addprefix --blackbox ,$(synth_boxes_$(1))) \
 	  --remove-port scan_out --ignore-assertions --threads $(THREADS) -o $(call eq_dir,$(1))/in/ref.v \
 	  --findings $(call eq_dir,$(1))/in/findings.txt $(call rtl_files,$(1))
@@ -152,6 +152,10 @@ eq_reset_lpm_lane := rst: 1
 eq_reset_lpm_leaf := rst: 1
 eq_reset_sabzevar_lpm := rst_n: 0, axi_rst_n: 0
 eq_reset_sabzevar_lpm_eco1 := $(eq_reset_sabzevar_lpm)
+
+# The ECO's routed netlist descends from release 1.0's synthesis, whose
+# stages name its cells
+eq_hints_sabzevar_lpm_eco1 = $(BUILD)/sabzevar_lpm/stages
 
 # The leaf's RTL leaves some result fields unknown where no one reads them.
 # Its routed netlist proved equal only once such an unknown may take any
