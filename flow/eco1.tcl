@@ -35,9 +35,9 @@ proc pin_net {inst_name pin} {
   return [$iterm getNet]
 }
 
-# A register's value is on its QN pin: synthesis maps every flop to a cell
-# with QN alone and inverts its D input instead.
-proc register {name} {
+# Synthesis keeps every register's polarity on a flop with QN alone, so D
+# takes the next value and QN gives the value inverted.
+proc register_n {name} {
   return [pin_net $name QN]
 }
 
@@ -182,51 +182,58 @@ remove_fillers
 set start_insts [[block] getInsts]
 
 # Resets
-# Copies of each domain's reset, the register or the scan-mode bypass
-set core_rst [gate OR2x2_ASAP7_75t_L core_rst [inst_point u_core_reset.rst_q\$_DFF_P_] \
-  A [register u_core_reset.rst_q\$_DFF_P_] B [pin_net u_core_reset.u_bypass Y]]
-set axi_rst [gate OR2x2_ASAP7_75t_L axi_rst [inst_point u_axi_reset.rst_q\$_DFF_P_] \
-  A [register u_axi_reset.rst_q\$_DFF_P_] B [pin_net u_axi_reset.u_bypass Y]]
-set axi_bypass_n [gate INVx1_ASAP7_75t_L axi_bypass_n [inst_point u_axi_reset.rst_q\$_DFF_P_] \
+# Each domain's reset is its register or the scan-mode bypass, made again
+# here from the register's inverted output
+set core_reset u_core_reset.rst_q\$_DFF_P_
+set axi_reset u_axi_reset.rst_q\$_DFF_P_
+set core_bypass_n [gate INVx1_ASAP7_75t_L core_bypass_n [inst_point $core_reset] \
+  A [pin_net u_core_reset.u_bypass Y]]
+set axi_bypass_n [gate INVx1_ASAP7_75t_L axi_bypass_n [inst_point $axi_reset] \
   A [pin_net u_axi_reset.u_bypass Y]]
+set core_rst [gate NAND2x1_ASAP7_75t_L core_rst [inst_point $core_reset] \
+  A [register_n $core_reset] B $core_bypass_n]
 
 # Write decode: execute & write_word == 0x005 & ~core_rst & ~axi_rst
-proc word_bit {bit} {
-  return [register u_axi_regs.write_word\[$bit\]\$_DFFE_PP_]
+proc word_n {bit} {
+  return [register_n u_axi_regs.write_word\[$bit\]\$_DFFE_PP_]
 }
 set write_point [inst_point u_axi_regs.write_word\[0\]\$_DFFE_PP_]
-set word_high_a [gate OR4x1_ASAP7_75t_L word_high_a $write_point \
-  A [word_bit 1] B [word_bit 3] C [word_bit 4] D [word_bit 5]]
-set word_high_b [gate OR4x1_ASAP7_75t_L word_high_b $write_point \
-  A [word_bit 6] B [word_bit 7] C [word_bit 8] D [word_bit 9]]
-set write_blocked [gate OR4x1_ASAP7_75t_L write_blocked $write_point \
-  A [register u_axi_regs.command_wait\$_SDFFE_PP0P_] B [register u_axi_regs.s_axi_bvalid\$_SDFFE_PP0P_] \
-  C $axi_rst D $core_rst]
-set write_held [gate AND4x1_ASAP7_75t_L write_held $write_point \
-  A [register u_axi_regs.aw_held\$_SDFF_PP0_] B [register u_axi_regs.w_held\$_SDFF_PP0_] \
-  C [word_bit 0] D [word_bit 2]]
-set write_free [gate NOR3x1_ASAP7_75t_L write_free $write_point \
-  A $word_high_a B $word_high_b C $write_blocked]
-set write_miss [gate AND2x2_ASAP7_75t_L write_miss $write_point A $write_held B $write_free]
+set word_low_a [gate AND4x1_ASAP7_75t_L word_low_a $write_point \
+  A [word_n 1] B [word_n 3] C [word_n 4] D [word_n 5]]
+set word_low_b [gate AND4x1_ASAP7_75t_L word_low_b $write_point \
+  A [word_n 6] B [word_n 7] C [word_n 8] D [word_n 9]]
+set not_held [gate OR4x1_ASAP7_75t_L not_held $write_point \
+  A [register_n u_axi_regs.aw_held\$_SDFF_PP0_] B [register_n u_axi_regs.w_held\$_SDFF_PP0_] \
+  C [word_n 0] D [word_n 2]]
+set idle [gate AND2x2_ASAP7_75t_L idle $write_point \
+  A [register_n u_axi_regs.command_wait\$_SDFFE_PP0P_] B [register_n u_axi_regs.s_axi_bvalid\$_SDFFE_PP0P_]]
+set resets_off [gate AND4x1_ASAP7_75t_L resets_off $write_point \
+  A [register_n $core_reset] B $core_bypass_n C [register_n $axi_reset] D $axi_bypass_n]
+set write_free [gate AND4x1_ASAP7_75t_L write_free $write_point \
+  A $word_low_a B $word_low_b C $idle D $resets_off]
+set write_free_n [gate INVx1_ASAP7_75t_L write_free_n $write_point A $write_free]
+set write_miss_n [gate OR2x2_ASAP7_75t_L write_miss_n $write_point A $not_held B $write_free_n]
 
 # Write response: OKAY for MISS_NEXT_HOP outside a core reset, where 1.0
-# answered SLVERR. The register stores the response inverted, as every one.
-set response_okay [gate AND3x1_ASAP7_75t_L response_okay $write_point \
-  A $write_miss B [register u_axi_reset.sync_q\[1\]\$_DFF_P_] C $axi_bypass_n]
+# answered SLVERR, and unless the AXI reset acts at the same edge
+set response_okay [gate NOR3x1_ASAP7_75t_L response_okay $write_point \
+  A $write_miss_n B [register_n u_axi_reset.sync_q\[1\]\$_DFF_P_] C [pin_net u_axi_reset.u_bypass Y]]
+set response_okay_n [gate INVx1_ASAP7_75t_L response_okay_n $write_point A $response_okay]
 set bresp_name u_axi_regs.s_axi_bresp\[1\]\$_DFFE_PP_
 set bresp_old [take_input $bresp_name D]
-set bresp_new [gate OR2x2_ASAP7_75t_L bresp [inst_point $bresp_name] A $bresp_old B $response_okay]
+set bresp_new [gate AND2x2_ASAP7_75t_L bresp [inst_point $bresp_name] A $bresp_old B $response_okay_n]
 [[inst $bresp_name] findITerm D] connect $bresp_new
 
 # Byte levels miss_write[1:0], to the core
 set miss_write {}
+set miss_write_n {}
 foreach byte {0 1} {
   set name u_axi_regs.miss_write\[$byte\]\$_SDFF_PP0_
-  set strobe [register u_axi_regs.write_strobe\[$byte\]\$_DFFE_PP_]
-  set data [gate NAND2x1_ASAP7_75t_L miss_write_d$byte $write_point A $write_miss B $strobe]
-  set level [new_net eco1_miss_write_$byte]
-  new_cell SDFHx1_ASAP7_75t_L $name $write_point [list D $data QN $level]
-  lappend miss_write $level
+  set strobe_n [register_n u_axi_regs.write_strobe\[$byte\]\$_DFFE_PP_]
+  set data [gate NOR2x1_ASAP7_75t_L miss_write_d$byte $write_point A $write_miss_n B $strobe_n]
+  set level_n [new_net eco1_miss_write_n${byte}_net]
+  new_cell SDFHx1_ASAP7_75t_L $name $write_point [list D $data QN $level_n]
+  lappend miss_write_n $level_n
 }
 
 # Read select: ar_take & araddr == 0x014
@@ -238,16 +245,18 @@ set address_high_a [gate OR4x1_ASAP7_75t_L address_high_a $read_point \
   A [address_bit 3] B [address_bit 5] C [address_bit 6] D [address_bit 7]]
 set address_high_b [gate OR4x1_ASAP7_75t_L address_high_b $read_point \
   A [address_bit 8] B [address_bit 9] C [address_bit 10] D [address_bit 11]]
-set read_take [gate AND4x1_ASAP7_75t_L read_take $read_point \
-  A [port_net s_axi_arvalid] B [register u_axi_regs.s_axi_arready\$_SDFF_PP0_] \
-  C [address_bit 2] D [address_bit 4]]
 set address_free [gate NOR2x1_ASAP7_75t_L address_free $read_point A $address_high_a B $address_high_b]
-set read_miss [gate AND2x2_ASAP7_75t_L read_miss $read_point A $read_take B $address_free]
+set read_address [gate AND4x1_ASAP7_75t_L read_address $read_point \
+  A [port_net s_axi_arvalid] B [address_bit 2] C [address_bit 4] D $address_free]
+set read_address_n [gate INVx1_ASAP7_75t_L read_address_n $read_point A $read_address]
+set read_miss [gate NOR2x1_ASAP7_75t_L read_miss $read_point \
+  A $read_address_n B [register_n u_axi_regs.s_axi_arready\$_SDFF_PP0_]]
+set read_miss_n [gate INVx1_ASAP7_75t_L read_miss_n $read_point A $read_miss]
 
 # Read response: OKAY where 1.0 answered SLVERR
 set rresp_name u_axi_regs.s_axi_rresp\[1\]\$_DFFE_PP_
 set rresp_old [take_input $rresp_name D]
-set rresp_new [gate OR2x2_ASAP7_75t_L rresp $read_point A $rresp_old B $read_miss]
+set rresp_new [gate AND2x2_ASAP7_75t_L rresp $read_point A $rresp_old B $read_miss_n]
 [[inst $rresp_name] findITerm D] connect $rresp_new
 
 # Egress: a miss takes the register's next hop on arrival. Every load of a
@@ -269,41 +278,41 @@ for {set lane 0} {$lane < 4} {incr lane} {
     lappend points $point
     dict set leaf_nexthop $lane $bit [list $net $loads $point]
   }
+
   # The leaf's hit pin keeps one new load, a buffer for the sixteen
   set hit_buffered [gate BUFx4_ASAP7_75t_L hit_$lane [centroid $points] A $hit]
   set hit_n [gate INVx2_ASAP7_75t_L hit_n_$lane [centroid $points] A $hit_buffered]
   dict set lane_points $lane [list $hit_buffered $hit_n]
 }
 
-# MISS_NEXT_HOP: byte enables, core reset and the 16 register bits, each
-# placed between its write-data and read-data registers in the AXI corner.
-# The register's own outputs are new nets, which the repair below buffers
-# on their long way to the egress at the east edge; the nets that were
-# there before get only near loads.
-set register_point $read_point
-set core_rst_n [gate INVx2_ASAP7_75t_L core_rst_n $register_point A $core_rst]
-set miss_write_n {}
+# MISS_NEXT_HOP: byte enables and the 16 register bits, each placed
+# between its write-data and read-data registers in the AXI corner. The
+# register's own outputs are new nets, which the repair below buffers on
+# their long way to the egress at the east edge; the nets that were there
+# before get only near loads.
+set miss_write_p {}
 foreach byte {0 1} {
-  lappend miss_write_n [gate INVx2_ASAP7_75t_L miss_write_n$byte $register_point A [lindex $miss_write $byte]]
+  lappend miss_write_p [gate INVx2_ASAP7_75t_L miss_write_$byte $read_point A [lindex $miss_write_n $byte]]
 }
 set miss_nexthop {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set byte [expr {$bit / 8}]
   set rdata_name u_axi_regs.s_axi_rdata\[$bit\]\$_DFFE_PP_
-  set point [centroid [list [inst_point $rdata_name] [inst_point u_axi_regs.write_data\[$bit\]\$_DFFE_PP_]]]
+  set data_name u_axi_regs.write_data\[$bit\]\$_DFFE_PP_
+  set point [centroid [list [inst_point $rdata_name] [inst_point $data_name]]]
   set name u_update_engine.miss_nexthop\[$bit\]\$_SDFFE_PP0P_
-  set value [new_net eco1_miss_nexthop_$bit]
-  set data [register u_axi_regs.write_data\[$bit\]\$_DFFE_PP_]
-  set next [gate AO22x1_ASAP7_75t_L miss_next_$bit $point \
-    A1 [lindex $miss_write $byte] A2 $data B1 [lindex $miss_write_n $byte] B2 $value]
-  set d [gate NAND2x1_ASAP7_75t_L miss_d_$bit $point A $core_rst_n B $next]
-  new_cell SDFHx2_ASAP7_75t_L $name $point [list D $d QN $value]
+  set value_n [new_net eco1_miss_nexthop_n${bit}_net]
+  set next_n [gate AO22x1_ASAP7_75t_L miss_next_n_$bit $point \
+    A1 [lindex $miss_write_p $byte] A2 [register_n $data_name] B1 [lindex $miss_write_n $byte] B2 $value_n]
+  set d [gate NOR2x1_ASAP7_75t_L miss_d_$bit $point A $core_rst B $next_n]
+  new_cell SDFHx2_ASAP7_75t_L $name $point [list D $d QN $value_n]
+  set value [gate INVx2_ASAP7_75t_L miss_nexthop_$bit $point A $value_n]
   lappend miss_nexthop $value
 
   # readback into the read-data register
   set rdata_old [take_input $rdata_name D]
-  set masked [gate NAND2x1_ASAP7_75t_L read_mask_$bit [inst_point $rdata_name] A $read_miss B $value]
-  set rdata_new [gate AND2x2_ASAP7_75t_L rdata_$bit [inst_point $rdata_name] A $rdata_old B $masked]
+  set rdata_new [gate AO21x1_ASAP7_75t_L rdata_$bit [inst_point $rdata_name] \
+    A1 $read_miss A2 $value B $rdata_old]
   [[inst $rdata_name] findITerm D] connect $rdata_new
 }
 
@@ -312,7 +321,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lassign [dict get $lane_points $lane] hit hit_n
   for {set bit 0} {$bit < 16} {incr bit} {
     lassign [dict get $leaf_nexthop $lane $bit] net loads point
-    set muxed [new_net eco1_nexthop_${lane}_$bit]
+    set muxed [new_net eco1_nexthop_${lane}_${bit}_net]
     foreach iterm $loads {
       $iterm disconnect
       $iterm connect $muxed
@@ -411,6 +420,16 @@ foreach {chain pattern} {10 u_update_engine.miss_nexthop* 11 u_axi_regs.miss_wri
   puts "eco1: chain $chain, [llength $members] registers, gains [llength $registers] after [$nearest getName]"
 }
 
+# Every cell that was there before is held in place from here on, since
+# inserting a buffer can push its neighbours aside
+set held {}
+foreach cell $start_insts {
+  if {[$cell getPlacementStatus] eq "PLACED"} {
+    $cell setPlacementStatus LOCKED
+    lappend held $cell
+  }
+}
+
 # Repair of the new nets alone
 # Slew and load repair may change only new cells and nets, so everything
 # that was there before is held for it. Setup is judged on the routed
@@ -444,13 +463,6 @@ foreach net $old_nets {
 }
 
 # Legalization of the new cells alone
-set held {}
-foreach cell $start_insts {
-  if {[$cell getPlacementStatus] eq "PLACED"} {
-    $cell setPlacementStatus LOCKED
-    lappend held $cell
-  }
-}
 detailed_placement
 foreach cell $held {
   $cell setPlacementStatus PLACED

@@ -74,6 +74,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[dict size $misses] == 0} {
     break
   }
+
+  # Every cell is held before the delay cells go in, so that only these
+  # move in legalization
+  set held {}
+  foreach cell [[block] getInsts] {
+    if {[$cell getPlacementStatus] eq "PLACED"} {
+      $cell setPlacementStatus LOCKED
+      lappend held $cell
+    }
+  }
   global_route -start_incremental
   # Misses of more than a delay cell's worth take delay cells, the rest
   # the ECO's buffers, as release 1.0's
@@ -94,14 +104,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     puts [format "eco1: %d x %s in front of %s (%.1f ps)" $count $master $pin $slack]
   }
 
-  # Only the new delay cells move in legalization
-  set held {}
-  foreach cell [[block] getInsts] {
-    if {![string match eco1_${mode}_hold_* [$cell getName]] && [$cell getPlacementStatus] eq "PLACED"} {
-      $cell setPlacementStatus LOCKED
-      lappend held $cell
-    }
-  }
   detailed_placement
   foreach cell $held {
     $cell setPlacementStatus PLACED
