@@ -85,7 +85,7 @@ signoff:
 	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
-# of every level, the lane's flow through placement with its
+# of every level, the lock, design and bench checks of the ECO's patched top, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
 # constraint checks of every level on its placed design, the top with the
 # partitions' placed views
@@ -96,8 +96,9 @@ CI_OUT := $(BUILD)/ci
 
 ci: ci-function ci-lane ci-early formal
 
-ci-function:
+ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
+	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco1
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 

@@ -58,8 +58,37 @@ DR-14     serious  A commit written while an update is unfinished   A commit whi
 DR-15     serious  Skew between the ``clk`` and ``axi_clk`` ports   The integration notes limit the port skew to     Constraints: extra inter-clock uncertainty,
                    is not in the constraints, so a path between the 30 ps and the constraints add it to every        judged by the sign-off timing check.
                    clocks can miss hold on the chip.                inter-clock path's uncertainty.
+DR-16     minor    A write of MISS_NEXT_HOP meets a core reset:     The interface ties SLVERR to the axi_clk cycle   Bench run ``reset_core``: writes at 32 offsets
+                   the interface named no edge, so a write          after the address and data are accepted, states  around core resets, reads and writes during a
+                   accepted in the reset's last cycle, or answered  that a later core reset still clears the         long reset and at the first edge after it
+                   before a reset that starts later, had no stated  register, and that a read accepted after the     ends.
+                   outcome, and a read at the reset's first edge    reset's first edge returns zero.
+                   returned the old value.
+DR-17     minor    An AXI reset during a MISS_NEXT_HOP write had    The interface states which AXI reset edges let   Bench run ``reset_axi``: a write at 20 offsets
+                   no stated outcome: the register can take the     the write take effect, lists the pending write   around an AXI reset, and the value kept by an
+                   value while the response is lost.                in the reset table, and says that an AXI reset   AXI reset alone.
+                                                                    leaves the register alone.
+DR-18     minor    "With 0 the block behaves exactly as release     The interface claims only that the results are   The whole release 1.0 bench on the patched RTL
+                   1.0" is false at 0x014, which now answers OKAY,  those of release 1.0, and says that release 1.0  and on the ECO netlists (sign-off runs
+                   and the scan chains are longer.                  answered 0x014 with SLVERR.                      ``sabzevar_lpm_eco1-*``).
+DR-19     minor    A read of MISS_NEXT_HOP accepted between the     Such a read may return either value; a read at   Bench runs ``updates``: a read at a random
+                   write's acceptance and its response had no       the write's acceptance edge returns the old      offset around each of 112 writes.
+                   stated value.                                    one, one at or after the response the new one.
+DR-20     minor    The derivation counted at least 20 edges from a  The specification gives 18 for a miss and 21     Bench run ``latency`` (22-cycle conflict-free
+                   key to its result entering the egress, which     for a hit. The order table needs only one edge.  latency).
+                   misses, skipping the leaf's banks, undercut.
+DR-21     minor    The order table's middle row allowed old and     The interface states that on each lane the miss  Bench runs ``updates``: 112 writes with keys
+                   new values to alternate on a lane, so a          results change from the old value to the new     on every lane at offsets -36 to +11 edges,
+                   multiplexer missing on one of the egress's two   one once.                                        result ports free, held and bursty.
+                   paths would pass.
+DR-22     minor    After scan test the register holds shifted       The interface asks for both resets after scan    Documented only; scan test is the tester's.
+                   data, and misses would carry it, as              test.
+                   LOOKUP_ENABLE would be left on.
+DR-23     minor    "Zero unless software has set it" ignores the    The sentence now refers to the register's own    Documentation.
+                   core reset.                                      description.
 ========= ======== ================================================ ================================================ ==============================================
 
-DR-13 to DR-15 come from the second review. Covered-by entries name the bench
-runs of the top-level testbench and the checks of the flow; a run that has
-not been made yet says so.
+DR-13 to DR-15 come from the second review, and DR-16 to DR-23 from the
+review of the release 1.1 change (MISS_NEXT_HOP), before its RTL.
+Covered-by entries name the bench runs of the top-level testbench and the
+checks of the flow; a run that has not been made yet says so.
