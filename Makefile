@@ -6,10 +6,10 @@ SIGNOFF ?= signoff
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco1.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include flow/handoff.mk
-include eco/eco1.mk
 
 LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 

@@ -9,12 +9,19 @@ strip along the north edge. The integration notes say how to place either
 one. This document lists the files that go with each revision and the run
 behind every file.
 
-``make handoff`` writes the base revision into ``build/handoff/base`` and the
-north revision into ``build/handoff/north``. It starts no layout stage. Each
-level of each revision needs a whole sign-off run that ends PASS, in
-``build/signoff/LEVEL-REVISION`` (``lpm_lane-base`` to
-``sabzevar_lpm-north``, made by ``make signoff``), and every file is taken
-from the layout that this run judged. The target stops with
+Two releases are delivered side by side. Release 1.0 is the block as first
+signed off. Release 1.1 adds the MISS_NEXT_HOP register (see the interface
+document) as an engineering change order on release 1.0's routed top, so
+its top is the ECO's layout and its partitions are release 1.0's own,
+unchanged files.
+
+``make handoff`` writes release 1.0 into ``build/handoff/1.0/REV`` and
+release 1.1 into ``build/handoff/1.1/REV``, for both revisions. It starts no
+layout stage. Each level of each revision needs a whole sign-off run that
+ends PASS, in ``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
+``sabzevar_lpm-north``, and for release 1.1's top ``sabzevar_lpm_eco1-base``
+and ``sabzevar_lpm_eco1-north``, all made by ``make signoff``), and every
+file is taken from the layout that this run judged. The target stops with
 ``HANDOFF FAIL`` and the reason when
 
 - a run is missing or ends other than PASS,
@@ -29,7 +36,12 @@ without a suffix, are never read.
 Files
 -----
 
-Both revision folders hold the same files. ``REV`` is ``base`` or
+Every release and revision folder holds the same files. In release 1.1 the
+top's files (GDS, abstract, timing views, netlist, parasitics and summary)
+come from the run ``sabzevar_lpm_eco1-REV`` and keep the module's name
+``sabzevar_lpm``, and the north pin map is made again from the ECO's
+layouts (``make north-pin-map-eco1``), which fails unless it equals
+release 1.0's. ``REV`` is ``base`` or
 ``north``, ``LEVEL`` is each of the three levels, ``MODE`` is ``func`` or
 ``shift``, and ``CORNER`` is one of the corners below.
 
