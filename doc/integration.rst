@@ -217,3 +217,30 @@ Chains Clock    Flops      Registers
 The longest chain, 10, takes 1,852 shift cycles (18.5 us at 100 MHz) to
 load. The lengths are from the scan stitch reports (``scan_chains.rpt``)
 of both revisions' layouts, which agree.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the MISS_NEXT_HOP register (address 0x014, see the
+interface document) by an engineering change order on release 1.0's routed
+top, in both revisions. For the chip it changes little:
+
+- The outline, every pin's layer, shape and position, the NoC bands, the
+  power grid and the bump pattern are release 1.0's, and so are the lane
+  and leaf partitions with their GDS, abstracts and timing views. The
+  north pin map of release 1.1 is made again from the ECO's layouts and
+  equals release 1.0's.
+- The top's GDS, abstract, timing views, netlist and parasitics are new
+  files, from the runs ``sabzevar_lpm_eco1-base`` and
+  ``sabzevar_lpm_eco1-north``.
+- Chain 10 grows to 1,868 flops and chain 11 to 276, since the register's
+  16 bits and its two AXI-side level registers are scan flip-flops on
+  them. A shift of chain 10 then takes 1,868 cycles (18.7 us at 100 MHz),
+  and the tester's patterns must be made again from the release 1.1
+  netlist.
+- After scan test both resets must be applied, so that LOOKUP_ENABLE and
+  MISS_NEXT_HOP start from zero.
+
+Software that never writes MISS_NEXT_HOP sees the results of release 1.0
+(a miss carries next hop 0). A read of 0x014 answers OKAY in release 1.1,
+where release 1.0 answered SLVERR.

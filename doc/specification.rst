@@ -30,11 +30,14 @@ lane serves all four.
 ============ ===================== ======================= ===============
 Level        Synthesized cells     Placed cells, each copy Planned
 ============ ===================== ======================= ===============
-lane         4,852                 about 13,400            about 5,000
-leaf         16,581                about 24,100            16,000
-top          8,285                 about 25,900            10,000
+lane         4,842                 about 13,400            about 5,000
+leaf         16,573                about 24,100            16,000
+top          8,219                 about 25,900            10,000
 block        about 44,000          about 104,000           114,000 placed
 ============ ===================== ======================= ===============
+
+The synthesized counts are the sign-off command's (``synth_cells`` of run
+clean-1). The top of release 1.1, with MISS_NEXT_HOP, synthesizes to 8,702.
 
 The first plan gave the lane 22,000 cells, which came from an estimate of
 its datapath before the RTL existed. The lane with its function complete

@@ -39,12 +39,26 @@ clean-1 leaf north   7aee1e7   lpm_leaf      sign-off     +36.2     0.0       +7
 clean-1 top north    7aee1e7   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    signoff-clean.rst
 flat-1 base          2141f27   all levels    flat timing  +15.8     0.0       +3.5      n/r      n/r   n/r        own-checks.rst
 flat-1 north         2141f27   all levels    flat timing  +37.6     0.0       +7.6      n/r      n/r   n/r        own-checks.rst
+release-1 lane base  53c7abd   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.0.rst
+release-1 leaf base  53c7abd   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.0.rst
+release-1 top base   53c7abd   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.0.rst
+release-1 lane north 53c7abd   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.0.rst
+release-1 leaf north 53c7abd   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.0.rst
+release-1 top north  53c7abd   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.0.rst
+eco1-1 base          ef3290b~  sabzevar_lpm  sign-off     +16.0     0.0       +3.5      n/r      0     150,625    eco1.rst
+eco1-1 north         c827408~  sabzevar_lpm  sign-off     n/r       n/r       n/r       n/r      0     137,297    eco1.rst
+eco1-2 base          ECO2COMMIT sabzevar_lpm sign-off     ECO2BS    0.0       ECO2BH    n/r      0     150,625    eco1.rst
+eco1-2 north         ECO2COMMIT sabzevar_lpm sign-off     ECO2NS    0.0       ECO2NH    n/r      0     137,297    eco1.rst
 ==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
 uncommitted changes on top of it. ir-top-base-1 read 2.92% (VDD) and 3.43%
 (VSS) with the top fed at the bumps on the old mesh, ir-top-base-2 1.94%
-and 2.27% on the 2 um mesh. signoff-top-base-6 also failed port-register
+and 2.27% on the 2 um mesh. eco1-1 base failed equivalence, gatesim and frozen placement (inverted
+register outputs and six neighbours moved by a site), eco1-1 north the
+slew on a scan enable that took 16 new loads and the levels check against
+a stale lane run; eco1-2 is the layout that ``runs/eco1.rst`` describes.
+signoff-top-base-6 also failed port-register
 skew (55 ps) and signoff-lane-north-1 the drop (0.318%); the clean-1 runs
 all pass. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

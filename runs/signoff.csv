@@ -103,3 +103,39 @@ sabzevar_lpm-north,setup_slack_ns,0.037662
 sabzevar_lpm-north,synth_cells,8219
 sabzevar_lpm-north,timed_endpoints,11106
 sabzevar_lpm-north,wire_length_um,192761
+sabzevar_lpm_eco1-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_eco1-base,bench_cycles,58197
+sabzevar_lpm_eco1-base,bench_lookups_per_cycle,4
+sabzevar_lpm_eco1-base,bench_workload_end_ns,54738.3
+sabzevar_lpm_eco1-base,bench_workload_start_ns,51118.1
+sabzevar_lpm_eco1-base,cell_area_um2,2032.67
+sabzevar_lpm_eco1-base,core_area_um2,147198
+sabzevar_lpm_eco1-base,die_area_um2,150625
+sabzevar_lpm_eco1-base,excepted_endpoints,8
+sabzevar_lpm_eco1-base,exceptions,4
+sabzevar_lpm_eco1-base,hold_slack_ns,0.004614
+sabzevar_lpm_eco1-base,max_delays_ns,0.943
+sabzevar_lpm_eco1-base,period_ns,0.943
+sabzevar_lpm_eco1-base,power_mw,277.135
+sabzevar_lpm_eco1-base,setup_slack_ns,0.015973
+sabzevar_lpm_eco1-base,synth_cells,8702
+sabzevar_lpm_eco1-base,timed_endpoints,11178
+sabzevar_lpm_eco1-base,wire_length_um,212511
+sabzevar_lpm_eco1-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_eco1-north,bench_cycles,58197
+sabzevar_lpm_eco1-north,bench_lookups_per_cycle,4
+sabzevar_lpm_eco1-north,bench_workload_end_ns,54738.3
+sabzevar_lpm_eco1-north,bench_workload_start_ns,51118.1
+sabzevar_lpm_eco1-north,cell_area_um2,2076.66
+sabzevar_lpm_eco1-north,core_area_um2,134092
+sabzevar_lpm_eco1-north,die_area_um2,137297
+sabzevar_lpm_eco1-north,excepted_endpoints,8
+sabzevar_lpm_eco1-north,exceptions,4
+sabzevar_lpm_eco1-north,hold_slack_ns,0.008925
+sabzevar_lpm_eco1-north,max_delays_ns,0.943
+sabzevar_lpm_eco1-north,period_ns,0.943
+sabzevar_lpm_eco1-north,power_mw,61.421
+sabzevar_lpm_eco1-north,setup_slack_ns,0.036895
+sabzevar_lpm_eco1-north,synth_cells,8702
+sabzevar_lpm_eco1-north,timed_endpoints,11178
+sabzevar_lpm_eco1-north,wire_length_um,204321
