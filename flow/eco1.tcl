@@ -407,7 +407,9 @@ foreach {chain pattern} {10 u_update_engine.miss_nexthop* 11 u_axi_regs.miss_wri
     }
   }
   set next [next_scan_input [[$nearest findITerm QN] getNet]]
-  set enable [[$nearest findITerm SE] getNet]
+
+  # The chain's scan enable takes one new load, a buffer for the registers
+  set enable [gate BUFx4_ASAP7_75t_L scan_enable_$chain $point A [[$nearest findITerm SE] getNet]]
   set previous [$next getNet]
   lappend changed_nets $previous
   $next disconnect
