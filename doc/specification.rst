@@ -354,8 +354,8 @@ table in the interface document.
 The change adds, in each revision's top, two AXI-side level registers, the
 write decode and the read multiplexer's new word, 16 register bits with
 their byte enables and reset, and one 2-to-1 multiplexer per next-hop bit of
-each lane (64). The new registers are scan flip-flops, stitched at the end
-of the top's chains 10 (``clk``) and 11 (``axi_clk``).
+each lane (64). The new registers are scan flip-flops on the top's chains 10
+(``clk``) and 11 (``axi_clk``), next to the chain register nearest them.
 
 Clocks, resets and modes
 ------------------------

@@ -31,13 +31,13 @@ What the change adds
 ======================================================= ====== ======
 Cells                                                   Base   North
 ======================================================= ====== ======
-Made by the script: 18 registers, decode, response      180    180
+Made by the script: 18 registers, decode, response      182    182
 and read logic, 64 multiplexers, buffers on the leaf's
-hit pins
+hit pins and the chains' scan enables
 Slew and load buffers on the new nets (``load_slew``)   130    142
 Hold delay cells and buffers, functional mode           48     76
 Hold buffers, scan shift                                1      1
-Total (``cells_added``)                                 359    399
+Total (``cells_added``)                                 361    401
 ======================================================= ====== ======
 
 The script finds every object by name: the leaf's ``rsp_nexthop`` and
@@ -79,6 +79,10 @@ Found on the way
   delay on their D inputs in the base and 30 ps in the north. Delay cells
   (HB4, 30 ps a cell) take 48 cells in the base where the ECO's BUFx2 would
   have taken about 140.
+* Scan enable. Sixteen new loads on the scan-enable net of the chain
+  register that chain 10 joins broke the slew limit there in the north
+  revision (0.358 ns against 0.32 ns at SS). Each chain's new registers
+  now take their enable through a buffer of their own.
 * The sign-off command's OpenROAD cannot read the layout tool's database
   format, so the frozen start is release 1.0's final DEF of the revision,
   written from the same database.
@@ -90,11 +94,11 @@ Results
 Figure                                     ``sabzevar_lpm_eco1-base`` ``sabzevar_lpm_eco1-north``
 ========================================== ========================= =========================
 Verdict                                    SIGNOFF PASS              NORTH_VERDICT
-Setup SS, hold FF                          +16.0 ps, +4.6 ps         NORTH_SLACK
+Setup SS, hold FF                          +16.0 ps, +5.3 ps         NORTH_SLACK
 IR drop (estimate)                         2.27% of 2.7%             NORTH_IR
-Port registers from their mean             37.4 ps of 47             NORTH_PORT
-Cells added, moved                         359, 0                    399, 0
-Nets rerouted                              538                       NORTH_NETS
+Port registers from their mean             37.3 ps of 47             NORTH_PORT
+Cells added, moved                         361, 0                    401, 0
+Nets rerouted                              549                       NORTH_NETS
 Equivalence with the patched RTL           EQUIVALENT                EQUIVALENT
 (``make equivalence-sabzevar_lpm_eco1``)
 Own checks (``make own-checks ECO=1``)     PASS                      NORTH_OWN
@@ -102,7 +106,8 @@ Own checks (``make own-checks ECO=1``)     PASS                      NORTH_OWN
 
 The base run's worst setup path is release 1.0's (+16.0 ps there too);
 the change's own paths have +28 ps. Flat timing across the hierarchy on
-the base gives +15.8 ps setup at SS and +4.6 ps hold at FF. The whole
+the base gives +15.8 ps setup at SS and +5.1 ps hold at FF (``make
+own-checks ECO=1``, which also shifts all twelve chains clean). The whole
 bench passes on the patched RTL and on the routed netlist (gatesim 24 of
 24), coverage of the patched top is 100% of lines and 99.5% of branches,
 and mutants on the patched top pass (27 of 30 in the default draw, the

@@ -108,19 +108,19 @@ sabzevar_lpm_eco1-base,bench_cycles,58197
 sabzevar_lpm_eco1-base,bench_lookups_per_cycle,4
 sabzevar_lpm_eco1-base,bench_workload_end_ns,54738.3
 sabzevar_lpm_eco1-base,bench_workload_start_ns,51118.1
-sabzevar_lpm_eco1-base,cell_area_um2,2032.67
+sabzevar_lpm_eco1-base,cell_area_um2,2032.87
 sabzevar_lpm_eco1-base,core_area_um2,147198
 sabzevar_lpm_eco1-base,die_area_um2,150625
 sabzevar_lpm_eco1-base,excepted_endpoints,8
 sabzevar_lpm_eco1-base,exceptions,4
-sabzevar_lpm_eco1-base,hold_slack_ns,0.004614
+sabzevar_lpm_eco1-base,hold_slack_ns,0.005335
 sabzevar_lpm_eco1-base,max_delays_ns,0.943
 sabzevar_lpm_eco1-base,period_ns,0.943
 sabzevar_lpm_eco1-base,power_mw,277.135
-sabzevar_lpm_eco1-base,setup_slack_ns,0.015973
+sabzevar_lpm_eco1-base,setup_slack_ns,0.015966
 sabzevar_lpm_eco1-base,synth_cells,8702
 sabzevar_lpm_eco1-base,timed_endpoints,11178
-sabzevar_lpm_eco1-base,wire_length_um,212511
+sabzevar_lpm_eco1-base,wire_length_um,212574
 sabzevar_lpm_eco1-north,bench_conflict_free_latency_cycles,22
 sabzevar_lpm_eco1-north,bench_cycles,58197
 sabzevar_lpm_eco1-north,bench_lookups_per_cycle,4

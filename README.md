@@ -88,6 +88,30 @@ timing through the SRAMs, power and IR drop rest on typical-only SRAM
 views and the specification's per-macro power, so they are estimates; and
 the lock check is N/A in a clone with no lock beside it (clean-1).
 
+## Release 1.1 (in progress)
+
+Release 1.1 adds the MISS_NEXT_HOP register (0x014): a result with `hit`
+0 carries the next hop that software wrote there, so the action stage can
+steer misses to its slow path. It is an engineering change order on
+release 1.0's routed top of each revision. The RTL, model and testbench of
+release 1.0 are unchanged, the change to them is the patches in `eco/`,
+and the lane and leaf partitions are release 1.0's own.
+
+| Target of the change | Base | North | Run |
+|---|---|---|---|
+| Cells added, at most twice the 483 that the patched synthesis adds (966) | 361 | 401 | `sabzevar_lpm_eco1-REV` |
+| Cells of release 1.0 moved | 0 | 0 | same |
+| Nets rerouted (recorded) | 549 | ECO_N_NETS | same |
+| Routed netlist equal to the patched RTL (`make equivalence-sabzevar_lpm_eco1`) | EQUIVALENT | EQUIVALENT | `runs/eco1.rst` |
+| Sign-off of the ECO's top | SIGNOFF PASS | ECO_N_VERDICT | same |
+
+Every target of the table above holds for the ECO's top as for release
+1.0's; the figures are in `runs/eco1.rst`. The ECO is built by `make eco`,
+judged by `make signoff` beside release 1.0, and delivered by `make
+handoff` in `build/handoff/1.1`. What is open: the release run of 1.1 (one
+clean-checkout `make signoff SIGNOFF_FLAGS=--release` and `make handoff`)
+has not been made yet.
+
 ## Using it
 
 The tools the project needs are the sign-off command `signoff`, Verilator,
@@ -97,13 +121,14 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
+| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, lock, design and bench checks of the ECO's patched top, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
 | `make synth` | Synthesis of the three levels into `build/LEVEL/synth.v` |
 | `make place`, `make gds` | Layout of every level to placement, or to GDS and the partitions' views; `NORTH=1` builds the north revision into `build/LEVEL-north` |
 | `make floorplan-check` | Utilization, channels, pin sides and edges, macro order and orientation, chains, layers and SLVT share of each level's final DEF; with `NORTH=1` also against the base revision's DEF |
-| `make signoff` | Both revisions from a clean checkout to GDS, the sign-off command on each level (partitions first), the floorplan checks and the project's own checks; `NORTH=1` or `NORTH=0` runs one revision |
-| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision) |
-| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions in `build/handoff/REVISION` (`doc/handoff.rst`) |
+| `make signoff` | Both revisions from a clean checkout to GDS with the ECO, the sign-off command on each level (partitions first) and on the ECO's top, the floorplan checks and the project's own checks of both releases; `NORTH=1` or `NORTH=0` runs one revision |
+| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision, `ECO=1` for release 1.1) |
+| `make eco` | Release 1.1's ECO on the routed top of both revisions, into `build/sabzevar_lpm_eco1` and `build/sabzevar_lpm_eco1-north` |
+| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of both releases in `build/handoff/RELEASE/REVISION` (`doc/handoff.rst`) |
 | `make north-pin-map` | `doc/north_pin_map.rst` from both revisions' final DEFs; fails if a pin moved |
 | `make bump-sources` | The top's supply feed points at the chip's bumps, for sign-off |
 | `make north-faults` | The north revision's floorplan checks and the pin map, each seen failing on an altered DEF |
@@ -119,6 +144,7 @@ which also says which tool runs each step.
 |---|---|
 | `doc/` | Specification, interface, integration notes, hand-off views, north-pin map, constraints, design review |
 | `rtl/` | SystemVerilog, one module per file |
+| `eco/` | Release 1.1's RTL, model and testbench patches, its design description and make rules |
 | `tb/` | The top-level testbench, and cell models for the project's own simulations |
 | `model/` | The Python reference model and the case generator |
 | `tests/cases/` | Route tables and expected results written by the model |
