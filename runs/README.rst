@@ -47,8 +47,8 @@ release-1 leaf north 53c7abd   lpm_leaf      sign-off     +36.2     0.0       +7
 release-1 top north  53c7abd   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.0.rst
 eco1-1 base          ef3290b~  sabzevar_lpm  sign-off     +16.0     0.0       +3.5      n/r      0     150,625    eco1.rst
 eco1-1 north         c827408~  sabzevar_lpm  sign-off     n/r       n/r       n/r       n/r      0     137,297    eco1.rst
-eco1-2 base          ECO2COMMIT sabzevar_lpm sign-off     ECO2BS    0.0       ECO2BH    n/r      0     150,625    eco1.rst
-eco1-2 north         ECO2COMMIT sabzevar_lpm sign-off     ECO2NS    0.0       ECO2NH    n/r      0     137,297    eco1.rst
+eco1-2 base          7be55a2   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    eco1.rst
+eco1-2 north         7be55a2   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    eco1.rst
 ==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with

@@ -90,24 +90,26 @@ Found on the way
 Results
 -------
 
-========================================== ========================= =========================
-Figure                                     ``sabzevar_lpm_eco1-base`` ``sabzevar_lpm_eco1-north``
-========================================== ========================= =========================
-Verdict                                    SIGNOFF PASS              NORTH_VERDICT
-Setup SS, hold FF                          +16.0 ps, +5.3 ps         NORTH_SLACK
-IR drop (estimate)                         2.27% of 2.7%             NORTH_IR
-Port registers from their mean             37.3 ps of 47             NORTH_PORT
-Cells added, moved                         361, 0                    401, 0
-Nets rerouted                              549                       NORTH_NETS
-Equivalence with the patched RTL           EQUIVALENT                EQUIVALENT
+========================================== =========================== ===========================
+Figure                                     ``sabzevar_lpm_eco1-base``  ``sabzevar_lpm_eco1-north``
+========================================== =========================== ===========================
+Verdict                                    SIGNOFF PASS                SIGNOFF PASS
+Setup SS, hold FF                          +16.0 ps, +5.3 ps           +37.3 ps, +8.9 ps
+IR drop (estimate)                         2.27% of 2.7%               2.16% of 2.7%
+Port registers from their mean             37.3 ps of 47               36.6 ps of 47
+Cells added, moved                         361, 0                      401, 0
+Nets rerouted                              549                         649
+Equivalence with the patched RTL           EQUIVALENT                  EQUIVALENT
 (``make equivalence-sabzevar_lpm_eco1``)
-Own checks (``make own-checks ECO=1``)     PASS                      NORTH_OWN
-========================================== ========================= =========================
+Own checks (``make own-checks ECO=1``)     PASS                        PASS
+========================================== =========================== ===========================
 
 The base run's worst setup path is release 1.0's (+16.0 ps there too);
-the change's own paths have +28 ps. Flat timing across the hierarchy on
-the base gives +15.8 ps setup at SS and +5.1 ps hold at FF (``make
-own-checks ECO=1``, which also shifts all twelve chains clean). The whole
+the change's own paths have +28 ps. Flat timing across the hierarchy
+gives +15.8 ps setup at SS and +5.1 ps hold at FF on the base, and
++37.3 ps and +7.6 ps on the north (``make own-checks ECO=1``, which also
+shifts all twelve chains clean, 1,868 flops on chain 10 and 276 on chain
+11, and finds no unknown control output after reset). The whole
 bench passes on the patched RTL and on the routed netlist (gatesim 24 of
 24), coverage of the patched top is 100% of lines and 99.5% of branches,
 and mutants on the patched top pass (27 of 30 in the default draw, the

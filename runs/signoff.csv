@@ -126,16 +126,16 @@ sabzevar_lpm_eco1-north,bench_cycles,58197
 sabzevar_lpm_eco1-north,bench_lookups_per_cycle,4
 sabzevar_lpm_eco1-north,bench_workload_end_ns,54738.3
 sabzevar_lpm_eco1-north,bench_workload_start_ns,51118.1
-sabzevar_lpm_eco1-north,cell_area_um2,2076.66
+sabzevar_lpm_eco1-north,cell_area_um2,2076.86
 sabzevar_lpm_eco1-north,core_area_um2,134092
 sabzevar_lpm_eco1-north,die_area_um2,137297
 sabzevar_lpm_eco1-north,excepted_endpoints,8
 sabzevar_lpm_eco1-north,exceptions,4
-sabzevar_lpm_eco1-north,hold_slack_ns,0.008925
+sabzevar_lpm_eco1-north,hold_slack_ns,0.008877
 sabzevar_lpm_eco1-north,max_delays_ns,0.943
 sabzevar_lpm_eco1-north,period_ns,0.943
-sabzevar_lpm_eco1-north,power_mw,61.421
-sabzevar_lpm_eco1-north,setup_slack_ns,0.036895
+sabzevar_lpm_eco1-north,power_mw,276.829
+sabzevar_lpm_eco1-north,setup_slack_ns,0.037329
 sabzevar_lpm_eco1-north,synth_cells,8702
 sabzevar_lpm_eco1-north,timed_endpoints,11178
-sabzevar_lpm_eco1-north,wire_length_um,204321
+sabzevar_lpm_eco1-north,wire_length_um,204325

@@ -101,9 +101,9 @@ and the lane and leaf partitions are release 1.0's own.
 |---|---|---|---|
 | Cells added, at most twice the 483 that the patched synthesis adds (966) | 361 | 401 | `sabzevar_lpm_eco1-REV` |
 | Cells of release 1.0 moved | 0 | 0 | same |
-| Nets rerouted (recorded) | 549 | ECO_N_NETS | same |
+| Nets rerouted (recorded) | 549 | 649 | same |
 | Routed netlist equal to the patched RTL (`make equivalence-sabzevar_lpm_eco1`) | EQUIVALENT | EQUIVALENT | `runs/eco1.rst` |
-| Sign-off of the ECO's top | SIGNOFF PASS | ECO_N_VERDICT | same |
+| Sign-off of the ECO's top | SIGNOFF PASS | SIGNOFF PASS | same |
 
 Every target of the table above holds for the ECO's top as for release
 1.0's; the figures are in `runs/eco1.rst`. The ECO is built by `make eco`,
