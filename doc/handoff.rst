@@ -188,6 +188,16 @@ Run                    Verdict Setup SS Hold FF  IR drop (e)   Power (e)
 ``sabzevar_lpm-north`` PASS    +37.7 ps +10.0 ps 2.16% of 2.7% 276.8 mW
 ====================== ======= ======== ======== ============= =========
 
+Release 1.1 takes the partitions' rows above, and its top's runs gave
+these (``runs/eco1.rst``):
+
+============================= ======= ======== ======== ============= =========
+Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)
+============================= ======= ======== ======== ============= =========
+``sabzevar_lpm_eco1-base``    PASS    +16.0 ps +5.3 ps  2.27% of 2.7% 277.1 mW
+``sabzevar_lpm_eco1-north``   PASS    +37.3 ps +8.9 ps  2.16% of 2.7% 276.8 mW
+============================= ======= ======== ======== ============= =========
+
 The worst setup paths of both partitions end at output ports and pass no
 SRAM. The lane's worst path that does, from ``rst`` to the chip enable of a
 DPT macro, has +68.4 ps at SS (e) in ``lpm_lane-base``.

@@ -116,3 +116,15 @@ and mutants on the patched top pass (27 of 30 in the default draw, the
 three survivors release 1.0's, listed in ``runs/rtl-freeze.rst``; neither
 draw landed on the new logic, so eleven hand-made faults of the new logic
 were run against the bench instead, and every one failed it).
+
+Not done yet
+------------
+
+The release run of 1.1 (one clean-checkout ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff``) has not been made. The two
+sign-off runs above judged layouts built by ``make eco`` from the release
+1.0 databases in the working build, and ``make handoff`` for release 1.1
+was tried once on the base revision only: it stopped, as it must, because
+the lane and leaf runs had been made again after the ECO's run had read
+them. ``make north-pin-map-eco1`` on the two ECO layouts printed "north
+pin map: release 1.1 equals release 1.0".
