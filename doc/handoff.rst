@@ -175,7 +175,7 @@ that its row names, in functional mode: setup slack at SS, hold slack at FF,
 the worse rail's static IR drop against its limit, and the power on the
 workload at TT. A figure marked (e) is an estimate as above. The figures
 are those of the clean-checkout run (``runs/signoff-clean.rst``), which the
-release run repeated.
+release runs of 1.0 and 1.1 repeated.
 
 ====================== ======= ======== ======== ============= =========
 Run                    Verdict Setup SS Hold FF  IR drop (e)   Power (e)
@@ -189,7 +189,8 @@ Run                    Verdict Setup SS Hold FF  IR drop (e)   Power (e)
 ====================== ======= ======== ======== ============= =========
 
 Release 1.1 takes the partitions' rows above, and its top's runs gave
-these (``runs/eco1.rst``):
+these (``runs/eco1.rst``), which the release run of 1.1
+(``runs/release-1.1.rst``) repeated:
 
 ============================= ======= ======== ======== ============= =========
 Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)

@@ -10,46 +10,54 @@ sign-off. Sign-off rows give the whole run's setup at SS and hold at FF on
 extracted parasitics, and the global route's overflow before the detailed
 router cleared it.
 
-==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
-Run                  Commit    Level         Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2) Record
-==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
-place-top-1          77207d0   sabzevar_lpm  placement    -154.0    -415.3    n/r       n/r      n/r   n/r        placement-1.rst
-place-top-2          702bf59   sabzevar_lpm  placement    -24.7     -24.7     29.5      n/r      n/r   n/r        placement-1.rst
-place-top-3          9ff452f~  sabzevar_lpm  placement    -19.2     -32.9     25.8      n/r      n/r   n/r        placement-1.rst
-place-lane-4         e0825c1   lpm_lane      placement    +41.6     0.0       20.1      n/r      n/r   11,005     placement-1.rst
-place-leaf-4         e0825c1   lpm_leaf      placement    +33.6     0.0       25.5      n/r      n/r   14,048     placement-1.rst
-place-top-4          e0825c1   sabzevar_lpm  placement    +81.0     0.0       28.7      n/r      n/r   119,234    placement-1.rst
-signoff-lane-5       e846512   lpm_lane      sign-off     +62.8     0.0       +8.2      0        0     22,129     lpm_lane-signoff.rst
-signoff-leaf-4       e846512   lpm_leaf      sign-off     +35.7     0.0       +3.9      0        0     28,846     lpm_leaf-signoff.rst
-signoff-top-4        e846512   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
-signoff-top-5        9b27182   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
-gr-lane-north-1      be630ab~  lpm_lane      global route +41.1     0.0       +8.3      2        n/r   20,736     north-revision.rst
-gr-leaf-north-1      be630ab~  lpm_leaf      global route +9.6      0.0       +8.5      13       n/r   26,838     north-revision.rst
-gr-top-north-1       be630ab~  sabzevar_lpm  global route +31.3     0.0       +5.3      1        n/r   137,297    north-revision.rst
-signoff-top-base-6   5d30bfa~  sabzevar_lpm  sign-off     +16.1     0.0       -5.3      n/r      0     150,625    north-revision.rst
-signoff-lane-north-1 5d30bfa~  lpm_lane      sign-off     +54.1     0.0       +7.7      n/r      0     20,736     north-revision.rst
-signoff-leaf-north-1 5d30bfa~  lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     north-revision.rst
-ir-top-base-1        0ee0fb6~  sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
-ir-top-base-2        0ee0fb6   sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
-clean-1 lane base    7aee1e7   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     signoff-clean.rst
-clean-1 leaf base    7aee1e7   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     signoff-clean.rst
-clean-1 top base     7aee1e7   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    signoff-clean.rst
-clean-1 lane north   7aee1e7   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     signoff-clean.rst
-clean-1 leaf north   7aee1e7   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     signoff-clean.rst
-clean-1 top north    7aee1e7   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    signoff-clean.rst
-flat-1 base          2141f27   all levels    flat timing  +15.8     0.0       +3.5      n/r      n/r   n/r        own-checks.rst
-flat-1 north         2141f27   all levels    flat timing  +37.6     0.0       +7.6      n/r      n/r   n/r        own-checks.rst
-release-1 lane base  53c7abd   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.0.rst
-release-1 leaf base  53c7abd   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.0.rst
-release-1 top base   53c7abd   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.0.rst
-release-1 lane north 53c7abd   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.0.rst
-release-1 leaf north 53c7abd   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.0.rst
-release-1 top north  53c7abd   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.0.rst
-eco1-1 base          ef3290b~  sabzevar_lpm  sign-off     +16.0     0.0       +3.5      n/r      0     150,625    eco1.rst
-eco1-1 north         c827408~  sabzevar_lpm  sign-off     n/r       n/r       n/r       n/r      0     137,297    eco1.rst
-eco1-2 base          7be55a2   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    eco1.rst
-eco1-2 north         7be55a2   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    eco1.rst
-==================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
+======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
+Run                      Commit    Level         Stage        WNS (ps)  TNS (ps)  Hold (ps) Overflow DRC   Area (um2) Record
+======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
+place-top-1              77207d0   sabzevar_lpm  placement    -154.0    -415.3    n/r       n/r      n/r   n/r        placement-1.rst
+place-top-2              702bf59   sabzevar_lpm  placement    -24.7     -24.7     29.5      n/r      n/r   n/r        placement-1.rst
+place-top-3              9ff452f~  sabzevar_lpm  placement    -19.2     -32.9     25.8      n/r      n/r   n/r        placement-1.rst
+place-lane-4             e0825c1   lpm_lane      placement    +41.6     0.0       20.1      n/r      n/r   11,005     placement-1.rst
+place-leaf-4             e0825c1   lpm_leaf      placement    +33.6     0.0       25.5      n/r      n/r   14,048     placement-1.rst
+place-top-4              e0825c1   sabzevar_lpm  placement    +81.0     0.0       28.7      n/r      n/r   119,234    placement-1.rst
+signoff-lane-5           e846512   lpm_lane      sign-off     +62.8     0.0       +8.2      0        0     22,129     lpm_lane-signoff.rst
+signoff-leaf-4           e846512   lpm_leaf      sign-off     +35.7     0.0       +3.9      0        0     28,846     lpm_leaf-signoff.rst
+signoff-top-4            e846512   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
+signoff-top-5            9b27182   sabzevar_lpm  sign-off     +25.1     0.0       +1.2      2        0     150,625    sabzevar_lpm-signoff.rst
+gr-lane-north-1          be630ab~  lpm_lane      global route +41.1     0.0       +8.3      2        n/r   20,736     north-revision.rst
+gr-leaf-north-1          be630ab~  lpm_leaf      global route +9.6      0.0       +8.5      13       n/r   26,838     north-revision.rst
+gr-top-north-1           be630ab~  sabzevar_lpm  global route +31.3     0.0       +5.3      1        n/r   137,297    north-revision.rst
+signoff-top-base-6       5d30bfa~  sabzevar_lpm  sign-off     +16.1     0.0       -5.3      n/r      0     150,625    north-revision.rst
+signoff-lane-north-1     5d30bfa~  lpm_lane      sign-off     +54.1     0.0       +7.7      n/r      0     20,736     north-revision.rst
+signoff-leaf-north-1     5d30bfa~  lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     north-revision.rst
+ir-top-base-1            0ee0fb6~  sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
+ir-top-base-2            0ee0fb6   sabzevar_lpm  power, ir    n/r       n/r       n/r       n/r      n/r   150,625    north-revision.rst
+clean-1 lane base        7aee1e7   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     signoff-clean.rst
+clean-1 leaf base        7aee1e7   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     signoff-clean.rst
+clean-1 top base         7aee1e7   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    signoff-clean.rst
+clean-1 lane north       7aee1e7   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     signoff-clean.rst
+clean-1 leaf north       7aee1e7   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     signoff-clean.rst
+clean-1 top north        7aee1e7   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    signoff-clean.rst
+flat-1 base              2141f27   all levels    flat timing  +15.8     0.0       +3.5      n/r      n/r   n/r        own-checks.rst
+flat-1 north             2141f27   all levels    flat timing  +37.6     0.0       +7.6      n/r      n/r   n/r        own-checks.rst
+release-1 lane base      53c7abd   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.0.rst
+release-1 leaf base      53c7abd   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.0.rst
+release-1 top base       53c7abd   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.0.rst
+release-1 lane north     53c7abd   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.0.rst
+release-1 leaf north     53c7abd   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.0.rst
+release-1 top north      53c7abd   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.0.rst
+eco1-1 base              ef3290b~  sabzevar_lpm  sign-off     +16.0     0.0       +3.5      n/r      0     150,625    eco1.rst
+eco1-1 north             c827408~  sabzevar_lpm  sign-off     n/r       n/r       n/r       n/r      0     137,297    eco1.rst
+eco1-2 base              7be55a2   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    eco1.rst
+eco1-2 north             7be55a2   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    eco1.rst
+release-1.1 lane base    46af3c8   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.1.rst
+release-1.1 leaf base    46af3c8   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.1.rst
+release-1.1 top base     46af3c8   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.1.rst
+release-1.1 eco1 base    46af3c8   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    release-1.1.rst
+release-1.1 lane north   46af3c8   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.1.rst
+release-1.1 leaf north   46af3c8   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.1.rst
+release-1.1 top north    46af3c8   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.1.rst
+release-1.1 eco1 north   46af3c8   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.1.rst
+======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
 uncommitted changes on top of it. ir-top-base-1 read 2.92% (VDD) and 3.43%

@@ -117,14 +117,19 @@ three survivors release 1.0's, listed in ``runs/rtl-freeze.rst``; neither
 draw landed on the new logic, so eleven hand-made faults of the new logic
 were run against the bench instead, and every one failed it).
 
-Not done yet
-------------
+Release run
+-----------
 
-The release run of 1.1 (one clean-checkout ``make signoff
-SIGNOFF_FLAGS=--release`` and ``make handoff``) has not been made. The two
-sign-off runs above judged layouts built by ``make eco`` from the release
-1.0 databases in the working build, and ``make handoff`` for release 1.1
-was tried once on the base revision only: it stopped, as it must, because
-the lane and leaf runs had been made again after the ECO's run had read
-them. ``make north-pin-map-eco1`` on the two ECO layouts printed "north
-pin map: release 1.1 equals release 1.0".
+The two sign-off runs above judged layouts built by ``make eco`` from the
+release 1.0 databases in the working build. ``make handoff`` for release
+1.1 was first tried on the base revision only there, and stopped, as it
+must, because the lane and leaf runs had been made again after the ECO's
+run had read them. ``make north-pin-map-eco1`` on the two ECO layouts
+printed "north pin map: release 1.1 equals release 1.0".
+
+The release run of 1.1 (run release-1.1, ``runs/release-1.1.rst``) then
+rebuilt everything from a clean checkout of 46af3c8 with an empty
+``build/``: ``make signoff SIGNOFF_FLAGS=--release`` ended SIGNOFF PASS on
+all eight runs, the ECO's two among them with every figure equal to the
+record of eco1-2 (the ECO's layouts came out the same), and ``make
+handoff`` delivered both releases of both revisions.

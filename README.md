@@ -32,7 +32,9 @@ tool's own extraction; with the flow's coupled extraction (commit 2141f27)
 the own checks pass on the same layouts. The release run at commit 53c7abd (release-1) repeated it with the
 release bars: every level of both revisions **SIGNOFF PASS**, the
 floorplan and own checks passing in both, and `make handoff` complete for
-both revisions.
+both revisions. The release run of 1.1 at commit 46af3c8 (release-1.1)
+did the same for release 1.0 and the ECO's top of both revisions, all
+**SIGNOFF PASS**, and `make handoff` delivered both releases.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
@@ -74,8 +76,12 @@ figures equal to the record, the lock check passing, and the floorplan and
 own checks passing in both revisions; the hand-off holds 36 files for the
 base and 37 for the north revision. Every figure in this README was
 compared with that run. The
-commits after 53c7abd change documents and records only, and no file that
-a layout or a sign-off run reads.
+commits after 53c7abd add release 1.1 beside it (the ECO's patches,
+scripts, sign-off configuration and make rules, with the top's shared
+sign-off settings moved into a file that both configurations include);
+release 1.0's RTL, testbench and layout scripts are unchanged, and the
+release run of 1.1 rebuilt release 1.0's levels with every figure equal to
+the record of clean-1.
 
 Closed: every target in the table above for both revisions, the two bench
 weaknesses (lane mutant #25 and leaf mutant #16 are now caught), the
@@ -88,7 +94,7 @@ timing through the SRAMs, power and IR drop rest on typical-only SRAM
 views and the specification's per-macro power, so they are estimates; and
 the lock check is N/A in a clone with no lock beside it (clean-1).
 
-## Release 1.1 (in progress)
+## Release 1.1
 
 Release 1.1 adds the MISS_NEXT_HOP register (0x014): a result with `hit`
 0 carries the next hop that software wrote there, so the action stage can
@@ -108,9 +114,27 @@ and the lane and leaf partitions are release 1.0's own.
 Every target of the table above holds for the ECO's top as for release
 1.0's; the figures are in `runs/eco1.rst`. The ECO is built by `make eco`,
 judged by `make signoff` beside release 1.0, and delivered by `make
-handoff` in `build/handoff/1.1`. What is open: the release run of 1.1 (one
-clean-checkout `make signoff SIGNOFF_FLAGS=--release` and `make handoff`)
-has not been made yet.
+handoff` in `build/handoff/1.1`.
+
+Release 1.1 is the design at commit 46af3c8. From a clean checkout of
+46af3c8 beside the specification's lock, with an empty `build/`, `make
+signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0 and the ECO in both
+revisions and ran the sign-off command with the release bars on all eight
+runs, then `make handoff` wrote both releases of both revisions (run
+release-1.1, `runs/release-1.1.rst`, 149 and 6 minutes). Every level of
+both revisions and the ECO's top of both ended SIGNOFF PASS with nothing
+open, every figure equal to its record (clean-1 for release 1.0's levels,
+eco1-2 for the ECO's top), the lock check passing, and the floorplan and
+own checks of both releases passing in both revisions. The hand-off of
+release 1.1 holds 36 files for the base and 37 for the north revision;
+its lane and leaf files have the sums of release 1.0's, and its north pin
+map equals release 1.0's. The commits after 46af3c8 change documents and
+records only, and no file that a layout or a sign-off run reads.
+
+Open, as for release 1.0: timing through the SRAMs, power and IR drop
+rest on typical-only SRAM views and the specification's per-macro power,
+so they are estimates; the hold cells at the top and the delayed clock
+leaves that `runs/top-cells-1.0.rst` counts are left for the next job.
 
 ## Using it
 
