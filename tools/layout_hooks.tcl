@@ -5,3 +5,9 @@
 # overflowed them, so a level may keep its hold repair to the ends that
 # miss.
 set repair_hold_missed_only {-hold_missed_only}
+
+# Buffering against coupling noise on nets into and over hardened blocks,
+# which the tool does of its own accord
+proc layout_noise_repair {state} {
+  set_signoff_parts -noise_cures [expr {$state eq "on" ? 1 : 0}]
+}
