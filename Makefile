@@ -7,7 +7,11 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
+include flow/r12.mk
 include scripts/checks.mk
+include scripts/clock.mk
+include scripts/cells.mk
+include tools/mutants.mk
 include scripts/handoff.mk
 include flow/handoff.mk
 
@@ -62,18 +66,28 @@ signoff-sabzevar_lpm_eco1: $(ECO1_DIR)/final.def $(ECO1_DIR)/final.gds $(BUMP_SO
     $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
-# One revision: every layout first, two stages side by side, and the ECO
-# on the routed top, then the sign-off of each level and of the ECO, the
-# floorplan checks and the own checks of both releases
+# Release 1.2: the new layout of the top on release 1.0's partitions,
+# judged with the patched RTL and its synthesis
+.PHONY: signoff-sabzevar_lpm_r12
+signoff-sabzevar_lpm_r12: $(R12_DIR)/final.def $(R12_DIR)/final.gds $(BUMP_SOURCES) \
+    $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched $(ECO1_DIR)/final.def
+	$(SIGNOFF) run signoff/sabzevar_lpm_r12.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
+# One revision: every layout first, two stages side by side, the ECO on
+# the routed top and release 1.2's top, then the sign-off of each level, of
+# the ECO and of release 1.2, the floorplan checks and the own checks of
+# the three releases
 .PHONY: signoff-revision
 signoff-revision:
 	$(MAKE) -j2 gds views
 	$(MAKE) eco-gds
+	$(MAKE) r12-gds
 	status=0; \
-	for level in $(LEVELS) sabzevar_lpm_eco1; do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12; do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks ECO=1 || status=1; \
+	$(MAKE) own-checks R12=1 || status=1; \
 	exit $$status
 
 # Both revisions, base first, or the one that NORTH names on the command line
@@ -85,7 +99,7 @@ signoff:
 	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
-# of every level, the lock, design and bench checks of the ECO's patched top, the lane's flow through placement with its
+# of every level, the lock, design and bench checks of the patched top in the configurations of releases 1.1 and 1.2, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
 # constraint checks of every level on its placed design, the top with the
 # partitions' placed views
@@ -99,6 +113,7 @@ ci: ci-function ci-lane ci-early formal
 ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco1
+	$(SIGNOFF) run signoff/sabzevar_lpm_r12.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r12
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 

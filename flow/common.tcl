@@ -13,6 +13,11 @@ set_thread_count $::env(THREADS)
 
 source $flow_dir/$level.tcl
 
+# A later release of a level keeps the level's settings and changes some
+if {[info exists ::env(RELEASE_SETTINGS)] && $::env(RELEASE_SETTINGS) ne ""} {
+  source $::env(RELEASE_SETTINGS)
+}
+
 # Kit views
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]

@@ -102,3 +102,25 @@ proc keep_port_buffers {} {
     $net setDoNotTouch 1
   }
 }
+
+# Delay cells for a delay, from a list of cells with the delay that each
+# is taken to add, longest first: the shortest cell that covers what is
+# left, else the longest and on
+proc delay_chain {need cells} {
+  set chain {}
+  while {$need > 0} {
+    set pick ""
+    foreach {cell delay} $cells {
+      if {$delay >= $need} {
+        set pick $cell
+        set step $delay
+      }
+    }
+    if {$pick eq ""} {
+      lassign [lrange $cells 0 1] pick step
+    }
+    lappend chain $pick
+    set need [expr {$need - $step}]
+  }
+  return $chain
+}

@@ -35,8 +35,13 @@ foreach inst [instances_of fakeram*] {
   $iterm disconnect
 }
 
+# A release may give more levels of the tree a non-default rule
+set ndr_levels root_only
+if {[info exists clock_ndr_levels]} {
+  set ndr_levels $clock_ndr_levels
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -apply_ndr root_only
+  -max_skew $clock_max_skew -apply_ndr $ndr_levels
 
 # Leaf nets of the tree below a net: those that reach register clock pins
 proc clock_leaves {net} {

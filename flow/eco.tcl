@@ -20,9 +20,17 @@ proc hold_misses {} {
   set ends [dict create]
   foreach corner {fast slow} {
     foreach path [find_timing_paths -path_delay min -scenes $corner -sort_by_slack \
-        -group_path_count 1000 -endpoint_path_count 1 -slack_max $eco_hold_margin] {
+        -group_path_count 1000 -endpoint_path_count 1 -slack_max [input_margin]] {
       set pin [get_full_name [get_property $path endpoint]]
       set slack [get_property $path slack]
+      # Paths from inputs are held to a margin of their own, taken off the
+      # slack so that the end asks for the difference too
+      if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]] == 1} {
+        set slack [expr {$slack - ([input_margin] - $eco_hold_margin)}]
+      }
+      if {$slack >= $eco_hold_margin} {
+        continue
+      }
       # An output port's net is held, so its cell goes in front of the
       # port's own buffer
       if {[llength [get_ports -quiet $pin]] == 1} {
@@ -55,7 +63,7 @@ proc slow_clock_arrival {pin} {
   return [expr {($early + $late) / 2}]
 }
 
-if {$eco_mode eq "func"} {
+if {$eco_mode eq "func" && (![info exists eco_leaf_delays] || $eco_leaf_delays)} {
   extract_routed
   set delayed 0
   global_route -start_incremental
@@ -95,6 +103,145 @@ if {$eco_mode eq "func"} {
   }
 }
 
+# Cells in front of an end for the delay it lacks: one kind of cell as many
+# times as its delay asks, or a chain from the delay cells that a release
+# lists
+proc hold_chain {need} {
+  global eco_hold_buffer eco_buffer_delay
+  if {[info exists ::eco_hold_cells]} {
+    return [delay_chain $need $::eco_hold_cells]
+  }
+  return [lrepeat [expr {max(1, int(ceil($need / $eco_buffer_delay)))}] $eco_hold_buffer]
+}
+
+# Margin of paths from input ports. Their budgets count from the register
+# nearest the clock's mean arrival, which sign-off picks at each corner alone
+# and this session over both corners, so sign-off read hold on these paths
+# up to 7 ps short of this session.
+proc input_margin {} {
+  global eco_hold_margin
+  if {[info exists ::eco_input_margin]} {
+    return [expr {max($eco_hold_margin, $::eco_input_margin)}]
+  }
+  return $eco_hold_margin
+}
+
+# Inputs first, where a release asks: the delay that all loads of an input
+# lack by extracted timing goes once behind the port's own buffer
+if {[info exists eco_port_cells] && $eco_mode eq "func"} {
+  extract_routed
+  global_route -start_incremental
+  set shared_count 0
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[llength [get_clocks -quiet $name]] > 0} {
+      continue
+    }
+    set needs [dict create]
+    foreach corner {fast slow} {
+      foreach path [find_timing_paths -from $port -path_delay min -scenes $corner \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        set end [get_full_name [get_property $path endpoint]]
+        set need [expr {[input_margin] - [get_property $path slack]}]
+        if {![dict exists $needs $end] || $need > [dict get $needs $end]} {
+          dict set needs $end $need
+        }
+      }
+    }
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    if {[dict size $needs] == 0 || [llength $loads] != 1} {
+      continue
+    }
+    set shared [tcl::mathfunc::min {*}[dict values $needs]]
+    if {$shared <= 0} {
+      continue
+    }
+    set output [get_pins -of_objects [get_cells -of_objects $loads] -filter "direction == output"]
+    set net [get_full_name [get_nets -of_objects $output]]
+    set chain [delay_chain $shared $eco_port_cells]
+    foreach cell $chain {
+      insert_buffer -net $net -buffer_cell $cell -buffer_name eco_port_hold_$shared_count \
+        -net_name eco_port_hold_net_$shared_count
+      incr shared_count
+    }
+    puts [format "eco: %s behind the buffer of %s (%.1f ps on all %d loads)" [join $chain " + "] $name \
+      $shared [dict size $needs]]
+  }
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  puts "eco: $shared_count delay cells behind input buffers"
+}
+
+# Setup slack of the functional mode at every input pin, which the scan
+# shift round reads, since cells that it adds must not break functional
+# setup that its own constraints don't time
+set functional_setup [dict create]
+set setup_file $build_dir/eco.functional_setup.tcl
+if {$eco_mode eq "shift" && [info exists eco_setup_guard]} {
+  if {![file isfile $setup_file]} {
+    fail "no functional setup slack from the functional round in $setup_file"
+  }
+  source $setup_file
+}
+
+proc write_functional_setup {file_name} {
+  set values {}
+  foreach pin [get_pins -hierarchical * -filter "direction == input"] {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} {
+      lappend values [get_full_name $pin] [format %.1f $slack]
+    }
+  }
+  set file [open $file_name w]
+  puts $file [list set ::functional_setup [dict create {*}$values]]
+  close $file
+}
+
+# Pin that takes the cells of an end: the end itself, or, where a release
+# guards setup and the end's setup slack at the slow corner can't take the
+# cells, the nearest input upstream on the end's early path that can. The
+# cells' slow delay is taken as a multiple of their fast one.
+proc hold_pin {pin chain} {
+  global eco_hold_cells
+  if {![info exists ::eco_setup_guard]} {
+    return $pin
+  }
+  set delays [dict create {*}$eco_hold_cells]
+  set slow 0.0
+  foreach cell $chain {
+    set slow [expr {$slow + $::eco_slow_factor * [dict get $delays $cell]}]
+  }
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -through [get_pins $pin]] 0]
+  if {$path eq ""} {
+    return $pin
+  }
+  foreach point [lreverse [get_property $path points]] {
+    set candidate [get_property $point pin]
+    if {[get_property $candidate direction] ne "input"} {
+      continue
+    }
+    set name [get_full_name $candidate]
+    set setup [get_property $candidate slack_max]
+    if {[dict exists $::functional_setup $name]} {
+      set setup [expr {min($setup, [dict get $::functional_setup $name])}]
+    }
+    if {[regexp {^(input\d+|port_buffer_\d+)/} $name]} {
+      break
+    }
+    if {$setup - $slow >= $::eco_setup_guard} {
+      if {$name ne $pin} {
+        puts [format "eco: %s takes the cells of %s, whose setup slack is short" $name $pin]
+      }
+      return $name
+    }
+  }
+  puts "eco: no pin upstream of $pin has the setup slack for its cells"
+  return $pin
+}
+
 # Rounds of delay cells and incremental routes, since a route can move
 # other ends under the margin. An end gets as many cells in a row as its
 # miss asks for, at the delay that one cell is taken to add.
@@ -110,13 +257,14 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
   global_route -start_incremental
   dict for {pin slack} $ends {
-    set count [expr {max(1, int(ceil(($eco_hold_margin - $slack) / $eco_buffer_delay)))}]
-    for {set cell 0} {$cell < $count} {incr cell} {
-      insert_buffer -load_pins [get_pins $pin] -buffer_cell $eco_hold_buffer \
+    set chain [hold_chain [expr {$eco_hold_margin - $slack}]]
+    set pin [hold_pin $pin $chain]
+    foreach cell $chain {
+      insert_buffer -load_pins [get_pins $pin] -buffer_cell $cell \
         -buffer_name eco_${eco_mode}_hold_$index -net_name eco_${eco_mode}_hold_net_$index
       incr index
     }
-    puts [format "eco: %d x %s in front of %s (%.1f ps)" $count $eco_hold_buffer $pin $slack]
+    puts [format "eco: %s in front of %s (%.1f ps)" [join $chain " + "] $pin $slack]
   }
   detailed_placement
   check_placement -verbose
@@ -128,6 +276,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 set antennas [check_antennas -report_file $build_dir/eco.antenna.rpt]
 if {$antennas > 0} {
   fail "$antennas nets break the antenna rules"
+}
+if {$eco_mode eq "func" && [info exists eco_setup_guard]} {
+  extract_routed
+  write_functional_setup $setup_file
 }
 report_corner_timing [dict get {func eco shift eco_shift} $eco_mode] none
 save_stage [dict get {func eco shift eco_shift} $eco_mode]

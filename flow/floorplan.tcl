@@ -7,6 +7,18 @@ read_libraries
 read_verilog $::env(NETLIST)
 link_design $level
 
+# Repairs against coupling noise
+# The layout tool buffers nets into and over the partitions against coupling
+# from switching neighbours, which no sign-off limit asks for. A release may
+# turn that off, and the setting is kept in the database for every stage.
+if {[info exists noise_repair] && !$noise_repair} {
+  source $::env(LAYOUT_HOOKS)
+  if {[info procs layout_noise_repair] eq ""} {
+    fail "the layout tool's noise repair can't be set"
+  }
+  layout_noise_repair off
+}
+
 # Netlist area
 # Plain flops are counted at the area of the scan flop that replaces them,
 # so that the outline holds the netlist that placement starts from.
@@ -31,7 +43,11 @@ puts [format "netlist: %d instances, %d flops, cells %.1f um2, macros %.1f um2" 
 
 # Outline
 source $flow_dir/floorplan_$floorplan_kind.tcl
-set outline [level_outline $cell_area $macro_area]
+if {[info exists floorplan_from]} {
+  set outline [release_outline $floorplan_from]
+} else {
+  set outline [level_outline $cell_area $macro_area]
+}
 set die [lmap value [dict get $outline die] {format %.3f $value}]
 set core [lmap value [dict get $outline core] {format %.3f $value}]
 initialize_floorplan -die_area $die -core_area $core -site $site

@@ -160,7 +160,7 @@ proc place_level_macros {outline} {
 # else on the north edge, nothing on the south
 proc place_level_pins {outline} {
   global north build_root pin_layer_horizontal pin_layer_vertical
-  if {$north} {
+  if {$north || [info exists ::floorplan_from]} {
     source $build_root/sabzevar_lpm/pins.tcl
     set die_height [lindex [dict get $outline die] 3]
     foreach {name layer x y} $base_pins {
@@ -210,6 +210,23 @@ proc place_level_pins {outline} {
   }
   puts $file [list set base_pins $pins]
   close $file
+}
+
+# Outline, strips and partition places of an earlier release's floorplan,
+# from the figures that it wrote
+proc release_outline {folder} {
+  if {![file isfile $folder/outline.tcl]} {
+    fail "no outline of the earlier release in $folder"
+  }
+  source $folder/outline.tcl
+  set figures {}
+  foreach name [lsort [info vars outline_*]] {
+    set key [string range $name 8 end]
+    if {$key ni {die core cell_area macro_area}} {
+      lappend figures $key [set $name]
+    }
+  }
+  return [dict create die $outline_die core $outline_core figures $figures]
 }
 
 proc port_names {pattern} {

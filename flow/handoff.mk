@@ -5,8 +5,9 @@
 # or a file that has changed since its run read it, stops the hand-off.
 # $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
 
-# Release 1.0, or 1.1 with the ECO's top (HANDOFF_RELEASE=1.1); make
-# handoff delivers both side by side
+# Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1) or 1.2 with
+# the new layout of the top (HANDOFF_RELEASE=1.2); make handoff delivers
+# all three side by side
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF := build/signoff
@@ -14,7 +15,7 @@ HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
 HANDOFF_PARTITIONS := lpm_lane lpm_leaf
-HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(HANDOFF_TOP))
+HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(HANDOFF_TOP)))
 HANDOFF_LEVELS := $(HANDOFF_TOP_RUN) $(HANDOFF_PARTITIONS)
 handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(1))
 HANDOFF_VIEWS := slow typical fast
@@ -24,7 +25,7 @@ HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNO
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
-HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),doc/north_pin_map.rst)
+HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),doc/north_pin_map.rst))
 
 # Layout folder and sign-off run of a level: $(1) revision, $(2) level.
 # The sign-off configurations name their files under build/ itself.
@@ -120,7 +121,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
 	@echo "handoff: release $(HANDOFF_RELEASE), $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
 
-handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,north-pin-map)
+handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,north-pin-map))
 
 # Each session takes the hand-off's threads, so the revisions and their
 # views are made one after the other
@@ -131,3 +132,4 @@ handoff-release: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff:
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.0
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.1
+	$(MAKE) handoff-release HANDOFF_RELEASE=1.2

@@ -3,7 +3,11 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source $flow_dir/corners.tcl
-load_stage_corners cts
+if {[info exists tree_stage]} {
+  load_stage_corners $tree_stage
+} else {
+  load_stage_corners cts
+}
 read_constraints_after_tree
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 estimate_parasitics -placement

@@ -2,13 +2,14 @@
 # flow has built, the routed files once they exist, and build nothing.
 # NORTH=1 checks the north revision's layouts in the levels' -north folders
 # and writes to an output folder of its own. ECO=1 checks release 1.1: the
-# ECO's top with release 1.0's partitions, and the patched RTL.
+# ECO's top with release 1.0's partitions, and the patched RTL. R12=1 checks
+# release 1.2 alike, with its new layout of the top.
 
 BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
-CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1)
+CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1,$(if $(filter 1,$(R12)),_r12))
 CHECK_DIR := $(BUILD)/own_checks$(CHECK_ECO)$(FLOW_SUFFIX)
 CHECK_DESIGN := $(if $(CHECK_ECO),eco/sabzevar_lpm_eco1.json,design.json)
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
@@ -16,7 +17,8 @@ CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout folders of levels, each as the flow names it for the revision
-check_layouts = $(foreach level,$(1),$(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(ECO1_DIR),$(call flow_dir,$(level))))
+check_top_dir := $(if $(filter _r12,$(CHECK_ECO)),$(R12_DIR),$(ECO1_DIR))
+check_layouts = $(foreach level,$(1),$(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level))))
 
 include tools/checks-tools.mk
 
