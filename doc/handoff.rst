@@ -9,18 +9,23 @@ strip along the north edge. The integration notes say how to place either
 one. This document lists the files that go with each revision and the run
 behind every file.
 
-Two releases are delivered side by side. Release 1.0 is the block as first
+Three releases are delivered side by side. Release 1.0 is the block as first
 signed off. Release 1.1 adds the MISS_NEXT_HOP register (see the interface
 document) as an engineering change order on release 1.0's routed top, so
 its top is the ECO's layout and its partitions are release 1.0's own,
-unchanged files.
+unchanged files. Release 1.2 has release 1.1's function in a new layout of
+the top, with fewer hold and repeater cells and a new clock tree, on the
+same partitions, outline and pins.
 
-``make handoff`` writes release 1.0 into ``build/handoff/1.0/REV`` and
-release 1.1 into ``build/handoff/1.1/REV``, for both revisions. It starts no
+``make handoff`` writes release 1.0 into ``build/handoff/1.0/REV``,
+release 1.1 into ``build/handoff/1.1/REV`` and release 1.2 into
+``build/handoff/1.2/REV``, for both revisions. It starts no
 layout stage. Each level of each revision needs a whole sign-off run that
 ends PASS, in ``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
-``sabzevar_lpm-north``, and for release 1.1's top ``sabzevar_lpm_eco1-base``
-and ``sabzevar_lpm_eco1-north``, all made by ``make signoff``), and every
+``sabzevar_lpm-north``, for release 1.1's top ``sabzevar_lpm_eco1-base``
+and ``sabzevar_lpm_eco1-north``, and for release 1.2's top
+``sabzevar_lpm_r12-base`` and ``sabzevar_lpm_r12-north``, all made by
+``make signoff``), and every
 file is taken from the layout that this run judged. The target stops with
 ``HANDOFF FAIL`` and the reason when
 
@@ -41,7 +46,8 @@ top's files (GDS, abstract, timing views, netlist, parasitics and summary)
 come from the run ``sabzevar_lpm_eco1-REV`` and keep the module's name
 ``sabzevar_lpm``, and the north pin map is made again from the ECO's
 layouts (``make north-pin-map-eco1``), which fails unless it equals
-release 1.0's. ``REV`` is ``base`` or
+release 1.0's. Release 1.2 is alike, with the run ``sabzevar_lpm_r12-REV``
+and ``make north-pin-map-r12``. ``REV`` is ``base`` or
 ``north``, ``LEVEL`` is each of the three levels, ``MODE`` is ``func`` or
 ``shift``, and ``CORNER`` is one of the corners below.
 
@@ -199,7 +205,16 @@ Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)
 ``sabzevar_lpm_eco1-north``   PASS    +37.3 ps +8.9 ps  2.16% of 2.7% 276.8 mW
 ============================= ======= ======== ======== ============= =========
 
+Release 1.2 takes the partitions' rows above too, and its top's runs gave
+these (``runs/release-1.2.rst``):
+
+============================= ======= ======== ======== ============= =========
+Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)
+============================= ======= ======== ======== ============= =========
+``sabzevar_lpm_r12-base``     PASS    +40.7 ps +5.4 ps  2.27% of 2.7% 277.0 mW
+``sabzevar_lpm_r12-north``    PASS    +59.7 ps +6.2 ps  2.16% of 2.7% 276.6 mW
+============================= ======= ======== ======== ============= =========
+
 The worst setup paths of both partitions end at output ports and pass no
 SRAM. The lane's worst path that does, from ``rst`` to the chip enable of a
 DPT macro, has +68.4 ps at SS (e) in ``lpm_lane-base``.
-

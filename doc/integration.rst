@@ -244,3 +244,36 @@ top, in both revisions. For the chip it changes little:
 Software that never writes MISS_NEXT_HOP sees the results of release 1.0
 (a miss carries next hop 0). A read of 0x014 answers OKAY in release 1.1,
 where release 1.0 answered SLVERR.
+
+Release 1.2
+-----------
+
+Release 1.2 has release 1.1's function in a new layout of the top of each
+revision, with the same outline, pins, NoC bands, power grid, bump pattern
+and partitions. For the chip it changes two things:
+
+- The top's GDS, abstract, timing views, netlist and parasitics are new
+  files, from the runs ``sabzevar_lpm_r12-base`` and
+  ``sabzevar_lpm_r12-north``. The north pin map is made again from the new
+  layouts and equals release 1.0's.
+- The clock latencies to the port registers are new, since the top has a
+  new tree, and ``axi_clk`` now reaches its registers about 50 ps after
+  ``clk`` at the fast corner by design. The chip's trees must meet these
+  figures in place of those above, and the 30 ps limit on the skew between
+  the two clock ports stands.
+
+======== ======== ================================== ===================================
+Clock    Corner   Base (ps)                          North (ps)
+======== ======== ================================== ===================================
+clk      SS       490.5 (``sabzevar_lpm_r12-base``)  468.0 (``sabzevar_lpm_r12-north``)
+clk      TT       374.6 (``sabzevar_lpm_r12-base``)  352.7 (``sabzevar_lpm_r12-north``)
+clk      FF       308.1 (``sabzevar_lpm_r12-base``)  286.9 (``sabzevar_lpm_r12-north``)
+axi_clk  SS       616.8 (``sabzevar_lpm_r12-base``)  580.8 (``sabzevar_lpm_r12-north``)
+axi_clk  TT       455.6 (``sabzevar_lpm_r12-base``)  429.0 (``sabzevar_lpm_r12-north``)
+axi_clk  FF       359.7 (``sabzevar_lpm_r12-base``)  339.3 (``sabzevar_lpm_r12-north``)
+======== ======== ================================== ===================================
+
+The scan chains are stitched anew by location, so their lengths and the
+tester's patterns come from the release 1.2 netlist: chain 10 holds 1,868 flops
+and chain 11 276, as in release 1.1, and the other chains keep their
+lengths.

@@ -57,6 +57,9 @@ release-1.1 lane north   46af3c8   lpm_lane      sign-off     +57.1     0.0     
 release-1.1 leaf north   46af3c8   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.1.rst
 release-1.1 top north    46af3c8   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.1.rst
 release-1.1 eco1 north   46af3c8   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.1.rst
+r12-0 base               19aa349~  sabzevar_lpm  sign-off     n/r       n/r       -0.8      n/r      n/r   150,625    release-1.2.rst
+r12-1 base               055e5a6   sabzevar_lpm  sign-off     +40.7     0.0       +5.4      n/r      0     150,625    release-1.2.rst
+r12-2 north              055e5a6   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.2.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -68,5 +71,7 @@ slew on a scan enable that took 16 new loads and the levels check against
 a stale lane run; eco1-2 is the layout that ``runs/eco1.rst`` describes.
 signoff-top-base-6 also failed port-register
 skew (55 ps) and signoff-lane-north-1 the drop (0.318%); the clean-1 runs
-all pass. Global-route overflow is the router's first count. The top's area is its die's
+all pass. r12-0 failed hold on the key inputs and was stopped; the tries
+r12-v0 to r12-v19, whole layouts of release 1.2's base top judged by the
+flow's own final timing, are listed in ``release-1.2.rst``. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

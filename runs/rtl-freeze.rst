@@ -58,6 +58,41 @@ reset term (the stall register clears at the first reset edge), and leaf
 mutants #12, #94, #96 and #98 (a return write or a leaf write that lands
 only during reset, and result fields while ``rsp_valid`` is low).
 
+For release 1.2 the top's three survivors were put to the equivalence
+checker (``make mutant-equivalence``, ``tests/mutants/top_survivors.txt``),
+each at the lane level, where its mutation sits, against the unmutated
+lane. Each is compared without a reset first, then from a reset of 4
+cycles with the lane behind a wrapper that stretches every reset to two
+cycles, as the top's reset synchronizer does.
+
+====== ============================================= ======================= ============
+Mutant Mutation                                      Verdict                 Time
+====== ============================================= ======================= ============
+#1     ``u_lane1.u_level2.kind_a`` without its reset EQUIVALENT from reset   2 s and 36 s
+#13    ``u_lane2``'s output clock gate always open   differs (listed miss)   2 s and 7 s
+#14    the same gate's test enable stuck at 1        differs (listed miss)   3 s and 7 s
+#110   ``done_a`` of lane 3's level 2 inverted,      differs, as it must     3 s and 6 s
+       a caught mutant as the check's bad input
+====== ============================================= ======================= ============
+
+#1 is equivalent from reset, though not for the reason read before: its
+input, level 1's ``kind_c``, is cleared by the same reset one edge earlier.
+Without the two-cycle wrapper the checker finds a one-cycle reset while
+``kind_c`` holds 3, after which the mutant's ``kind_a`` takes 3.
+
+#13 and #14 are not equivalent at the lane's ports, so the earlier reading
+of them was wrong there. While ``stall`` is high the original output
+register keeps the item already sent, and the mutant loads level 4's next
+item at every held edge. In a side-by-side simulation of the RTL with
+lookups of tags 4 to 7 and the lane held in cycles 20 to 22, the original
+shows tag 5 in cycles 20 to 23 and the mutant tag 5 in cycle 20 and tag 6
+in cycles 21 to 23. Whether the top's ports can show it is not settled:
+the leaf takes a lane's request only after an edge at which the lane was
+not held, so both hand over tags 4 to 7 once each, but two proofs over the
+whole top ended INCONCLUSIVE within their 1,800 s budgets. The testbench is
+locked for this job, so both stay listed as misses, with this failing case
+at the lane, for a later job to test.
+
 Lane #25 is level 1's child count of quarter 1 stuck below 16. Bit 14 of the
 flattened ``child_count_c`` is bit 4 of quarter 1, which we first read as
 quarter 2. The directed case now holds a level-1 node under 60.0.0.0/12 with

@@ -139,3 +139,39 @@ sabzevar_lpm_eco1-north,setup_slack_ns,0.037329
 sabzevar_lpm_eco1-north,synth_cells,8702
 sabzevar_lpm_eco1-north,timed_endpoints,11178
 sabzevar_lpm_eco1-north,wire_length_um,204325
+sabzevar_lpm_r12-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r12-base,bench_cycles,58197
+sabzevar_lpm_r12-base,bench_lookups_per_cycle,4
+sabzevar_lpm_r12-base,bench_workload_end_ns,54738.3
+sabzevar_lpm_r12-base,bench_workload_start_ns,51118.1
+sabzevar_lpm_r12-base,cell_area_um2,1751.92
+sabzevar_lpm_r12-base,core_area_um2,147198
+sabzevar_lpm_r12-base,die_area_um2,150625
+sabzevar_lpm_r12-base,excepted_endpoints,8
+sabzevar_lpm_r12-base,exceptions,4
+sabzevar_lpm_r12-base,hold_slack_ns,0.005356
+sabzevar_lpm_r12-base,max_delays_ns,0.943
+sabzevar_lpm_r12-base,period_ns,0.943
+sabzevar_lpm_r12-base,power_mw,277.039
+sabzevar_lpm_r12-base,setup_slack_ns,0.040702
+sabzevar_lpm_r12-base,synth_cells,8702
+sabzevar_lpm_r12-base,timed_endpoints,11178
+sabzevar_lpm_r12-base,wire_length_um,230909
+sabzevar_lpm_r12-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r12-north,bench_cycles,58197
+sabzevar_lpm_r12-north,bench_lookups_per_cycle,4
+sabzevar_lpm_r12-north,bench_workload_end_ns,54738.3
+sabzevar_lpm_r12-north,bench_workload_start_ns,51118.1
+sabzevar_lpm_r12-north,cell_area_um2,1737.97
+sabzevar_lpm_r12-north,core_area_um2,134092
+sabzevar_lpm_r12-north,die_area_um2,137297
+sabzevar_lpm_r12-north,excepted_endpoints,8
+sabzevar_lpm_r12-north,exceptions,4
+sabzevar_lpm_r12-north,hold_slack_ns,0.00623
+sabzevar_lpm_r12-north,max_delays_ns,0.943
+sabzevar_lpm_r12-north,period_ns,0.943
+sabzevar_lpm_r12-north,power_mw,276.581
+sabzevar_lpm_r12-north,setup_slack_ns,0.059696
+sabzevar_lpm_r12-north,synth_cells,8702
+sabzevar_lpm_r12-north,timed_endpoints,11178
+sabzevar_lpm_r12-north,wire_length_um,215777

@@ -1,0 +1,326 @@
+Release 1.2: the top's hold and repeater cells
+==============================================
+
+Release 1.2 is a new layout of the top of both revisions from release
+1.1's function (the patched synthesis that ``make eco-tree`` and
+``synth-sabzevar_lpm_eco1`` build), on release 1.0's partitions, floorplan,
+outline and pins. It changes no function and no test. Its layout is built
+by ``flow/r12.mk`` into ``build/sabzevar_lpm_r12`` and
+``build/sabzevar_lpm_r12-north`` with the settings of
+``flow/sabzevar_lpm_r12.tcl`` on top of the level's own, and judged by
+``signoff/sabzevar_lpm_r12.toml``. Releases 1.0 and 1.1 take none of these
+settings, and their layouts rebuilt at this commit gave final DEFs with
+the same sums as release 1.1's clean-checkout build.
+
+Figures come from the layouts of this commit's tree, built by ``make
+r12-gds`` and ``make r12-gds NORTH=1``, and from sign-off runs r12-1
+(base) and r12-2 (north).
+
+The clock estimate and its error
+--------------------------------
+
+``make clock-error CLOCK_LAYOUT=...`` times every clock sink of the top
+twice at each corner: on the tree stage's database with the tree stage's
+estimate, and on the routed database before the hold ECO with the flow's
+coupled extraction (``scripts/clock_arrivals.tcl``,
+``scripts/clock_error.py``). Arrivals are midway between early and late,
+in ps. Release 1.0's tree, which release 1.1 keeps, at the fast corner:
+
+=============== ===== ============= ======== =========== ============
+Group           Sinks Base estimate Routed   Base error  North error
+=============== ===== ============= ======== =========== ============
+Partition pins  5     181.6         196.1    -17 to +30  -12 to +7
+Egress          440   317.7         295.4    -22.4       -6.7
+Ingress         384   315.0         342.5    +27.5       +12.6
+Update engine   365   313.8         352.6    +38.8       +12.8
+Other top logic 663   314.1         347.4    +33.3       +13.6
+AXI registers   271   315.2         313.6    -1.6        -2.1
+=============== ===== ============= ======== =========== ============
+
+At the slow corner the same groups erred by -39 to +56 ps in the base.
+Three causes showed in the data:
+
+* Coupling. The estimate has no coupling, and the routed clock nets carry
+  more than half their capacitance as coupling to their neighbours (57%
+  on the base's trunks, 63% on its leaves, by the layout tool's extraction
+  with pairs). A trunk that runs beside signal wires on M7
+  took 21.4 fF of coupling and 25.5 fF in all against 13.7 fF estimated,
+  and its buffer's delay grew with it. On the ten trunks that we read net
+  by net, the capacitance ran from 0.10 fF per um (alone on M6) to 0.27
+  fF per um (on M7 beside signal wires) against the estimate's 0.17, and
+  the routed lengths were 0 to 25% over the estimate's, so coupling made
+  most of the error and detours some. The ingress, update engine and north
+  strip sit behind heavy trunks and came 27 to 39 ps late; the egress
+  branch sits behind light ones and came 22 ps early.
+* The follow's corner. The tree stage set ``axi_clk`` 29 to 35 ps behind
+  ``clk`` at the slow corner, but its 19 root delay buffers scale with the
+  corner more than ``clk``'s wire-heavy tree does, so at the fast corner
+  the same tree by the same estimate put ``axi_clk`` +0.1 ps behind in the
+  base and +5.8 in the north. Routing took ``clk`` later still, to -21.5
+  ps and -4.7 ps.
+* The non-default rule covered the top levels of the tree alone (23 of
+  191 clock nets), and the deeper trunks took whatever neighbours the
+  router gave them.
+
+Release 1.2's tree gives every trunk level a non-default rule (double
+spacing, ``clock_ndr_levels full``), and a stage of its own,
+``flow/clock_follow.tcl``, tops up ``axi_clk``'s root delay at the fast
+corner to 40 ps or more behind ``clk``. On release 1.2's layouts, fast
+corner:
+
+=============== =========== =========== ========================== ==========================
+Group           Base error  North error Base, routed from clk mean North, routed from clk mean
+=============== =========== =========== ========================== ==========================
+Partition pins  -6.4        +4.6        -140.6                     -131.3
+Egress          -16.6       -14.0       -7.2                       -9.3
+Ingress         -1.2        +6.9        +2.4                       +4.6
+Update engine   +0.4        +2.8        +7.8                       +5.5
+Other top logic -2.2        +4.1        -1.0                       +0.4
+AXI registers   -2.2        -1.6        n/a                        n/a
+=============== =========== =========== ========================== ==========================
+
+``axi_clk`` is planned +48.8 ps (base) and +54.0 ps (north) behind
+``clk`` at the fast corner and lands +51.5 and +52.3 ps behind on the
+routed layout, within the tree's 20 ps skew of the plan. At the slow
+corner it lands +126 and +113 ps behind, which the AXI to core paths,
+with a whole ``clk`` cycle, take easily. The coupling share on the trunks
+fell to 47% in the base and stayed at 55% in the north; the coupling of
+the heaviest trunk fell from 24.5 to 13.9 fF in the base. The egress branch still lands 14
+to 17 ps early at the fast corner and 26 to 32 ps early at the slow one,
+against the estimate. We read it as the estimate leading the branch's
+trunk round the leaf partition, which the router crosses on M7, but this
+was not checked net by net. It stays well inside the port-register window
+(47 ps of the mean) and makes the leaf to egress hold easier.
+
+Hold cells at their cause
+-------------------------
+
+The hold table that follows comes from ``make hold-paths
+CLOCK_LAYOUT=sabzevar_lpm_r12`` (``scripts/hold_paths.tcl``), which
+follows each delay cell to the register or port it feeds and names the
+path that binds there at the fast corner. Cells count once, for the first
+end that they reach, so the ends of cells behind an input's buffer are
+those of one load each.
+
+========================== ===================== ===== ===== ===== =====
+Launch                     Capture               Base        North
+-------------------------- --------------------- ----------- -----------
+                                                 Cells Ends  Cells Ends
+========================== ===================== ===== ===== ===== =====
+Key ports                  Ingress               330   322   362   321
+AXI ports                  AXI registers         125   83    93    61
+Update engine              Update engine         56    56    31    31
+Result ports (ready)       Egress                49    47    21    19
+Counters                   AXI registers         43    26    67    28
+Egress                     Egress                32    32    1     1
+Update engine              AXI registers         30    11    25    10
+Counters                   Update engine         29    29    11    11
+AXI registers              AXI registers         24    24    0     0
+AXI registers              Update engine         22    22    0     0
+Ingress                    Ingress               19    19    2     2
+Resets                     AXI registers         17    4     5     1
+Leaf                       Egress                6     6     0     0
+Other                                            9     6     37    33
+Total                                            791   687   655   518
+========================== ===================== ===== ===== ===== =====
+
+* Leaf to egress. No clock leaf is delayed after routing
+  (``eco_leaf_delays 0``), and the egress registers land 7 to 9 ps ahead
+  of the clock's mean at the fast corner, inside the window that sign-off
+  holds the port registers to. The leaf's launch through its view then
+  meets hold on all but 6 ends in the base and every end in the north,
+  against 1,090 cells in release 1.0's base.
+* AXI registers to the update engine. With ``axi_clk`` 50 ps behind at the
+  fast corner, these 38 ps crossings need 22 cells in the base and none in
+  the north, against 731. The follow costs the other direction (update
+  engine and counters to the AXI read registers, 73 and 92 cells), whose
+  paths have a whole ``axi_clk`` cycle of setup. Where a read register's
+  setup slack can't take the cells, the ECO puts them upstream on the
+  early path (``eco_setup_guard``).
+* Key ports to the ingress. The budgets of the inputs count from the early
+  arrival of a register near the mean and reach the ingress register's
+  late arrival. With both at the mean the derates on about 310 ps of tree
+  cost about 31 ps at the fast corner on top of the 8 ps of uncertainty
+  and the hold time, so each key input still lacks 10 to 30 ps. Holding
+  the ingress registers 25 to 40 ps ahead by the tree (runs r12-v2,
+  r12-v3, r12-v16) did not lower the count in those runs, and why was
+  not worked out. The ECO now puts what all loads of
+  an input lack once behind the input's own buffer (242 cells in each
+  revision) rather than at each of the input's two or three registers.
+  This group stays the largest: it is the price of the 0 ps minimum input
+  delay under the locked derates, not of the tree.
+* The other ends, 186 cells in the base and 87 in the north, are paths
+  between the top's own registers, its result ports and its resets with
+  little logic, each taking one or two cells.
+
+Beyond the tree, most of release 1.0's cells came from repair on estimated
+timing: ends that the placement and global-route estimates read within
+10 ps of hold were padded although the routed layout met them. Release
+1.2 repairs hold on the routed database alone (``hold_margin -1000`` before
+routing), with the flow's coupled extraction, in delay cells of 11 to 31
+ps chosen by the need (``eco_hold_cells``), to a margin of 6 ps (12 ps on
+paths from inputs). The first sign-off run of the base with 6 ps on every
+path read hold at -0.8 ps on 22 key-input ends: sign-off picks the
+reference register of the input budgets at each corner alone, and this
+session over both corners, so these paths keep the larger margin.
+
+Repeaters
+---------
+
+Release 1.0's base top carried 2,364 slew and load repeaters and 1,432
+rebuffers. Read by their loads, 611 drove lane pins, 628 leaf pins and
+about 660 the crossbar's and update engine's long nets. The layout tool's
+repair logs found 3,146 nets "into or over blocks that need sharper
+edges" and 665 long wires: besides the Liberty and constraint limits,
+the tool buffers nets into and over hardened blocks against coupling
+noise, which no sign-off limit asks for. The design has no asynchronous
+input into a partition (every reset is synchronous there), so such noise
+acts only through delay, which the coupled extraction of the routed stages
+and of sign-off counts. Release 1.2 turns that buffering off
+(``noise_repair 0``). The slew and load repeaters fell to 128 and 86; the
+long nets that they had sped up are now buffered by setup repair, whose
+rebuffers doubled. Of these, 2,561 in the base and 2,574 in the north are
+inverters, which release 1.1 had none of: the repair now buffers long nets
+with inverter pairs and drops 152 and 129 of the netlist's own cells,
+mostly inverters, as it goes. A lower setup margin (15 ps, run r12-v19) took off only 61
+rebuffers. The maximum wire length was not
+a cause: the repair sets none (``repair_design`` without
+``-max_wire_length``), and only 6 repeaters in the base came from length
+alone.
+
+Cells by class
+--------------
+
+From ``make cell-classes`` (``scripts/cell_classes.py``), on the final DEF
+of each level. The lane and leaf are release 1.0's in every release.
+
+=========================================== ====== ====== ====== ====== ====== ======
+Class                                       1.0    1.0 N  1.1    1.1 N  1.2    1.2 N
+=========================================== ====== ====== ====== ====== ====== ======
+Logic (synthesized cells)                   8,216  8,216  8,398  8,398  8,550  8,573
+Port buffers                                400    400    400    400    406    407
+Slew and load repeaters                     2,364  2,774  2,494  2,916  128    86
+Wire-length repeaters                       6      17     6      17     0      0
+Rebuffers from setup repair                 1,432  1,540  1,432  1,540  3,016  3,146
+Clock-tree buffers                          168    178    168    178    268    223
+axi_clk root delay buffers                  19     17     19     17     21     17
+Clock-leaf delay buffers                    37     4      37     4      0      0
+Hold cells, flow's repair before routing    1,328  1,206  1,328  1,206  43     18
+Hold cells behind input buffers (ECO)       0      0      0      0      242    242
+Hold cells, hold ECO (functional, shift)    1,482  506    1,531  583    506    395
+Taps and end caps                           10,474 9,461  10,474 9,461  10,474 9,461
+=========================================== ====== ====== ====== ====== ====== ======
+
+Release 1.1's logic includes the ECO's 164 gates and 18 registers. The
+logic of release 1.2 counts 8,550 and 8,573 of the patched netlist's
+8,702 cells: the scan stitch replaces three, as in the earlier releases,
+and setup repair rebuilt the others, mostly inverters, into cells of its
+own.
+
+Targets
+-------
+
+======================================= =========== =========== ===================
+Target                                  Base        North       Source
+======================================= =========== =========== ===================
+Hold delay cells (at most 900)          791         655         cell classes
+Clock leaves delayed after routing (0)  0           0           cell classes
+``cell_area_um2`` (1,850 / 1,975)       1,751.9 um2 1,738.0 um2 sign-off goal
+Repeaters (1.1: 3,932 / 4,473)          3,144       3,232       cell classes
+``power_mw`` (277.135 / 276.829)        277.039 mW  276.581 mW  sign-off goal
+Setup at SS (at least +11.0 / +32.3 ps) +40.7 ps    +59.7 ps    sign-off goal
+Hold at FF (at least 0)                 +5.4 ps     +6.2 ps     sign-off
+IR drop (limit 2.7%)                    2.27%       2.16%       sign-off
+SLVT share (at most 25%)                15.1%       12.9%       flow's final report
+======================================= =========== =========== ===================
+
+The repeater target is met by the repeaters in all, not class by class:
+the rebuffers alone are over release 1.1's in both revisions.
+
+Both sign-off runs ended SIGNOFF PASS, 30 checks passed, with antenna,
+rebuilt, faults and record not applicable (r12-1 base, r12-2 north, in
+``build/signoff/sabzevar_lpm_r12-REV``). ``frozen`` passed 4 of 4 against
+release 1.1's final DEF of the same revision (ports, pins, pin order,
+outline), ``equiv``, ``gatesim`` and ``bench`` passed on the patched RTL and
+the routed netlist, and ``goals`` passed 6 of 6. The top's own share of the
+power, without the partitions and SRAMs, is 5.47 mW in the base and 5.30
+mW in the north (release 1.1: 5.56 and 5.55); its clock power rose from
+1.76 to 1.99 mW in the base with the larger tree. The port registers lie
+within 29 ps (base) and 26 ps (north) of their mean, the clock skew is 47
+ps, and the clock slew 24 ps. ``make r12-equivalence`` proved the routed
+netlists of both revisions EQUIVALENT to the patched RTL (4 minutes each),
+and ``make own-checks R12=1`` passed in both (run r12-own): flat timing
++40.2 ps setup at SS and +5.3 ps hold at FF in the base, +59.6 and +6.2 ps
+in the north, all twelve chains shifting clean (chains 10 and 11 of 1,868
+and 276 flops), four-state reset and clock slew.
+
+The worst paths, from ``timing/func/SS/setup.rpt`` and
+``timing/func/FF/hold.rpt`` of each run:
+
+::
+
+  base   setup SS  +40.7 ps  s_axi_araddr[3] to u_axi_regs.s_axi_rdata[9]$_DFFE_PP_/D
+  base   hold FF    +5.4 ps  key3_tag[4] to g_port[3].u_ingress.spare_tag[4]$_DFFE_PP_/D
+  north  setup SS  +59.7 ps  g_port[2].u_ingress.in_kind[0]$_DFFE_PP_ to u_lane2 (its view's input)
+  north  hold FF    +6.2 ps  u_update_engine.broadcast_table[2]$_DFF_P_ to u_update_engine.upd_data[82]$_DFF_P_/D
+
+The first run of the base with a 6 ps margin on every path (r12-0, at
+19aa349 with the release's files uncommitted) failed ``slack`` on the key
+inputs' hold at -0.8 ps (``key3_addr[22]``), 22 ends in all, as told
+above, and was stopped before its end, so it wrote no record.
+
+Pictures
+--------
+
+``doc/images/sabzevar_lpm_r12_routed.png`` and
+``doc/images/sabzevar_lpm_r12-north_routed.png`` show the routed tops
+(``make r12-route-image``, and with ``NORTH=1``).
+
+Tries on the way
+----------------
+
+Each try was a whole layout of the base top in a folder of its own, from
+a copy of the settings, judged by the cell classes and the flow's final
+timing. Hold cells count every class of hold cell.
+
+======== ========================================================== ===== ===== ========
+Run      Settings beyond release 1.0's Hold                         Area  Setup SS
+======== ========================================================== ===== ===== ========
+r12-v0   floorplan of 1.0 only                                      1,659 2,180 +45.8
+r12-v1   non-default rule on every trunk, follow at the fast corner 1,270 2,113 +40.5
+r12-v2   r12-v1, ingress 25 ps ahead                                1,351 2,086 +51.4
+r12-v3   r12-v1, ingress 40 ps ahead                                1,533 2,084 +62.0
+r12-v4   r12-v3, noise buffering off                                1,783 1,878 +50.1
+r12-v5   r12-v1, hold on the routed layout alone (one buffer kind)  2,036 2,089 -16.9
+r12-v6   r12-v5, ingress 40 ps ahead                                2,244 2,120 +54.2
+r12-v12  r12-v5, noise off, delay cells by need, inputs shared      965   1,762 +18.2
+r12-v13  r12-v5, delay cells by need, inputs shared, setup guard    835   2,002 -99.9
+r12-v15  r12-v12 with the setup guard in both modes                 974   1,763 +18.1
+r12-v16  r12-v15, ingress 25 ps ahead                               1,116 1,800 +11.3
+r12-v17  r12-v15, ECO margin 6 ps                                   751   1,747 +40.8
+r12-v19  r12-v17, setup margin 15 ps                                749   1,762 +33.1
+======== ========================================================== ===== ===== ========
+
+Hand-off
+--------
+
+``make handoff-release HANDOFF_RELEASE=1.2`` wrote
+``build/handoff/1.2/base`` (36 files) and ``build/handoff/1.2/north`` (37
+files) in 2 minutes, from runs r12-1 and r12-2 and the partitions' runs in
+``build/signoff``, whose inputs have the sums of release 1.0's files. The
+lane and leaf files have release 1.0's sums, and ``make north-pin-map-r12``
+printed "release 1.2 equals release 1.0".
+
+Not done or not checked
+-----------------------
+
+* The release run of 1.2 from a clean checkout (``make signoff
+  SIGNOFF_FLAGS=--release`` with all three releases of both revisions, then
+  ``make handoff``) has not been made. The figures above come from runs in
+  the working tree.
+
+* The egress branch's remaining estimate error (14 to 17 ps at the fast
+  corner) was not traced to its nets.
+* The top's three mutant survivors: see ``runs/rtl-freeze.rst``, section
+  "Survivors". One is proved equivalent from reset; two are listed as
+  misses with their failing case.

@@ -136,6 +136,61 @@ rest on typical-only SRAM views and the specification's per-macro power,
 so they are estimates; the hold cells at the top and the delayed clock
 leaves that `runs/top-cells-1.0.rst` counts are left for the next job.
 
+## Release 1.2
+
+Release 1.2 keeps release 1.1's function and recovers the top's area and
+power at its cause. Release 1.1 carried about 2,900 hold delay cells and
+3,900 repeaters at the top of the base revision. Most of the hold cells
+mended skew that the clock tree's estimate didn't foresee, or padded ends
+that the routed layout met, and most repeaters guarded nets over the
+partitions against coupling noise that no limit asks about. Release 1.2 is
+a new layout of the top of each revision from the patched synthesis, on
+release 1.0's partitions, floorplan, outline and pins, with these changes
+(`flow/sabzevar_lpm_r12.tcl`, `runs/release-1.2.rst`):
+
+- every level of the clock trunks under a non-default rule, which keeps
+  the coupling that the tree's estimate leaves out off them;
+- `axi_clk`'s follow of `clk` set at the fast corner, where the crossings'
+  hold is judged (`flow/clock_follow.tcl`);
+- hold repaired on the routed layout alone, on extracted timing, with delay
+  cells chosen by the need, once behind each input's buffer for what all
+  its loads lack, and upstream of an end whose setup slack can't take them;
+- no clock leaf delayed after routing;
+- the layout tool's own buffering against coupling noise turned off.
+
+| Target of release 1.2 | Base | North | Run |
+|---|---|---|---|
+| Hold delay cells at the top, at most 900 (1.1: 2,896 and 1,793) | 791 | 655 | cell classes, r12-1 and r12-2 layouts |
+| Clock leaves delayed after routing (0) | 0 | 0 | same |
+| Top cell area, at most 1,850 and 1,975 um2 (1.1: 2,032.9 and 2,076.9) | 1,751.9 um2 | 1,738.0 um2 | r12-1, r12-2 |
+| Repeaters, no more than 1.1's (3,932 and 4,473) | 3,144 | 3,232 | cell classes |
+| Power, no more than 1.1's (277.135 and 276.829 mW) | 277.039 mW (top's own 5.47) | 276.581 mW (top's own 5.30) | r12-1, r12-2 |
+| Setup at SS, at most 5 ps below 1.1's (+16.0 and +37.3 ps) | +40.7 ps | +59.7 ps | r12-1, r12-2 |
+| Hold at FF | +5.4 ps | +6.2 ps | r12-1, r12-2 |
+| Static IR drop at the top (2.7%) | 2.27% | 2.16% | r12-1, r12-2 |
+| Port registers within 47 ps of their mean | 29 ps | 26 ps | r12-1, r12-2 |
+| Routed netlist equal to the patched RTL (`make r12-equivalence`) | EQUIVALENT | EQUIVALENT | `runs/release-1.2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS | r12-1, r12-2 |
+| Flat timing across the hierarchy, SS setup and FF hold | +40.2, +5.3 ps | +59.6, +6.2 ps | `make own-checks R12=1`, r12-own |
+| Twelve scan chains shift clean | chains 10 and 11 of 1,868 and 276 flops | the same | same |
+| SLVT share, at most 25% | 15.1% | 12.9% | layout flow, final stage |
+
+The repeater target holds for the repeaters in all. By class, the slew and
+load repeaters fell from 2,494 to 128 (base) and the setup rebuffers rose
+from 1,432 to 3,016, since setup repair now buffers the long nets, mostly
+with inverter pairs. The largest hold group is still the key inputs (330
+and 362 cells): under the locked 5% derates the 0 ps minimum input delay
+costs each of them about 31 ps at the fast corner beyond the uncertainty
+and the hold time. Release 1.2 is built by `make r12` and judged by `make
+signoff` beside releases 1.0 and 1.1, and `make handoff` delivers it in
+`build/handoff/1.2`. `make handoff-release HANDOFF_RELEASE=1.2` on runs
+r12-1 and r12-2 and the partitions' runs wrote 36 files for the base and
+37 for the north revision; the lane and leaf files have release 1.0's
+sums, and the north pin map equals release 1.0's. The release run of 1.2
+from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` with all
+three releases, has not been made yet, so release 1.2 is not yet
+released.
+
 ## Using it
 
 The tools the project needs are the sign-off command `signoff`, Verilator,
