@@ -85,12 +85,14 @@ routed layout, within the tree's 20 ps skew of the plan. At the slow
 corner it lands +126 and +113 ps behind, which the AXI to core paths,
 with a whole ``clk`` cycle, take easily. The coupling share on the trunks
 fell to 47% in the base and stayed at 55% in the north; the coupling of
-the heaviest trunk fell from 24.5 to 13.9 fF in the base. The egress branch still lands 14
-to 17 ps early at the fast corner and 26 to 32 ps early at the slow one,
-against the estimate. We read it as the estimate leading the branch's
-trunk round the leaf partition, which the router crosses on M7, but this
-was not checked net by net. It stays well inside the port-register window
-(47 ps of the mean) and makes the leaf to egress hold easier.
+the heaviest trunk fell from 24.5 to 13.9 fF in the base. The egress
+branch still lands 14 to 17 ps early at the fast corner and 26 to 32 ps
+early at the slow one, against the estimate. Along one egress register's
+path the error builds up over the trunk levels, none of them more than 5
+ps, and an ingress register's path from the same root gains as much back
+below level 3, so no single net or detour accounts for it. It stays well
+inside the port-register window (47 ps of the mean) and makes the leaf to
+egress hold easier.
 
 Hold cells at their cause
 -------------------------
@@ -320,7 +322,8 @@ Not done or not checked
   the working tree.
 
 * The egress branch's remaining estimate error (14 to 17 ps at the fast
-  corner) was not traced to its nets.
+  corner) was traced along one path only, and its cause net by net was
+  not worked out.
 * The top's three mutant survivors: see ``runs/rtl-freeze.rst``, section
   "Survivors". One is proved equivalent from reset; two are listed as
   misses with their failing case.
