@@ -34,7 +34,10 @@ release bars: every level of both revisions **SIGNOFF PASS**, the
 floorplan and own checks passing in both, and `make handoff` complete for
 both revisions. The release run of 1.1 at commit 46af3c8 (release-1.1)
 did the same for release 1.0 and the ECO's top of both revisions, all
-**SIGNOFF PASS**, and `make handoff` delivered both releases.
+**SIGNOFF PASS**, and `make handoff` delivered both releases. Release 1.2,
+a new layout of the top with fewer hold and repeater cells, ends **SIGNOFF
+PASS** in both revisions in runs r12-1 and r12-2 (commit 055e5a6); its
+release run from a clean checkout is still to be made.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
