@@ -146,18 +146,20 @@ Total                                            791   687   655   518
   and the hold time, so each key input still lacks 10 to 30 ps. Holding
   the ingress registers 25 to 40 ps ahead by the tree (runs r12-v2,
   r12-v3, r12-v16) did not lower the count in those runs, and why was
-  not worked out. The ECO now puts what all loads of
-  an input lack once behind the input's own buffer (242 cells in each
-  revision) rather than at each of the input's two or three registers.
+  not worked out. The ECO now puts what all loads of an input lack once
+  behind the input's own buffer (242 cells in each revision) rather than
+  at each of the input's two or three registers.
   This group stays the largest: it is the price of the 0 ps minimum input
   delay under the locked derates, not of the tree.
 * The other ends, 186 cells in the base and 87 in the north, are paths
   between the top's own registers, its result ports and its resets with
   little logic, each taking one or two cells.
 
-Beyond the tree, most of release 1.0's cells came from repair on estimated
-timing: ends that the placement and global-route estimates read within
-10 ps of hold were padded although the routed layout met them. Release
+Beyond the tree, many of release 1.0's cells came from repair on
+estimated timing: ends that the placement and global-route estimates read
+within 10 ps of hold were padded although the routed layout met them. In
+try r12-v15, 424 of the 599 ends that the routed repair took at a 10 ps
+margin already met hold. Release
 1.2 repairs hold on the routed database alone (``hold_margin -1000`` before
 routing), with the flow's coupled extraction, in delay cells of 11 to 31
 ps chosen by the need (``eco_hold_cells``), to a margin of 6 ps (12 ps on
@@ -171,7 +173,7 @@ Repeaters
 
 Release 1.0's base top carried 2,364 slew and load repeaters and 1,432
 rebuffers. Read by their loads, 611 drove lane pins, 628 leaf pins and
-about 660 the crossbar's and update engine's long nets. The layout tool's
+about 660 the top's own logic. The layout tool's
 repair logs found 3,146 nets "into or over blocks that need sharper
 edges" and 665 long wires: besides the Liberty and constraint limits,
 the tool buffers nets into and over hardened blocks against coupling
@@ -184,11 +186,10 @@ long nets that they had sped up are now buffered by setup repair, whose
 rebuffers doubled. Of these, 2,561 in the base and 2,574 in the north are
 inverters, which release 1.1 had none of: the repair now buffers long nets
 with inverter pairs and drops 152 and 129 of the netlist's own cells,
-mostly inverters, as it goes. A lower setup margin (15 ps, run r12-v19) took off only 61
-rebuffers. The maximum wire length was not
-a cause: the repair sets none (``repair_design`` without
-``-max_wire_length``), and only 6 repeaters in the base came from length
-alone.
+mostly inverters, as it goes. A lower setup margin (15 ps, run r12-v19)
+took off only 61 rebuffers. The maximum wire length was not a cause: the
+repair sets none (``repair_design`` without ``-max_wire_length``), and
+only 6 repeaters in the base came from length alone.
 
 Cells by class
 --------------
