@@ -158,7 +158,7 @@ Total                                            791   687   655   518
 Beyond the tree, many of release 1.0's cells came from repair on
 estimated timing: ends that the placement and global-route estimates read
 within 10 ps of hold were padded although the routed layout met them. In
-try r12-v15, 424 of the 599 ends that the routed repair took at a 10 ps
+try r12-v15, 428 of the 599 ends that the routed repair took at a 10 ps
 margin already met hold. Release
 1.2 repairs hold on the routed database alone (``hold_margin -1000`` before
 routing), with the flow's coupled extraction, in delay cells of 11 to 31
