@@ -319,8 +319,15 @@ Not done or not checked
 
 * The release run of 1.2 from a clean checkout (``make signoff
   SIGNOFF_FLAGS=--release`` with all three releases of both revisions, then
-  ``make handoff``) has not been made. The figures above come from runs in
-  the working tree.
+  ``make handoff``) has not been made whole. A first try (release-1.2-a)
+  from a clone of c04a86a beside the lock ran the base revision: synthesis
+  and every layout, then five sign-off runs under ``--release``
+  (``lpm_lane``, ``lpm_leaf``, ``sabzevar_lpm``, ``sabzevar_lpm_eco1`` and
+  ``sabzevar_lpm_r12``), each ending SIGNOFF PASS with its figures equal to
+  its record, in 92 minutes. The machine's disk then filled during the own
+  checks (clock slew: "no space left on device"), the own checks failed,
+  and the run stopped before the north revision and the hand-off. The
+  figures above come from runs in the working tree.
 
 * The egress branch's remaining estimate error (14 to 17 ps at the fast
   corner) was traced along one path only, and its cause net by net was
