@@ -324,7 +324,7 @@ Not done or not checked
   and every layout, then five sign-off runs under ``--release``
   (``lpm_lane``, ``lpm_leaf``, ``sabzevar_lpm``, ``sabzevar_lpm_eco1`` and
   ``sabzevar_lpm_r12``), each ending SIGNOFF PASS with its figures equal to
-  its record, in 92 minutes. The machine's disk then filled during the own
+  its record. The machine's disk then filled during the own
   checks (clock slew: "no space left on device"), the own checks failed,
   and the run stopped before the north revision and the hand-off. The
   figures above come from runs in the working tree.
