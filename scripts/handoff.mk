@@ -42,3 +42,51 @@ north-pin-map-r12:
 north-faults:
 	$(PYTHON) tests/north_faults.py --build $(BUILD) --work $(BUILD)/north_faults \
 	  $(if $(FLOORPLAN_STAGE),--stage $(FLOORPLAN_STAGE))
+
+# Timing views by corner: in every hand-off folder, and in the partitions'
+# layout folders that the top's layout reads, each delay arc must be faster
+# at the fast corner than at the typical one, and there than at the slow one
+# (a view written with several corners loaded gets the slow clock to output).
+# Fails when no view folder is found.
+VIEW_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
+VIEW_DIRS = $(sort $(dir $(wildcard $(BUILD)/handoff/*/*/lib/*_fast.lib \
+    $(BUILD)/lpm_lane/lpm_lane_fast.lib $(BUILD)/lpm_leaf/lpm_leaf_fast.lib \
+    $(BUILD)/lpm_lane-north/lpm_lane_fast.lib $(BUILD)/lpm_leaf-north/lpm_leaf_fast.lib)))
+
+.PHONY: view-corners view-corners-test
+view-corners:
+	@test -n "$(VIEW_DIRS)" || { echo "view corners: no timing view under $(BUILD)" >&2; exit 1; }
+	@status=0; for dir in $(VIEW_DIRS); do \
+	  for level in $(VIEW_LEVELS); do \
+	    test -e $$dir/$${level}_fast.lib || continue; \
+	    echo "== $$dir$$level"; \
+	    $(PYTHON) scripts/view_corners.py --level $$level --dir $$dir || status=1; \
+	  done; \
+	done; exit $$status
+
+# The check on altered copies of one built view, each of which must fail:
+# the slow view written as the fast one, and a view cut short
+VIEW_TEST_DIR := $(BUILD)/view_corners_test
+VIEW_TEST_SOURCE ?= $(BUILD)/lpm_leaf
+
+view-corners-test:
+	rm -rf $(VIEW_TEST_DIR)
+	mkdir -p $(VIEW_TEST_DIR)/slow_as_fast $(VIEW_TEST_DIR)/cut_short
+	$(PYTHON) scripts/view_corners.py --level lpm_leaf --dir $(VIEW_TEST_SOURCE)
+	cp $(VIEW_TEST_SOURCE)/lpm_leaf_slow.lib $(VIEW_TEST_DIR)/slow_as_fast/lpm_leaf_fast.lib
+	cp $(VIEW_TEST_SOURCE)/lpm_leaf_typical.lib $(VIEW_TEST_SOURCE)/lpm_leaf_slow.lib \
+	  $(VIEW_TEST_DIR)/slow_as_fast/
+	head -c 200000 $(VIEW_TEST_SOURCE)/lpm_leaf_fast.lib > $(VIEW_TEST_DIR)/cut_short/lpm_leaf_fast.lib
+	cp $(VIEW_TEST_SOURCE)/lpm_leaf_typical.lib $(VIEW_TEST_SOURCE)/lpm_leaf_slow.lib \
+	  $(VIEW_TEST_DIR)/cut_short/
+	@for case in slow_as_fast:'fast [0-9.]*, typical [0-9.]*, slow' cut_short:'fast view not read'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON) scripts/view_corners.py --level lpm_leaf --dir $(VIEW_TEST_DIR)/$$name \
+	      > $(VIEW_TEST_DIR)/$$name.log 2>&1; then \
+	    echo "view corners test: $$name passed without complaint" >&2; exit 1; fi; \
+	  tail -3 $(VIEW_TEST_DIR)/$$name.log; \
+	  grep -q "$$message" $(VIEW_TEST_DIR)/$$name.log || { \
+	    echo "view corners test: $$name failed without the expected message" >&2; exit 1; }; \
+	  echo "view corners test: $$name refused"; \
+	done
+	@echo "view corners test: PASS (built views pass, both altered copies refused)"
