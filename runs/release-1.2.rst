@@ -87,12 +87,50 @@ with a whole ``clk`` cycle, take easily. The coupling share on the trunks
 fell to 47% in the base and stayed at 55% in the north; the coupling of
 the heaviest trunk fell from 24.5 to 13.9 fF in the base. The egress
 branch still lands 14 to 17 ps early at the fast corner and 26 to 32 ps
-early at the slow one, against the estimate. Along one egress register's
-path the error builds up over the trunk levels, none of them more than 5
-ps, and an ingress register's path from the same root gains as much back
-below level 3, so no single net or detour accounts for it. It stays well
-inside the port-register window (47 ps of the mean) and makes the leaf to
-egress hold easier.
+early at the slow one, against the estimate. It stays well inside the
+port-register window (47 ps of the mean) and makes the leaf to egress hold
+easier.
+
+Egress error stage by stage
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make clock-stages CLOCK_LAYOUT=sabzevar_lpm_r12 CLOCK_TREE_GROUP=egress``
+(and ``NORTH=1``; ``CLOCK_TREE_GROUP=ingress`` for the comparison) traces
+the tree above every sink of the group, takes the estimate's and the
+routed arrival at each pin of it, and splits the error into the wires
+(driver to load) and the cells (a buffer's input to its output). Each
+cell stage also gives the wire capacitance of the net that it drives, as
+the estimate and the routed layout see it. Run on the working tree's
+layouts of release 1.2 (runs r12-1 and r12-2):
+
+=========================== ========== ========== ========== ==========
+Fast corner, mean per sink  Base       Base       North      North
+                            egress     ingress    egress     egress,
+                                                             slow
+=========================== ========== ========== ========== ==========
+Error at the sinks          -16.6      -1.2       -14.0      -26.0
+From the cells              -10.8      -3.3       -8.5       -17.5
+From the wires              -5.3       +2.6       -2.3       -2.9
+At the root's first load    -0.5       -0.5       -3.2       -5.7
+Driven wire, estimate (fF)  459        395        286        286
+Driven wire, routed (fF)    381 (-17%) 374 (-5%)  254 (-11%) 254 (-11%)
+=========================== ========== ========== ========== ==========
+
+The egress branch runs through 15 buffers, the root's included. Each is 0.5 to
+2 ps quicker routed than estimated, because the net that it drives carries
+less wire capacitance than the estimate gave it: the estimate charges every
+clock wire M5's 0.172 fF/um, and the egress branch's routed wires carry
+0.123 fF/um on average (the ingress branch's 0.138), on M6 and M7 under
+the double-spacing rule. The routed wires are 16% longer than the
+estimate's, so the error is not a detour. In the base, one wire adds a
+third of the rest: ``clknet_1_0_0_clk``, 160 um on M6, whose resistance is
+0.62 times M5's, is 5.2 ps quicker than estimated on its egress branch and
+2.7 ps on its ingress branch. At the slow corner the same capacitance
+costs more, so the cells' share doubles (-24.6 of -32.0 ps in the base).
+No single net or detour accounts for the rest. A tree balanced on
+parasitics of each branch's own layers and spacing would remove it; with
+the egress registers landing early, which helps the leaf-to-egress hold,
+this was not changed.
 
 Hold cells at their cause
 -------------------------
@@ -330,8 +368,8 @@ Not done or not checked
   figures above come from runs in the working tree.
 
 * The egress branch's remaining estimate error (14 to 17 ps at the fast
-  corner) was traced along one path only, and its cause net by net was
-  not worked out.
+  corner) is traced stage by stage (section "Egress error stage by
+  stage") but not removed: the tree is still balanced on one layer's RC.
 * The top's three mutant survivors: see ``runs/rtl-freeze.rst``, section
   "Survivors". One is proved equivalent from reset; two are listed as
   misses with their failing case.

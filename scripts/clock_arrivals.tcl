@@ -113,3 +113,96 @@ foreach clock {clk axi_clk} {
 }
 close $file
 puts "clock arrivals $source $corner: $count sinks written to $output"
+
+# With ARRIVAL_TREE_GROUP, also the arrival at every pin of the tree above
+# that group's sinks, each with the pin above it, for an error stage by
+# stage: the clock pin of a sink, the buffer's output that drives its net,
+# that buffer's input, and so on up to the clock port
+proc tree_input {cell} {
+  foreach name {CLK A} {
+    set pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  fail "no clock input on [get_full_name $cell]"
+}
+
+proc pin_arrival {pin clock} {
+  with_output_to_variable text {report_arrival -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    fail "no arrival of $clock at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# A net's wire capacitance, in the library's unit (fF)
+set wire_caps [dict create]
+proc wire_cap {net} {
+  global wire_caps
+  set name [get_full_name $net]
+  if {![dict exists $wire_caps $name]} {
+    with_output_to_variable text {report_net -digits 4 $net}
+    if {![regexp {Wire capacitance: *([-0-9.e]+)} $text -> cap]} {
+      fail "no wire capacitance of $name"
+    }
+    dict set wire_caps $name $cap
+  }
+  return [dict get $wire_caps $name]
+}
+
+if {[info exists ::env(ARRIVAL_TREE_GROUP)] && $::env(ARRIVAL_TREE_GROUP) ne ""} {
+  set group $::env(ARRIVAL_TREE_GROUP)
+  set file [open $output.tree-$group.csv w]
+  puts $file "pin,kind,above,net,clock,arrival_ps,net_wire_ff"
+  set done [dict create]
+  set sinks 0
+  foreach clock {clk axi_clk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if {[sink_group $pin] ne $group} {
+        continue
+      }
+      incr sinks
+      set kind sink
+      while {1} {
+        set name [get_full_name $pin]
+        if {[dict exists $done $name]} {
+          break
+        }
+        set net [get_nets -of_objects $pin]
+        if {$kind eq "sink" || $kind eq "input"} {
+          # above a load pin: the driver of its net, a cell's output or a port
+          set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+          if {[llength $driver] == 0} {
+            set port [get_ports -quiet -of_objects $net]
+            if {[llength $port] != 1} {
+              fail "no driver of [get_full_name $net]"
+            }
+            puts $file [format "%s,%s,%s,%s,%s,%.3f,%s" $name $kind [get_full_name $port] \
+              [get_full_name $net] $clock [pin_arrival $pin $clock] [wire_cap $net]]
+            dict set done $name 1
+            break
+          }
+          if {[llength $driver] != 1} {
+            fail "[llength $driver] drivers of [get_full_name $net]"
+          }
+          set above $driver
+          set next_kind output
+        } else {
+          set above [tree_input [get_cells -of_objects $pin]]
+          set next_kind input
+        }
+        puts $file [format "%s,%s,%s,%s,%s,%.3f,%s" $name $kind [get_full_name $above] \
+          [get_full_name $net] $clock [pin_arrival $pin $clock] [wire_cap $net]]
+        dict set done $name 1
+        set pin $above
+        set kind $next_kind
+      }
+    }
+  }
+  close $file
+  if {$sinks == 0} {
+    fail "no sink in group $group"
+  }
+  puts "clock arrivals $source $corner: [dict size $done] tree pins above $sinks $group sinks written to $output.tree-$group.csv"
+}

@@ -211,6 +211,11 @@ which also says which tool runs each step.
 | `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision, `ECO=1` for release 1.1) |
 | `make eco` | Release 1.1's ECO on the routed top of both revisions, into `build/sabzevar_lpm_eco1` and `build/sabzevar_lpm_eco1-north` |
 | `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of both releases in `build/handoff/RELEASE/REVISION` (`doc/handoff.rst`) |
+| `make r12`, `make r12-equivalence` | Release 1.2's top of a revision (`NORTH=1` for the north), and its routed netlist's equivalence with the patched RTL |
+| `make clock-error CLOCK_LAYOUT=L`, `make clock-stages ... CLOCK_TREE_GROUP=G` | The clock tree estimate's error at every sink of the top's layout `L` by group, and stage by stage above group `G` (`make clock-stages-test` shows the stage script refusing altered trees) |
+| `make hold-paths CLOCK_LAYOUT=L` | The top's hold cells by the launch and capture of the paths that they serve |
+| `make cell-classes` | Cells of every level's final DEF by class, for releases 1.0, 1.1 and 1.2 (`make cell-classes-test` shows it refusing an unclassified cell) |
+| `make view-corners` | Every partition and hand-off timing view: each delay arc faster at fast than at typical, and there than at slow (`make view-corners-test` shows it refusing the slow view written as the fast one) |
 | `make north-pin-map` | `doc/north_pin_map.rst` from both revisions' final DEFs; fails if a pin moved |
 | `make bump-sources` | The top's supply feed points at the chip's bumps, for sign-off |
 | `make north-faults` | The north revision's floorplan checks and the pin map, each seen failing on an altered DEF |
