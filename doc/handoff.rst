@@ -206,7 +206,9 @@ Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)
 ============================= ======= ======== ======== ============= =========
 
 Release 1.2 takes the partitions' rows above too, and its top's runs gave
-these (``runs/release-1.2.rst``):
+these (``runs/release-1.2.rst``), which the release run of 1.2 at commit
+5c65708 (release-1.2-b) repeated for all three releases of both
+revisions:
 
 ============================= ======= ======== ======== ============= =========
 Run                           Verdict Setup SS Hold FF  IR drop (e)   Power (e)

@@ -60,6 +60,16 @@ release-1.1 eco1 north   46af3c8   sabzevar_lpm  sign-off     +37.3     0.0     
 r12-0 base               19aa349~  sabzevar_lpm  sign-off     n/r       n/r       -0.8      n/r      n/r   150,625    release-1.2.rst
 r12-1 base               055e5a6   sabzevar_lpm  sign-off     +40.7     0.0       +5.4      n/r      0     150,625    release-1.2.rst
 r12-2 north              055e5a6   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.2.rst
+release-1.2-b lane base  5c65708   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.2.rst
+release-1.2-b leaf base  5c65708   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.2.rst
+release-1.2-b top base   5c65708   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.2.rst
+release-1.2-b eco1 base  5c65708   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    release-1.2.rst
+release-1.2-b r12 base   5c65708   sabzevar_lpm  sign-off     +40.7     0.0       +5.4      n/r      0     150,625    release-1.2.rst
+release-1.2-b lane north 5c65708   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.2.rst
+release-1.2-b leaf north 5c65708   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.2.rst
+release-1.2-b top north  5c65708   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.2.rst
+release-1.2-b eco1 north 5c65708   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.2.rst
+release-1.2-b r12 north  5c65708   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.2.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -73,5 +83,8 @@ signoff-top-base-6 also failed port-register
 skew (55 ps) and signoff-lane-north-1 the drop (0.318%); the clean-1 runs
 all pass. r12-0 failed hold on the key inputs and was stopped; the tries
 r12-v0 to r12-v19, whole layouts of release 1.2's base top judged by the
-flow's own final timing, are listed in ``release-1.2.rst``. Global-route overflow is the router's first count. The top's area is its die's
+flow's own final timing, are listed in ``release-1.2.rst``. release-1.2-a, the
+first release run of 1.2 (c04a86a), passed its base revision's five
+sign-off runs and stopped on a full disk in the own checks; release-1.2-b
+is the release run of record. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

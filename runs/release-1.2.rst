@@ -14,7 +14,99 @@ the same sums as release 1.1's clean-checkout build.
 
 Figures come from the layouts of this commit's tree, built by ``make
 r12-gds`` and ``make r12-gds NORTH=1``, and from sign-off runs r12-1
-(base) and r12-2 (north).
+(base) and r12-2 (north). The release run (section "Release run") rebuilt
+the same layouts from a clean checkout of commit 5c65708, with every final
+DEF equal to those that r12-1 and r12-2 judged.
+
+Release run
+-----------
+
+Release 1.2 is commit 5c65708. It was built and judged from a fresh clone
+of main at that commit, beside the specification's lock, with ``build/``
+a link to an empty folder under ``/var/cache`` (run release-1.2-b):
+
+::
+
+  make signoff SIGNOFF_FLAGS=--release
+  make handoff
+
+``make signoff`` synthesized the three levels, built both revisions of
+release 1.0 to GDS, made release 1.1's ECO on the routed top of each, built
+release 1.2's top of each (``make r12-gds``), then ran the sign-off command
+with the release bars on all ten runs, each compared with its record in
+``runs/signoff.csv`` (clean-1 for release 1.0's levels, eco1-2 for release
+1.1's top, r12-1 and r12-2 for release 1.2's top), then the floorplan checks
+and the own checks of all three releases. It started at 01:51 UTC and
+took 160 minutes; ``make handoff`` then took 5.
+
+========================= ======= ======= ========= ======== ============ ==========
+Run                       Verdict Checks  Setup SS  Hold FF  Drop (worse) Cell area
+========================= ======= ======= ========= ======== ============ ==========
+lpm_lane-base             PASS    29      +62.8 ps  +8.2 ps  0.27%        1,113.8
+lpm_leaf-base             PASS    29      +35.7 ps  +3.9 ps  0.16%        2,847.2
+sabzevar_lpm-base         PASS    30      +16.0 ps  +3.6 ps  2.27%        1,988.7
+sabzevar_lpm_eco1-base    PASS    31      +16.0 ps  +5.3 ps  2.27%        2,032.9
+sabzevar_lpm_r12-base     PASS    31      +40.7 ps  +5.4 ps  2.27%        1,751.9
+lpm_lane-north            PASS    29      +57.1 ps  +6.2 ps  0.23%        1,107.6
+lpm_leaf-north            PASS    29      +36.2 ps  +7.6 ps  0.15%        2,820.2
+sabzevar_lpm-north        PASS    30      +37.7 ps  +10.0 ps 2.16%        2,029.7
+sabzevar_lpm_eco1-north   PASS    31      +37.3 ps  +8.9 ps  2.16%        2,076.9
+sabzevar_lpm_r12-north    PASS    31      +59.7 ps  +6.2 ps  2.16%        1,738.0
+========================= ======= ======= ========= ======== ============ ==========
+
+Every run ended ``SIGNOFF PASS`` under ``--release``, with ``not_run``
+empty in every report. Not applicable: ``antenna`` (the kit has no antenna
+rules), ``rebuilt`` (no rebuilt view) and ``faults`` (no fault is listed)
+at every level; ``frozen`` at release 1.0's levels (their configurations
+freeze nothing); ``levels`` at the partitions (no hardened block inside).
+Release 1.2's runs passed ``frozen`` (ports, pins, pin order and outline:
+0 changes) against release 1.1's final DEF of the same revision, and
+``goals`` on cell area, power and setup at SS. The lock check passed at
+every level, and the record check found every figure equal to its record.
+Power of release 1.2's tops: 277.039 mW (base) and 276.581 mW (north).
+Nothing is in ``signoff/pending``. Every final DEF of the ten layouts has
+the same sum as the working tree's build that the recorded runs judged
+(release 1.2: base d55229f54c54, north cf7e2fe546b0).
+
+The floorplan checks found 0 failures at every level of both revisions.
+The own checks passed for all three releases in both revisions: scan shift
+through all 12 chains (chains 10 and 11: 1,852 and 274 flops in release
+1.0, 1,868 and 276 in releases 1.1 and 1.2), four-state reset on the RTL
+and the routed netlists (1,332 samples of the control outputs, none
+unknown), clock slew at every corner and mode, and flat timing:
+
+======= ======== ========= ========= ========= =========
+Release Revision SS setup  SS hold   FF setup  FF hold
+======= ======== ========= ========= ========= =========
+1.0     base     +15.8 ps  +15.5 ps  +236.3 ps +3.5 ps
+1.1     base     +15.8 ps  +8.5 ps   +236.4 ps +5.1 ps
+1.2     base     +40.2 ps  +13.4 ps  +257.2 ps +5.3 ps
+1.0     north    +37.6 ps  +19.4 ps  +274.2 ps +7.6 ps
+1.1     north    +37.3 ps  +22.2 ps  +273.4 ps +7.6 ps
+1.2     north    +59.6 ps  +17.6 ps  +278.7 ps +6.2 ps
+======= ======== ========= ========= ========= =========
+
+``make handoff`` wrote all three releases of both revisions into
+``build/handoff/RELEASE/REV``: 36 files for each base and 37 for each
+north folder, each listed with its sum and its run in ``MANIFEST.txt``,
+from PASS runs of every level. Release 1.2's top files come from the runs
+``sabzevar_lpm_r12-REV``; its 20 lane and leaf files in each revision have
+the same sums as release 1.0's (and release 1.1's). The north pin map of
+release 1.2, made from its two layouts, printed "north pin map: release
+1.2 equals release 1.0", as release 1.1's did, and release 1.0's map came
+out equal to the committed ``doc/north_pin_map.rst``.
+
+Timing views by corner: ``make view-corners`` (a commit after 5c65708) read
+every timing view of that build, the hand-off's three levels of three
+releases in two revisions and the partitions' own views that the tops
+were laid out with, 22 sets in all. Every delay arc came out faster at the
+fast corner than at the typical one, and there than at the slow one (at
+20 ps input transition and 1 fF load). Clock to output of release 1.2's
+top view, base: 351 to 532 ps fast, 431 to 663 typical, 569 to 895 slow;
+of the leaf: 179 to 280, 218 to 340 and 286 to 443 ps. Each view is
+written in a session with its own corner alone, so no fast view carries
+the slow clock to output. ``make view-corners-test`` shows the check
+refusing the slow view copied in as the fast one.
 
 The clock estimate and its error
 --------------------------------
@@ -355,18 +447,10 @@ printed "release 1.2 equals release 1.0".
 Not done or not checked
 -----------------------
 
-* The release run of 1.2 from a clean checkout (``make signoff
-  SIGNOFF_FLAGS=--release`` with all three releases of both revisions, then
-  ``make handoff``) has not been made whole. A first try (release-1.2-a)
-  from a clone of c04a86a beside the lock ran the base revision: synthesis
-  and every layout, then five sign-off runs under ``--release``
-  (``lpm_lane``, ``lpm_leaf``, ``sabzevar_lpm``, ``sabzevar_lpm_eco1`` and
-  ``sabzevar_lpm_r12``), each ending SIGNOFF PASS with its figures equal to
-  its record. The machine's disk then filled during the own
-  checks (clock slew: "no space left on device"), the own checks failed,
-  and the run stopped before the north revision and the hand-off. The
-  figures above come from runs in the working tree.
-
+* The first release run, release-1.2-a (a clone of c04a86a), stopped on a
+  full disk during the own checks of the base revision, after five
+  sign-off runs that passed. The release run above, release-1.2-b, is the
+  one of record.
 * The egress branch's remaining estimate error (14 to 17 ps at the fast
   corner) is traced stage by stage (section "Egress error stage by
   stage") but not removed: the tree is still balanced on one layer's RC.

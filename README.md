@@ -36,8 +36,10 @@ both revisions. The release run of 1.1 at commit 46af3c8 (release-1.1)
 did the same for release 1.0 and the ECO's top of both revisions, all
 **SIGNOFF PASS**, and `make handoff` delivered both releases. Release 1.2,
 a new layout of the top with fewer hold and repeater cells, ends **SIGNOFF
-PASS** in both revisions in runs r12-1 and r12-2 (commit 055e5a6); its
-release run from a clean checkout is still to be made.
+PASS** in both revisions in runs r12-1 and r12-2 (commit 055e5a6), and the
+release run of 1.2 at commit 5c65708 (release-1.2-b) built and judged all
+three releases of both revisions from a clean checkout, all **SIGNOFF
+PASS**, and `make handoff` delivered all three.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
@@ -189,10 +191,22 @@ signoff` beside releases 1.0 and 1.1, and `make handoff` delivers it in
 `build/handoff/1.2`. `make handoff-release HANDOFF_RELEASE=1.2` on runs
 r12-1 and r12-2 and the partitions' runs wrote 36 files for the base and
 37 for the north revision; the lane and leaf files have release 1.0's
-sums, and the north pin map equals release 1.0's. The release run of 1.2
-from a clean checkout, `make signoff SIGNOFF_FLAGS=--release` with all
-three releases, has not been made yet, so release 1.2 is not yet
-released.
+sums, and the north pin map equals release 1.0's.
+
+Release 1.2 is the design at commit 5c65708. From a clean checkout of it
+beside the specification's lock, with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt releases 1.0, 1.1 and 1.2 in both
+revisions and ran the sign-off command with the release bars on all ten
+runs, then `make handoff` wrote all three releases of both revisions (run
+release-1.2-b, `runs/release-1.2.rst`, 160 and 5 minutes). Every run ended
+SIGNOFF PASS with nothing open and every figure equal to its record
+(clean-1, eco1-2, r12-1 and r12-2), every final DEF had the same sum as
+the one its recorded run judged, the floorplan checks found no failure,
+and the own checks of all three releases passed in both revisions. The
+hand-off of release 1.2 holds 36 files for the base and 37 for the north
+revision; its lane and leaf files have release 1.0's sums, and its north
+pin map equals release 1.0's. The commits after 5c65708 add measurement
+scripts and records and change no layout.
 
 ## Using it
 
