@@ -1,6 +1,6 @@
-# Modes, macros, port budgets and checks of the top, shared by release
-# 1.0's configuration and the ECO's. The partitions' runs are those of the
-# revision in $variant.
+# Modes, macros, port budgets and checks of the top, shared by the
+# configurations of its releases. The partitions are those of the revision
+# in $variant and of the release whose folders end in $partitions.
 
 [[mode]]
 name = "func"
@@ -18,17 +18,17 @@ name = "fakeram7_256x34"
 
 [[macro]]
 name = "lpm_lane"
-lef = "build/lpm_lane$suffix/lpm_lane.lef"
-gds = "build/lpm_lane$suffix/final.gds"
-report = "build/signoff/lpm_lane-$variant/report.json"
-lib = { slow = "build/lpm_lane$suffix/lpm_lane_slow.lib", typical = "build/lpm_lane$suffix/lpm_lane_typical.lib", fast = "build/lpm_lane$suffix/lpm_lane_fast.lib" }
+lef = "build/lpm_lane$partitions$suffix/lpm_lane.lef"
+gds = "build/lpm_lane$partitions$suffix/final.gds"
+report = "build/signoff/lpm_lane$partitions-$variant/report.json"
+lib = { slow = "build/lpm_lane$partitions$suffix/lpm_lane_slow.lib", typical = "build/lpm_lane$partitions$suffix/lpm_lane_typical.lib", fast = "build/lpm_lane$partitions$suffix/lpm_lane_fast.lib" }
 
 [[macro]]
 name = "lpm_leaf"
-lef = "build/lpm_leaf$suffix/lpm_leaf.lef"
-gds = "build/lpm_leaf$suffix/final.gds"
-report = "build/signoff/lpm_leaf-$variant/report.json"
-lib = { slow = "build/lpm_leaf$suffix/lpm_leaf_slow.lib", typical = "build/lpm_leaf$suffix/lpm_leaf_typical.lib", fast = "build/lpm_leaf$suffix/lpm_leaf_fast.lib" }
+lef = "build/lpm_leaf$partitions$suffix/lpm_leaf.lef"
+gds = "build/lpm_leaf$partitions$suffix/final.gds"
+report = "build/signoff/lpm_leaf$partitions-$variant/report.json"
+lib = { slow = "build/lpm_leaf$partitions$suffix/lpm_leaf_slow.lib", typical = "build/lpm_leaf$partitions$suffix/lpm_leaf_typical.lib", fast = "build/lpm_leaf$partitions$suffix/lpm_leaf_fast.lib" }
 
 [[timing.port]]
 name = ["scan_*"]

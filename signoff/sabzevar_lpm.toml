@@ -8,6 +8,7 @@ design = "design.json"
 [vars]
 variant = "base"
 suffix = ""
+partitions = ""
 
 [files]
 synth = "build/sabzevar_lpm/synth.v"

@@ -8,6 +8,7 @@ design = "eco/sabzevar_lpm_eco1.json"
 [vars]
 variant = "base"
 suffix = ""
+partitions = ""
 
 [files]
 synth = "build/sabzevar_lpm_eco1/synth.v"
