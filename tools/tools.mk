@@ -30,20 +30,23 @@ SYNTH_LIBS += $(foreach group,INVBUF_SLVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211
 endif
 SYNTH_LIBS += $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(ASAP7_LIB_DIR)/fakeram7_256x34.lib
 
-# RTL of each level, in the order of its design description. The ECO level
+# RTL of each level, in the order of its design description. An ECO level
 # is the top's patched copy: its own name, the top's module and constraints.
-TOOL_LEVELS += sabzevar_lpm_eco1
+TOOL_LEVELS += sabzevar_lpm_eco1 sabzevar_lpm_eco2
 design_json_lpm_lane := designs/lpm_lane.json
 design_json_lpm_leaf := designs/lpm_leaf.json
 design_json_sabzevar_lpm := design.json
 design_json_sabzevar_lpm_eco1 := eco/sabzevar_lpm_eco1.json
 synth_top_sabzevar_lpm_eco1 := sabzevar_lpm
+design_json_sabzevar_lpm_eco2 := eco/sabzevar_lpm_eco2.json
+synth_top_sabzevar_lpm_eco2 := sabzevar_lpm
 synth_top = $(or $(synth_top_$(1)),$(1))
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
 # The top is built with its partitions as black boxes.
 synth_boxes_sabzevar_lpm := lpm_lane lpm_leaf
 synth_boxes_sabzevar_lpm_eco1 := lpm_lane lpm_leaf
+synth_boxes_sabzevar_lpm_eco2 := lpm_lane lpm_leaf
 
 GATESYN_VERSION := $(shell $(GATESYN) --version 2>&1)
 EQCHECK_VERSION := $(shell $(EQCHECK) --version 2>&1)
@@ -143,6 +146,8 @@ eq_clocks_sabzevar_lpm := clk axi_clk
 eq_constants_sabzevar_lpm := , scan_mode: 0
 eq_clocks_sabzevar_lpm_eco1 := $(eq_clocks_sabzevar_lpm)
 eq_constants_sabzevar_lpm_eco1 := $(eq_constants_sabzevar_lpm)
+eq_clocks_sabzevar_lpm_eco2 := $(eq_clocks_sabzevar_lpm)
+eq_constants_sabzevar_lpm_eco2 := $(eq_constants_sabzevar_lpm)
 
 # Registers that only the reset sets to a known value leave the checker no
 # relation to start from in a routed netlist, so each level is compared
@@ -152,6 +157,7 @@ eq_reset_lpm_lane := rst: 1
 eq_reset_lpm_leaf := rst: 1
 eq_reset_sabzevar_lpm := rst_n: 0, axi_rst_n: 0
 eq_reset_sabzevar_lpm_eco1 := $(eq_reset_sabzevar_lpm)
+eq_reset_sabzevar_lpm_eco2 := $(eq_reset_sabzevar_lpm)
 
 # The ECO's routed netlist descends from release 1.0's synthesis, whose
 # stages name its cells
