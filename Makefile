@@ -7,6 +7,7 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include flow/r12.mk
 include scripts/checks.mk
 include scripts/clock.mk
@@ -114,6 +115,7 @@ ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco1
 	$(SIGNOFF) run signoff/sabzevar_lpm_r12.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r12
+	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco2
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 

@@ -118,7 +118,8 @@ reads as zero with OKAY.
 Address   Name             Type  Contents
 ========= ================ ===== ==========================================
 0x000     ID               RO    0x4C504D31
-0x004     CONTROL          RW    Bit 0 LOOKUP_ENABLE; bit 1 COUNTER_CLEAR
+0x004     CONTROL          RW    Bit 0 LOOKUP_ENABLE, bit 1 COUNTER_CLEAR,
+                                 bits 7:4 LANE_DISABLE (release 1.4)
 0x008     STATUS           RO    Bit 0 BUSY, bit 1 CORE_RESET, bit 2
                                  LOOKUP_ENABLE
 0x00C     COMMAND          WO    Bits 7:0 operation: 1 commit, 2 clear
@@ -143,12 +144,72 @@ Address   Name             Type  Contents
 ========= ================ ===== ==========================================
 
 CONTROL
-  A write sends LOOKUP_ENABLE to the core, where it opens or closes the
-  key ports, and a 1 in COUNTER_CLEAR sets every counter to zero.
-  COUNTER_CLEAR reads as zero. LOOKUP_ENABLE reads back the core's value,
-  which a core reset clears. While the core is in reset a write to CONTROL
-  has no effect and gets SLVERR. A write with ``s_axi_wstrb[0]`` low gets
-  OKAY and does nothing.
+  A write sends LOOKUP_ENABLE and LANE_DISABLE to the core, where they open
+  or close the key ports, and a 1 in COUNTER_CLEAR sets every counter to
+  zero. A write that takes effect sets both fields, so software that
+  changes one of them reads CONTROL first and writes the other back as it
+  was read. COUNTER_CLEAR reads as zero, so such a write leaves the
+  counters alone. LOOKUP_ENABLE and LANE_DISABLE read back the core's
+  values, which a core reset clears. While the core is in reset a write to
+  CONTROL has no effect and gets SLVERR. A write with ``s_axi_wstrb[0]``
+  low gets OKAY and does nothing.
+
+LANE_DISABLE
+  A 1 in bit 4+N of CONTROL holds ``keyN_ready`` low, so port N takes no
+  key, in the way that LOOKUP_ENABLE at 0 closes all four ports. Keys that
+  port N accepted before are looked up as usual, and their results leave
+  result port N in order. The other lanes keep taking keys at full rate.
+  Write tokens enter every lane whatever its bit, so a commit or a clear
+  finishes while lanes are disabled, and the order of lookups and updates
+  given below holds on every lane. ``keyN_ready`` can be high only while
+  LOOKUP_ENABLE is 1 and bit 4+N is 0, and it is still low, as in release
+  1.1, while a write token waits to enter lane N or a key waits in the
+  ingress behind a held lane. The reset value is 0, with which the block
+  behaves as release 1.1. Release 1.1 ignores these bits of a write and
+  reads them as zero.
+
+  The field belongs to the core as LOOKUP_ENABLE does. A core reset sets
+  it to zero and an AXI reset leaves it alone. It is written with the rest
+  of CONTROL, so a write with ``s_axi_wstrb[0]`` low leaves it unchanged,
+  and the other strobe bits are ignored.
+
+  The rules below count rising edges of ``clk`` from the edge (A) at which
+  the CONTROL write has had both its address and data accepted. A is also
+  an ``axi_clk`` edge, so the next ``axi_clk`` edges are A+2 and A+4. The
+  write's response transfer (B) is at A+4 at the earliest. The core
+  applies the write at edges A+3 and A+4, and ``keyN_ready`` shows the new
+  setting from edge A+3 on. The edge of a key transfer decides which
+  setting it meets:
+
+  ================================== ==============================
+  Key transfer on port N             Bit 4+N that applies
+  ================================== ==============================
+  at or before edge A+3              the value before the write
+  at edge A+4 or later (B included)  the value written
+  ================================== ==============================
+
+  So a port that is being disabled can still take a key at A+3 and none
+  from A+4 on. After a re-enable ``keyN_ready`` rises at A+3, unless it is
+  held low for one of the other reasons above, and the first key can be
+  taken at A+4. LOOKUP_ENABLE, written by the same write, changes at the
+  same edges.
+
+  The write gets SLVERR and has no effect when the core reset acts at edge
+  A+2, the first ``axi_clk`` edge after A. Otherwise it gets OKAY. A core
+  reset that acts at A+3 or later clears the field all the same, so after
+  it the field is zero whatever the response said. An AXI reset that acts
+  at A+2 cuts the write short before it reaches the core, and the write
+  then has no effect and no response. An AXI reset that acts first at A+4
+  or later leaves the write to take effect as in the table, although its
+  response may be dropped.
+
+  A read of CONTROL returns the core's values as they were just before the
+  edge that accepts the read address. A read accepted at or before A+2
+  returns the value before the write, and one accepted at A+4 or later the
+  value written. A read accepted at the same edge A as the write therefore
+  returns the value before the write. A read accepted after the first edge
+  at which a core reset acts returns zero in bits 7:4, until the next
+  write.
 
 MISS_NEXT_HOP
   The next hop that a result with ``hit`` 0 carries in ``resN_nexthop``,
@@ -304,7 +365,7 @@ Reset      Minimum length            What it clears
 ========== ========================= ================================================
 rst_n      4 cycles of ``clk``       lanes, return buffers, ingress and egress
                                      buffers, update engine, counters, lookup
-                                     enable, MISS_NEXT_HOP
+                                     enable, LANE_DISABLE, MISS_NEXT_HOP
 axi_rst_n  4 cycles of ``axi_clk``   AXI port state, staged update, CONTROL
                                      and MISS_NEXT_HOP writes pending
 ========== ========================= ================================================
@@ -322,10 +383,10 @@ A core reset alone
   internal reset, every lookup in flight is dropped without a result, and
   the update in progress ends. ``keyN_ready`` stays low after the reset
   until software sets LOOKUP_ENABLE again. The AXI port keeps working:
-  STATUS shows CORE_RESET, a counter and MISS_NEXT_HOP read zero, and a
-  write to CONTROL, COMMAND or MISS_NEXT_HOP gets SLVERR. A commit whose write response has not been sent when
-  the core enters reset gets SLVERR; one that got OKAY may have reached only
-  some lanes.
+  STATUS shows CORE_RESET, a counter, LANE_DISABLE and MISS_NEXT_HOP read
+  zero, and a write to CONTROL, COMMAND or MISS_NEXT_HOP gets SLVERR. A
+  commit whose write response has not been sent when the core enters
+  reset gets SLVERR; one that got OKAY may have reached only some lanes.
 
 An AXI reset alone
   The AXI port's ready and valid outputs are low during the internal reset,
@@ -355,8 +416,8 @@ Chains  Registers
 
 While ``scan_en`` is 1 no SRAM chip or write enable is asserted, so shift
 never changes a table. After scan test both resets must be applied, since
-the shifted data is left in every register (LOOKUP_ENABLE and MISS_NEXT_HOP
-among them), and the tables must be cleared and reloaded. While ``scan_mode`` is 1 each internal reset is asserted as soon as its
+the shifted data is left in every register (LOOKUP_ENABLE, LANE_DISABLE and
+MISS_NEXT_HOP among them), and the tables must be cleared and reloaded. While ``scan_mode`` is 1 each internal reset is asserted as soon as its
 reset port falls, without the synchronizer, and acts at the next edge. Its
 release still takes the three edges of the synchronizer.
 
