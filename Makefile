@@ -9,9 +9,11 @@ include flow/flow.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include flow/r12.mk
+include flow/r13.mk
 include scripts/checks.mk
 include scripts/clock.mk
 include scripts/cells.mk
+include scripts/spares.mk
 include tools/mutants.mk
 include scripts/handoff.mk
 include flow/handoff.mk
@@ -74,21 +76,36 @@ signoff-sabzevar_lpm_r12: $(R12_DIR)/final.def $(R12_DIR)/final.gds $(BUMP_SOURC
     $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched $(ECO1_DIR)/final.def
 	$(SIGNOFF) run signoff/sabzevar_lpm_r12.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
+# Release 1.3: every level's routed layout with spare cells, the top on
+# the 1.3 partitions, judged against the RTL and synthesis of the release
+# that it starts from
+R13_SIGNOFF_LEVELS := lpm_lane_r13 lpm_leaf_r13 sabzevar_lpm_r13
+$(foreach level,lpm_lane lpm_leaf,$(eval signoff-$(level)_r13: $(call r13_dir,$(level))/final.def $(call r13_dir,$(level))/final.gds ; \
+  $(SIGNOFF) run signoff/$(level)_r13.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)))
+
+.PHONY: $(addprefix signoff-,$(R13_SIGNOFF_LEVELS))
+signoff-sabzevar_lpm_r13: $(call r13_dir,sabzevar_lpm)/final.def $(call r13_dir,sabzevar_lpm)/final.gds $(BUMP_SOURCES) \
+    $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched $(R12_DIR)/final.def
+	$(SIGNOFF) run signoff/sabzevar_lpm_r13.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
 # One revision: every layout first, two stages side by side, the ECO on
-# the routed top and release 1.2's top, then the sign-off of each level, of
-# the ECO and of release 1.2, the floorplan checks and the own checks of
-# the three releases
+# the routed top, release 1.2's top and release 1.3's spares, then the
+# sign-off of each level and of each later release, the floorplan checks,
+# the own checks of every release and the spare rules
 .PHONY: signoff-revision
 signoff-revision:
 	$(MAKE) -j2 gds views
 	$(MAKE) eco-gds
 	$(MAKE) r12-gds
+	$(MAKE) -j2 r13-gds
 	status=0; \
-	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12; do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12 $(R13_SIGNOFF_LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks ECO=1 || status=1; \
 	$(MAKE) own-checks R12=1 || status=1; \
+	$(MAKE) own-checks R13=1 || status=1; \
+	$(MAKE) spare-check || status=1; \
 	exit $$status
 
 # Both revisions, base first, or the one that NORTH names on the command line
@@ -115,6 +132,9 @@ ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco1.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco1
 	$(SIGNOFF) run signoff/sabzevar_lpm_r12.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r12
+	$(SIGNOFF) run signoff/sabzevar_lpm_r13.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r13
+	$(SIGNOFF) run signoff/lpm_lane_r13.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_lane_r13
+	$(SIGNOFF) run signoff/lpm_leaf_r13.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_leaf_r13
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco2
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf

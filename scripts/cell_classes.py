@@ -25,7 +25,8 @@ CLASSES = [
     ("tap", "Taps and end caps", r"(TAP_TAPCELL_ROW|PHY_EDGE_ROW)_\w+", r"TAPCELL\w*"),
     ("port_buffer", "Port buffers",
      r"input\d+|output\d+|port_buffer_\d+|scan_en_port\d*|scan_out_buffer_\d+", None),
-    ("tie", "Tie cells split by repair", r".+_\d+", r"TIE(HI|LO)\w*"),
+    ("spare", "Spare cells and their tie cells", r"spare_c\d+_[a-z]+_\d+", None),
+    ("tie", "Tie cells split by repair", r"(?!spare_).+_\d+", r"TIE(HI|LO)\w*"),
     # ECO 1's slew repair names its repeaters as the flow's does, so they count here
     ("load_slew", "Repeaters from slew and load repair", r"load_slew\d+", None),
     ("max_length", "Repeaters from wire-length repair", r"max_length\d+", None),

@@ -10,11 +10,13 @@ CELL_SCRIPT := scripts/cell_classes.py
 CELL_LAYOUTS_1.0 := lpm_lane lpm_lane-north lpm_leaf lpm_leaf-north sabzevar_lpm sabzevar_lpm-north
 CELL_LAYOUTS_1.1 := sabzevar_lpm_eco1 sabzevar_lpm_eco1-north
 CELL_LAYOUTS_1.2 := sabzevar_lpm_r12 sabzevar_lpm_r12-north
-CELL_RELEASES ?= 1.0 1.1 1.2
+CELL_LAYOUTS_1.3 := lpm_lane_r13 lpm_lane_r13-north lpm_leaf_r13 lpm_leaf_r13-north sabzevar_lpm_r13 sabzevar_lpm_r13-north
+CELL_RELEASES ?= 1.0 1.1 1.2 1.3
 
 # Netlist that names each layout's logic, and the module it holds
 # The ECO placed its cells on release 1.0's routed top, so release 1.1 keeps
 # 1.0's instance names. The patched synthesis renames the internal cells.
+# Release 1.3 keeps the names of the layouts that it adds spares to.
 cell_netlist_lpm_lane := $(BUILD)/lpm_lane/synth.v
 cell_netlist_lpm_leaf := $(BUILD)/lpm_leaf/synth.v
 cell_netlist_sabzevar_lpm := $(BUILD)/sabzevar_lpm/synth.v
@@ -22,6 +24,12 @@ cell_netlist_sabzevar_lpm_eco1 := $(BUILD)/sabzevar_lpm/synth.v
 cell_netlist_sabzevar_lpm_r12 := $(BUILD)/sabzevar_lpm_eco1/synth.v
 cell_level_sabzevar_lpm_eco1 := sabzevar_lpm
 cell_level_sabzevar_lpm_r12 := sabzevar_lpm
+cell_netlist_lpm_lane_r13 := $(cell_netlist_lpm_lane)
+cell_netlist_lpm_leaf_r13 := $(cell_netlist_lpm_leaf)
+cell_netlist_sabzevar_lpm_r13 := $(cell_netlist_sabzevar_lpm_r12)
+cell_level_lpm_lane_r13 := lpm_lane
+cell_level_lpm_leaf_r13 := lpm_leaf
+cell_level_sabzevar_lpm_r13 := sabzevar_lpm
 
 cell_layout = $(patsubst %-north,%,$(1))
 cell_netlist = $(cell_netlist_$(call cell_layout,$(1)))
@@ -53,7 +61,7 @@ cell-classes-$(1): $(call cell_csvs,$(1))
 	@$(PYTHON) $(CELL_SCRIPT) --summary $$^
 endef
 
-$(foreach release,1.0 1.1 1.2,$(eval $(call cell_release_rule,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3,$(eval $(call cell_release_rule,$(release))))
 
 # Every release, or those that CELL_RELEASES names ("1.0 1.1" before 1.2 is built)
 .PHONY: cell-classes

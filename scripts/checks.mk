@@ -3,13 +3,14 @@
 # NORTH=1 checks the north revision's layouts in the levels' -north folders
 # and writes to an output folder of its own. ECO=1 checks release 1.1: the
 # ECO's top with release 1.0's partitions, and the patched RTL. R12=1 checks
-# release 1.2 alike, with its new layout of the top.
+# release 1.2 alike, with its new layout of the top, and R13=1 release 1.3,
+# every level with its spare cells.
 
 BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
-CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1,$(if $(filter 1,$(R12)),_r12))
+CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1,$(if $(filter 1,$(R12)),_r12,$(if $(filter 1,$(R13)),_r13)))
 CHECK_DIR := $(BUILD)/own_checks$(CHECK_ECO)$(FLOW_SUFFIX)
 CHECK_DESIGN := $(if $(CHECK_ECO),eco/sabzevar_lpm_eco1.json,design.json)
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
@@ -18,7 +19,8 @@ CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout folders of levels, each as the flow names it for the revision
 check_top_dir := $(if $(filter _r12,$(CHECK_ECO)),$(R12_DIR),$(ECO1_DIR))
-check_layouts = $(foreach level,$(1),$(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level))))
+check_layouts = $(foreach level,$(1),$(if $(filter _r13,$(CHECK_ECO)),$(call r13_dir,$(level)),\
+  $(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level)))))
 
 include tools/checks-tools.mk
 
@@ -95,7 +97,7 @@ endef
 # sign-off keeps its own under $(BUILD)/signoff/LEVEL-VARIANT/parasitics.
 FLAT_CORNERS := slow fast
 FLAT_MODES := func shift
-flat_views = $(foreach partition,$(FLOW_PARTITIONS),$(call flow_dir,$(partition))/$(partition)_slow.lib)
+flat_views = $(foreach partition,$(FLOW_PARTITIONS),$(call check_layouts,$(partition))/$(partition)_slow.lib)
 flat_spefs = $(foreach lane,0 1 2 3,u_lane$(lane) $(CHECK_DIR)/flat/lpm_lane.spef) \
   u_leaf $(CHECK_DIR)/flat/lpm_leaf.spef - $(CHECK_DIR)/flat/sabzevar_lpm.spef
 
@@ -126,7 +128,7 @@ check-flat:
 SLEW_CORNERS := slow typical fast
 SLEW_MODES := func shift
 SLEW_SDC_DIR ?= constraints
-slew_views = $(foreach partition,$(FLOW_PARTITIONS),$(call flow_dir,$(partition))/$(partition)_$$corner.lib)
+slew_views = $(foreach partition,$(FLOW_PARTITIONS),$(call check_layouts,$(partition))/$(partition)_$$corner.lib)
 
 .PHONY: check-clock-slew
 check-clock-slew:
