@@ -53,7 +53,7 @@ $(call r13_dir,$(1))/spares.inputs: $(call r13_dir,$(1))/spare_plan.tcl $(r13_st
     $(R13_STAGE_INPUTS) $(r13_views_$(1)) FORCE
 	$$(call flow_stamp,$(call r13_env,$(1)) $(PNR) -threads $(FLOW_THREADS) flow/spares.tcl)
 
-$(call r13_dir,$(1))/spares.odb: $(call r13_dir,$(1))/spares.inputs $(if $(r13_views_$(1)),$(foreach p,$(FLOW_PARTITIONS),$(R13_ROOT)/$(p)$(FLOW_SUFFIX)))
+$(call r13_dir,$(1))/spares.odb: $(call r13_dir,$(1))/spares.inputs | $(if $(r13_views_$(1)),$(foreach p,$(FLOW_PARTITIONS),$(R13_ROOT)/$(p)$(FLOW_SUFFIX)))
 	$(call r13_env,$(1)) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(call r13_dir,$(1))/spares.log flow/spares.tcl
 
 $(call r13_dir,$(1))/final.inputs: $(call r13_dir,$(1))/spares.odb flow/final.tcl flow/$(1).tcl \

@@ -19,7 +19,8 @@ $(foreach level,$(R13_LEVELS),$(eval $(call spare_map_rules,$(level))))
 spare-check: $(foreach level,$(R13_LEVELS),spare-map-$(level))
 
 # The check must fail on the lane's layout with the cluster removed that
-# alone reaches the most cells
+# alone reaches the most cells, and with the clock pin of its spare clock
+# gate taken off the tie net
 SPARE_TEST_DIR := $(BUILD)/spare_check_test
 spare-check-test: $(call r13_dir,lpm_lane)/spare_map.csv
 	mkdir -p $(SPARE_TEST_DIR)
@@ -31,5 +32,14 @@ spare-check-test: $(call r13_dir,lpm_lane)/spare_map.csv
 	    --lef $(SPARE_LEFS) --map $(SPARE_TEST_DIR)/cut.csv; then \
 	  echo "spare check test: FAIL, the check passed a layout without cluster $$cluster"; exit 1; \
 	else \
-	  echo "spare check test: PASS, the check refused the layout without cluster $$cluster"; \
+	  echo "spare check test: the check refused the layout without cluster $$cluster"; \
+	fi
+	sed 's/ ( \(spare_c[0-9]*_icg_0\) CLK )//' $(call r13_dir,lpm_lane)/final.def > $(SPARE_TEST_DIR)/open.def
+	@if cmp -s $(SPARE_TEST_DIR)/open.def $(call r13_dir,lpm_lane)/final.def; then \
+	  echo "spare check test: FAIL, no spare clock gate pin to take off"; exit 1; fi
+	@if $(PYTHON) scripts/spare_map.py --def $(SPARE_TEST_DIR)/open.def --netlist $(r13_netlist_lpm_lane) \
+	    --lef $(SPARE_LEFS) --map $(SPARE_TEST_DIR)/open.csv; then \
+	  echo "spare check test: FAIL, the check passed a spare clock gate with an open clock pin"; exit 1; \
+	else \
+	  echo "spare check test: PASS, the check refused both altered layouts"; \
 	fi
