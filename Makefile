@@ -12,6 +12,7 @@ include flow/r12.mk
 include flow/r13.mk
 include scripts/checks.mk
 include scripts/clock.mk
+include scripts/coupling.mk
 include scripts/cells.mk
 include scripts/spares.mk
 include tools/mutants.mk

@@ -321,6 +321,68 @@ took off only 61 rebuffers. The maximum wire length was not a cause: the
 repair sets none (``repair_design`` without ``-max_wire_length``), and
 only 6 repeaters in the base came from length alone.
 
+Coupling share of clock leaves and partition inputs
+---------------------------------------------------
+
+Release 1.2 leaves the nets into and over the partitions without noise
+buffers, so we measured how much of their capacitance, and of the clock
+leaves', is coupling to other signal nets before and after.
+``make coupling-share`` (``scripts/coupling_share.py``) reads the parasitics
+that a sign-off run extracted, with the DEF that it extracted them from.
+For each net it adds the coupling capacitors listed under the net's
+``*D_NET`` and divides the sum by the total given on that line. The
+extraction lists every coupling capacitor under both of its nets, so these
+entries are all of the net's coupling, and the script checks that each one
+joins the net to another net of the SPEF. The clock leaves are the nets
+named ``clknet_leaf_*``. The partition inputs are the nets with a load pin
+on ``u_lane0`` to ``u_lane3`` or ``u_leaf``, found in the DEF and taken as
+loads by their pin direction in the SPEF. The five leaves that clock the
+partitions count in both groups.
+
+The runs are ``sabzevar_lpm_eco1-base`` and ``sabzevar_lpm_eco1-north``
+(release 1.1, with the noise buffering) and ``sabzevar_lpm_r12-base`` and
+``sabzevar_lpm_r12-north`` (release 1.2). The sign-off command extracts
+once, with the one process corner of the kit's rules, and writes the same
+file as ``SS.spef``, ``TT.spef`` and ``FF.spef`` (equal sums in all four
+runs), so we read ``SS.spef`` and the corner makes no difference. P90 is
+interpolated between ranks.
+
+======================= ================ ===== ====== ===== ==================================
+Run                     Group            Nets  Median P90   Largest (net)
+======================= ================ ===== ====== ===== ==================================
+sabzevar_lpm_eco1-base  Clock leaves     80    28.2%  44.6% 71.4% (``clknet_leaf_3_clk``)
+sabzevar_lpm_eco1-base  Partition inputs 1,155 55.4%  76.9% 84.3% (``net7482``)
+sabzevar_lpm_r12-base   Clock leaves     154   25.7%  46.9% 65.0% (``clknet_leaf_125_clk``)
+sabzevar_lpm_r12-base   Partition inputs 1,149 55.9%  77.7% 85.5% (``net1894``)
+sabzevar_lpm_eco1-north Clock leaves     107   24.4%  41.2% 53.1% (``clknet_leaf_4__02344_``)
+sabzevar_lpm_eco1-north Partition inputs 1,155 56.7%  77.9% 85.8% (``net5836``)
+sabzevar_lpm_r12-north  Clock leaves     119   26.9%  43.6% 61.8% (``clknet_leaf_10__02363_``)
+sabzevar_lpm_r12-north  Partition inputs 1,127 50.6%  76.9% 89.0% (``_02332_``)
+======================= ================ ===== ====== ===== ==================================
+
+The share hardly moved. About half of a partition input's capacitance is
+coupling in every run, and one input in ten has more than three quarters.
+Without the buffering, 6 broadcast nets in the base and 28 in the north
+load the same pin of lanes 2 and 3 (``upd_data[29]``, for example), which
+is why release 1.2 counts fewer input nets. The largest coupling on one
+input grew from 20.8 to 23.3 fF in the base and from 17.3 to 23.4 fF in
+the north. The leaves of release 1.2's larger tree carry about a quarter
+of their capacitance as coupling at the median, as release 1.1's did.
+These shares are well below the 63% that section "The clock estimate and
+its error" gives for the leaves of release 1.0's tree, read on the routed
+database before the hold ECO with the flow's extraction. We have not traced
+the difference.
+
+``make coupling-share-test`` shows the script refusing the SPEF of
+``sabzevar_lpm_r12-base`` cut inside a net and cut after a whole net, and
+the same SPEF with its first partition input net removed:
+
+::
+
+  coupling share: FAIL: build/coupling_share_test/cut_in_net.spef: ends inside net *4875
+  coupling share: FAIL: build/coupling_share_test/cut_after_net.spef: 974 net(s) of the groups missing, first clknet_leaf_0__02362_
+  coupling share: FAIL: build/coupling_share_test/partition_net_removed.spef: 1 net(s) of the groups missing, first _02258_
+
 Cells by class
 --------------
 
@@ -457,3 +519,6 @@ Not done or not checked
 * The top's three mutant survivors: see ``runs/rtl-freeze.rst``, section
   "Survivors". One is proved equivalent from reset; two are listed as
   misses with their failing case.
+* No check of this release analyses glitch (functional) noise. Sign-off
+  times the coupled delay only, and the coupling shares above are measured
+  against no limit.
