@@ -123,7 +123,10 @@ Ties
 
 Outputs
   Every output is open. The spares are marked dont_touch in the layout
-  database, so that no later repair of the block resizes or removes them.
+  database, so that no later repair of the block resizes or removes them,
+  and the hand-off carries a constraint file that marks the spares and
+  their tie nets dont_touch for the chip's own tools, beside the map of
+  each level.
 
 Clocks
   Each spare flop's clock pin is on a leaf of its domain's clock tree, so

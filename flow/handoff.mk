@@ -5,19 +5,23 @@
 # or a file that has changed since its run read it, stops the hand-off.
 # $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
 
-# Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1) or 1.2 with
-# the new layout of the top (HANDOFF_RELEASE=1.2); make handoff delivers
-# all three side by side
+# Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1), 1.2 with
+# the new layout of the top (HANDOFF_RELEASE=1.2) or 1.3 with spare cells
+# at every level (HANDOFF_RELEASE=1.3); make handoff delivers them side by
+# side
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
-HANDOFF_PARTITIONS := lpm_lane lpm_leaf
-HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(HANDOFF_TOP)))
+HANDOFF_SPARES := $(filter 1.3,$(HANDOFF_RELEASE))
+HANDOFF_PARTITIONS := $(addsuffix $(if $(HANDOFF_SPARES),_r13),lpm_lane lpm_leaf)
+HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(if $(HANDOFF_SPARES),sabzevar_lpm_r13,$(HANDOFF_TOP))))
 HANDOFF_LEVELS := $(HANDOFF_TOP_RUN) $(HANDOFF_PARTITIONS)
-handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(1))
+handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(patsubst %_r13,%,$(1)))
+# The top's sessions find the partitions of its release under this root
+HANDOFF_ROOT := $(if $(HANDOFF_SPARES),$(R13_ROOT),build)
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -25,7 +29,7 @@ HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNO
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
-HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),doc/north_pin_map.rst))
+HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),$(if $(HANDOFF_SPARES),$(R13_PIN_MAP),doc/north_pin_map.rst)))
 
 # Layout folder and sign-off run of a level: $(1) revision, $(2) level.
 # The sign-off configurations name their files under build/ itself.
@@ -46,7 +50,7 @@ define handoff_view
 	@echo "handoff: $(HANDOFF_TOP_RUN) $(2) view of the $(1) revision"
 	@digest=$$($(HANDOFF_REPORTS) digest --run $(call handoff_run,$(1),$(HANDOFF_TOP_RUN)) \
 	  $(call handoff_layout,$(1),$(HANDOFF_TOP_RUN))/final.def) && \
-	LEVEL=$(HANDOFF_TOP) BUILD_ROOT=build BUILD_DIR=$(call handoff_layout,$(1),$(HANDOFF_TOP_RUN)) \
+	LEVEL=$(HANDOFF_TOP) BUILD_ROOT=$(HANDOFF_ROOT) BUILD_DIR=$(call handoff_layout,$(1),$(HANDOFF_TOP_RUN)) \
 	  THREADS=$(HANDOFF_THREADS) NORTH=$(if $(filter north,$(1)),1,0) FUNC_SDC=constraints/$(HANDOFF_TOP).func.sdc \
 	  OPENROAD=$(OPENROAD) \
 	  VIEW=$(2) HANDOFF_OUT=$(call handoff_work,$(1))/views HANDOFF_DEF_SHA256=$$digest \
@@ -77,7 +81,7 @@ endef
 
 # Groups of files for revision $(1): the Liberty of level $(3) from folder
 # $(2), and the parasitics and constraints of level $(2)
-handoff_ship_libs = $(foreach view,$(HANDOFF_VIEWS),$(call handoff_ship,$(1),$(2)/$(3)_$(view).lib,lib/$(3)_$(view).lib,$(3)-$(1),$(4)))
+handoff_ship_libs = $(foreach view,$(HANDOFF_VIEWS),$(call handoff_ship,$(1),$(2)/$(3)_$(view).lib,lib/$(3)_$(view).lib,$(or $(5),$(3)-$(1)),$(4)))
 handoff_ship_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_ship,$(1),$(call handoff_run,$(1),$(2))/parasitics/$(corner).spef,spef/$(call handoff_module,$(2))_$(corner).spef,$(2)-$(1)))
 handoff_ship_sdcs = $(foreach mode,$(HANDOFF_MODES),$(call handoff_ship,$(1),constraints/$(call handoff_module,$(2)).$(mode).sdc,sdc/$(call handoff_module,$(2)).$(mode).sdc,$(2)-$(1)))
 
@@ -92,7 +96,7 @@ endef
 
 # One revision
 handoff_view_origin = flow/handoff_views.tcl on $(call handoff_layout,$(1),$(HANDOFF_TOP_RUN))/final.odb
-HANDOFF_SHIPPED := gds lef lib netlist spef sdc reports
+HANDOFF_SHIPPED := gds lef lib netlist spef sdc reports $(if $(HANDOFF_SPARES),spares)
 
 .PHONY: handoff handoff-release $(addprefix handoff-,$(HANDOFF_REVISIONS))
 $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/runs.stamp \
@@ -107,9 +111,12 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	$(call handoff_ship,$*,$(call handoff_work,$*)/views/$(HANDOFF_TOP).lef,lef/$(HANDOFF_TOP).lef,$(HANDOFF_TOP_RUN)-$*,$(call handoff_view_origin,$*))
 	$(call handoff_ship_libs,$*,$(call handoff_work,$*)/views,$(HANDOFF_TOP),$(call handoff_view_origin,$*))
 	$(foreach partition,$(HANDOFF_PARTITIONS),\
-	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/final.gds,gds/$(partition).gds,$(partition)-$*) \
-	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/$(partition).lef,lef/$(partition).lef,$(partition)-$*) \
-	  $(call handoff_ship_libs,$*,$(call handoff_layout,$*,$(partition)),$(partition)))
+	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/final.gds,gds/$(call handoff_module,$(partition)).gds,$(partition)-$*) \
+	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/$(call handoff_module,$(partition)).lef,lef/$(call handoff_module,$(partition)).lef,$(partition)-$*) \
+	  $(call handoff_ship_libs,$*,$(call handoff_layout,$*,$(partition)),$(call handoff_module,$(partition)),,$(partition)-$*))
+	$(if $(HANDOFF_SPARES),$(foreach level,$(HANDOFF_LEVELS),\
+	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(level))/spare_map.csv,spares/$(call handoff_module,$(level)).csv,$(level)-$*,scripts/spare_map.py on the final DEF)) \
+	  $(call handoff_ship,$*,constraints/spares.sdc,spares/spares.sdc,spare-rule))
 	$(foreach level,$(HANDOFF_LEVELS),\
 	  $(call handoff_ship,$*,$(call handoff_run,$*,$(level))/layout/final.v,netlist/$(call handoff_module,$(level)).v,$(level)-$*) \
 	  $(call handoff_ship_spefs,$*,$(level)) \
@@ -121,7 +128,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
 	@echo "handoff: release $(HANDOFF_RELEASE), $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
 
-handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,north-pin-map))
+handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(HANDOFF_SPARES),north-pin-map-r13,north-pin-map)))
 
 # Each session takes the hand-off's threads, so the revisions and their
 # views are made one after the other
@@ -133,3 +140,4 @@ handoff:
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.0
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.1
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.2
+	$(MAKE) handoff-release HANDOFF_RELEASE=1.3

@@ -6,7 +6,7 @@ PYTHON ?= python3
 # The two revisions are built by makes of their own (NORTH=0 and NORTH=1), so
 # these targets name no layout as a prerequisite and build nothing. A missing
 # DEF fails the script.
-.PHONY: north-pin-map north-pin-map-eco1 north-pin-map-r12 north-faults
+.PHONY: north-pin-map north-pin-map-eco1 north-pin-map-r12 north-pin-map-r13 north-faults
 
 # Top pins of both revisions; fails when a pin has moved
 north-pin-map:
@@ -36,6 +36,16 @@ north-pin-map-r12:
 	sed 's|sabzevar_lpm_r12|sabzevar_lpm|g' $(R12_PIN_MAP) | cmp -s - doc/north_pin_map.rst \
 	  || { echo "north pin map: release 1.2's pins differ from release 1.0's"; exit 1; }
 	@echo "north pin map: release 1.2 equals release 1.0"
+
+# Release 1.3 alike, from the tops with spare cells
+R13_PIN_MAP := $(BUILD)/handoff/1.3/north_pin_map.rst
+north-pin-map-r13:
+	mkdir -p $(dir $(R13_PIN_MAP))
+	$(PYTHON) scripts/north_pin_map.py --base-def $(BUILD)/sabzevar_lpm_r13/final.def \
+	  --north-def $(BUILD)/sabzevar_lpm_r13-north/final.def --out $(R13_PIN_MAP)
+	sed 's|sabzevar_lpm_r13|sabzevar_lpm|g' $(R13_PIN_MAP) | cmp -s - doc/north_pin_map.rst \
+	  || { echo "north pin map: release 1.3's pins differ from release 1.0's"; exit 1; }
+	@echo "north pin map: release 1.3 equals release 1.0"
 
 # The north revision's floorplan checks and the pin map on altered copies of
 # the built DEFs, each of which must fail
