@@ -7,9 +7,9 @@ SIGNOFF ?= signoff
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco1.mk
-include eco/eco2.mk
 include flow/r12.mk
 include flow/r13.mk
+include eco/eco2.mk
 include scripts/checks.mk
 include scripts/clock.mk
 include scripts/coupling.mk
@@ -89,24 +89,35 @@ signoff-sabzevar_lpm_r13: $(call r13_dir,sabzevar_lpm)/final.def $(call r13_dir,
     $(BUILD)/sabzevar_lpm_eco1/synth.v $(ECO1_TREE)/.patched $(R12_DIR)/final.def
 	$(SIGNOFF) run signoff/sabzevar_lpm_r13.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
+# Release 1.4: LANE_DISABLE made with spare cells on release 1.3's routed
+# top, judged with the patched RTL and its synthesis, on the 1.3 partitions
+.PHONY: signoff-sabzevar_lpm_eco2
+signoff-sabzevar_lpm_eco2: $(ECO2_DIR)/final.def $(ECO2_DIR)/final.gds $(BUMP_SOURCES) \
+    $(BUILD)/sabzevar_lpm_eco2/synth.v $(ECO2_TREE)/.patched $(call r13_dir,sabzevar_lpm)/final.def
+	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
 # One revision: every layout first, two stages side by side, the ECO on
-# the routed top, release 1.2's top and release 1.3's spares, then the
-# sign-off of each level and of each later release, the floorplan checks,
-# the own checks of every release and the spare rules
+# the routed top, release 1.2's top, release 1.3's spares and release
+# 1.4's change through them, then the sign-off of each level and of each
+# later release, the floorplan checks, the own checks of every release,
+# the spare rules and the map of the spares that release 1.4 used
 .PHONY: signoff-revision
 signoff-revision:
 	$(MAKE) -j2 gds views
 	$(MAKE) eco-gds
 	$(MAKE) r12-gds
 	$(MAKE) -j2 r13-gds
+	$(MAKE) eco2-gds
 	status=0; \
-	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12 $(R13_SIGNOFF_LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12 $(R13_SIGNOFF_LEVELS) sabzevar_lpm_eco2; do $(MAKE) signoff-$$level || status=1; done; \
 	$(MAKE) floorplan-check || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks ECO=1 || status=1; \
 	$(MAKE) own-checks R12=1 || status=1; \
 	$(MAKE) own-checks R13=1 || status=1; \
+	$(MAKE) own-checks ECO2=1 || status=1; \
 	$(MAKE) spare-check || status=1; \
+	$(MAKE) spare-map-eco2 || status=1; \
 	exit $$status
 
 # Both revisions, base first, or the one that NORTH names on the command line

@@ -277,3 +277,47 @@ The scan chains are stitched anew by location, so their lengths and the
 tester's patterns come from the release 1.2 netlist: chain 10 holds 1,868 flops
 and chain 11 276, as in release 1.1, and the other chains keep their
 lengths.
+
+Release 1.3
+-----------
+
+Release 1.3 has release 1.2's function with spare cells in the base layers
+of every level (see the spare cell document), so that a later change can
+be made in the metal layers alone. The spares went onto free sites of the
+routed layouts, and no cell of release 1.0's partitions or of release
+1.2's top moved. For the chip:
+
+- The outline, pins, NoC bands, power grid and bump pattern are those of
+  release 1.2, and the partitions keep release 1.0's outline, pins and
+  abstract size. The north pin map is made again from the 1.3 tops and
+  equals release 1.0's.
+- Every level's GDS, netlist and parasitics, the partitions' abstracts and
+  timing views, and the top's are new files, from the runs
+  ``lpm_lane_r13``, ``lpm_leaf_r13`` and ``sabzevar_lpm_r13`` of each
+  revision.
+- The hand-off adds ``spares/``: the map of each level's clusters, and
+  ``spares.sdc``, which marks the spares and their tie nets dont_touch.
+  The chip's own optimization must keep them, or a later change has
+  nothing to build from.
+- The spare flops are not in the scan chains, so the chains and the
+  tester's patterns are release 1.2's.
+
+Release 1.4
+-----------
+
+Release 1.4 adds LANE_DISABLE (CONTROL bits 7:4, see the interface
+document) to release 1.3's top by a change in the metal layers alone: it
+connects spare cells and rewires the nets that it touches, and adds,
+moves or resizes no cell. Nothing changes at the pins. For the chip:
+
+- The outline, pins, NoC bands, power grid, bump pattern, the top's base
+  layers and its upper metals from M8 are release 1.3's, and so are the
+  partitions with all their files.
+- The top's GDS, abstract, timing views, netlist and parasitics are new
+  files, from the runs ``sabzevar_lpm_eco2-base`` and
+  ``sabzevar_lpm_eco2-north``.
+- Software that never writes a 1 into CONTROL bits 7:4 sees release 1.3's
+  block. Release 1.3 reads those bits as zero and ignores them in a write.
+- The four LANE_DISABLE registers are spare flops outside the scan chains,
+  so the scan test does not cover them, and after scan test both resets
+  must be applied as before.

@@ -69,7 +69,14 @@ registers flops of both ``clk`` and ``axi_clk``. A domain gets no more than
 two spare flops for each of its clock leaves with a register within 15 um
 of the cluster, because a leaf that takes more spares, or one far away,
 is slowed by several picoseconds. Where the registers are sparse, as
-between the leaf's banks, a cluster therefore holds only two.
+between the leaf's banks, a cluster therefore holds only two. A cluster
+with no register within 25 um, which the reach rule puts beside a lone
+synthesized cell in a channel or a corner, holds no flops at all: a spare
+flop there would need a clock branch of 100 um or more, which broke the
+clock slew limit and shorted to a partition's supply pin in a trial of the
+north top. Such a cell lies at least 100 um from any register, so a change
+there that needs a register takes it from the nearest cluster that holds
+one.
 
 Function counts
 ---------------

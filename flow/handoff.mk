@@ -6,18 +6,19 @@
 # $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
 
 # Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1), 1.2 with
-# the new layout of the top (HANDOFF_RELEASE=1.2) or 1.3 with spare cells
-# at every level (HANDOFF_RELEASE=1.3); make handoff delivers them side by
-# side
+# the new layout of the top (HANDOFF_RELEASE=1.2), 1.3 with spare cells
+# at every level (HANDOFF_RELEASE=1.3) or 1.4 with the change made through
+# them on the top (HANDOFF_RELEASE=1.4); make handoff delivers them side
+# by side
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF := build/signoff
 HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
-HANDOFF_SPARES := $(filter 1.3,$(HANDOFF_RELEASE))
+HANDOFF_SPARES := $(filter 1.3 1.4,$(HANDOFF_RELEASE))
 HANDOFF_PARTITIONS := $(addsuffix $(if $(HANDOFF_SPARES),_r13),lpm_lane lpm_leaf)
-HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(if $(HANDOFF_SPARES),sabzevar_lpm_r13,$(HANDOFF_TOP))))
+HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),sabzevar_lpm_r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),sabzevar_lpm_eco2,$(HANDOFF_TOP)))))
 HANDOFF_LEVELS := $(HANDOFF_TOP_RUN) $(HANDOFF_PARTITIONS)
 handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(patsubst %_r13,%,$(1)))
 # The top's sessions find the partitions of its release under this root
@@ -29,7 +30,7 @@ HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNO
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
-HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),$(if $(HANDOFF_SPARES),$(R13_PIN_MAP),doc/north_pin_map.rst)))
+HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),$(if $(filter 1.3,$(HANDOFF_RELEASE)),$(R13_PIN_MAP),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(ECO2_PIN_MAP),doc/north_pin_map.rst))))
 
 # Layout folder and sign-off run of a level: $(1) revision, $(2) level.
 # The sign-off configurations name their files under build/ itself.
@@ -128,7 +129,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
 	@echo "handoff: release $(HANDOFF_RELEASE), $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
 
-handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(HANDOFF_SPARES),north-pin-map-r13,north-pin-map)))
+handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),north-pin-map-r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),north-pin-map-eco2,north-pin-map))))
 
 # Each session takes the hand-off's threads, so the revisions and their
 # views are made one after the other
@@ -141,3 +142,4 @@ handoff:
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.1
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.2
 	$(MAKE) handoff-release HANDOFF_RELEASE=1.3
+	$(MAKE) handoff-release HANDOFF_RELEASE=1.4

@@ -72,6 +72,7 @@ def main():
             else:
                 loads[net] += 1
 
+    flop_points = [centre(c) for c in logic if c.name in synthesized and kind_of(c.master) == "flop"]
     failures = []
     rows = []
     complete = {}
@@ -107,7 +108,9 @@ def main():
         points = [centre(component) for component in cells]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        missing = [kind for kind, least in LEAST.items() if free[kind] < least]
+        # A cluster with no register within 25 um holds no flops
+        near_flop = any(abs(fx - x) + abs(fy - y) <= 25 for fx, fy in flop_points)
+        missing = [kind for kind, least in LEAST.items() if free[kind] < least and (kind != "flop" or near_flop)]
         complete[index] = not missing
         if missing and not arguments.used:
             failures.append(f"cluster {index} lacks " + ", ".join(missing))

@@ -304,7 +304,11 @@ def build(plan, logic, targets, arguments):
         # one, is slowed enough to move the level's slack.
         nearby = collections.Counter(leaves[flop_leaf[c.name]][0] for c in sorted(flops, key=distance)[:50])
         shares = {domain: count / 50 for domain, count in nearby.items() if count >= 10}
+        # A cluster in a channel with no register within 25 um gets no
+        # flops, since any clock leaf would need a long branch to reach it
         flop_domains = []
+        if min(distance(c) for c in flops) > 25:
+            shares = {}
         for domain, share in sorted(shares.items(), key=lambda item: -item[1]):
             close = {flop_leaf[c.name] for c in flops if distance(c) <= 15 and leaves[flop_leaf[c.name]][0] == domain}
             flop_domains += [domain] * min(max(2, round(share * recipes[index]["flop"])), max(2, 2 * len(close)))
@@ -326,15 +330,17 @@ def build(plan, logic, targets, arguments):
         placed = plan.place(runs, target, cells + [(name, TIE_MASTER) for name, _ in ties])
 
         # The 24 leaves that drive the nearest registers of each domain,
-        # ungated ones where the domain has any, with the distance to the
-        # nearest, are the candidates for its spare flops. The layout stage
-        # picks one by slack and distance.
+        # ungated ones where the domain has one within 15 um, with the
+        # distance to the nearest, are the candidates for its spare flops.
+        # The layout stage picks one by slack and distance.
         candidates = {}
         for domain in shares:
             in_domain = [c for c in flops if leaves[flop_leaf[c.name]][0] == domain]
             ungated = [c for c in in_domain if not leaves[flop_leaf[c.name]][1]]
+            if not ungated or min(distance(c) for c in ungated) > 15:
+                ungated = in_domain
             ranked = {}
-            for component in sorted(ungated or in_domain, key=distance):
+            for component in sorted(ungated, key=distance):
                 leaf = flop_leaf[component.name]
                 if leaf not in ranked:
                     ranked[leaf] = round(distance(component), 1)

@@ -43,3 +43,12 @@ spare-check-test: $(call r13_dir,lpm_lane)/spare_map.csv
 	else \
 	  echo "spare check test: PASS, the check refused both altered layouts"; \
 	fi
+
+# Spares of release 1.4's changed top: what it used and what each cluster
+# has left
+$(ECO2_DIR)/spare_map.csv: $(ECO2_DIR)/final.def scripts/spare_map.py scripts/spare_plan.py scripts/layout_read.py
+	$(PYTHON) scripts/spare_map.py --used --def $< --netlist $(r13_netlist_sabzevar_lpm) --lef $(SPARE_LEFS) --map $@.new
+	mv -f $@.new $@
+
+.PHONY: spare-map-eco2
+spare-map-eco2: $(ECO2_DIR)/spare_map.csv
