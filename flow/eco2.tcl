@@ -88,7 +88,7 @@ foreach inst [[block] getInsts] {
 }
 
 set only_cluster ""
-proc take_spare {kinds point {domain ""}} {
+proc take_spare {kinds point {domain ""} {limit 1e18}} {
   global used spares only_cluster
   lassign $point x y
   set best ""
@@ -116,6 +116,9 @@ proc take_spare {kinds point {domain ""}} {
       set best $inst
       set best_distance $distance
     }
+  }
+  if {$limit < 1e18 && ($best eq "" || $best_distance > $limit)} {
+    return ""
   }
   if {$best eq ""} {
     fail "no free spare of [join $kinds {, }] near $point"
@@ -233,10 +236,22 @@ proc repeated {net from to name} {
   }
   set index 0
   foreach point $points {
-    set net [gate buf $point ${name}_$index [list A $net]]
+    set net [repeater $net $point ${name}_$index]
     incr index
   }
   return $net
+}
+
+# A strong spare buffer within 60 um of a point, else two inverters
+proc repeater {net point name} {
+  global used
+  set buffer [take_spare buf $point "" 60000]
+  if {$buffer ne ""} {
+    set used [lrange $used 0 end-1]
+    return [gate buf $point $name [list A $net]]
+  }
+  set inverted [gate inv $point ${name}_n [list A $net]]
+  return [gate inv $point $name [list A $inverted]]
 }
 
 # Existing signals
@@ -254,7 +269,6 @@ if {$control_write eq ""} {
 }
 set not_in_reset [net _02509_]
 set read_accept [net _05205_]
-set read_take_n [net _05212_]
 set control_read [net _05268_]
 set north_point [inst_point [inst {u_axi_regs.control_write$_SDFF_PP0_}]]
 set read_point [inst_point [inst {u_axi_regs.s_axi_rdata[4]$_DFFE_PP_}]]
@@ -278,13 +292,15 @@ foreach lane {0 1 2 3} {
   set next_n [gate inv $write_point($lane) lane_disable_next_n_$lane [list A $next($lane)]]
   set register_d [gate nor $write_point($lane) lane_disable_d_$lane [list A $in_reset B $next_n]]
   attach $register($lane) D $register_d
+  set register_true($lane) [gate inv $write_point($lane) lane_disable_$lane [list A $register_n($lane)]]
+  set register_true($lane) [gate hold $write_point($lane) lane_disable_late_$lane [list A $register_true($lane)]]
 }
 
 # Lane ready, at each lane's ingress
 foreach lane {0 1 2 3} {
   set ready "g_port\[$lane\].u_ingress.key_ready\$_SDFF_PP0_"
   set ready_point [inst_point [inst $ready]]
-  set next_driven [gate buf $write_point($lane) lane_disable_next_${lane}_driven [list A $next($lane)]]
+  set next_driven [repeater $next($lane) $write_point($lane) lane_disable_next_${lane}_driven]
   set next_far [repeated $next_driven $write_point($lane) $ready_point lane_disable_next_${lane}_repeated]
   set ready_d [pin_net $ready D]
   set ready_d_n [gate inv $ready_point ready_d_n_$lane [list A $ready_d]]
@@ -299,8 +315,9 @@ foreach lane {0 1 2 3} {
 # in through the hold product: ~take becomes ~take | p and q becomes
 # q | (take & p), with p = CONTROL read & LANE_DISABLE[N], since a CONTROL
 # read gives value 0 in these bits. The gates of a bit come from one
-# cluster. A delay cell holds the register's path, a clk to axi_clk
-# crossing, at FF.
+# cluster, and the register's value comes from an inverter beside it.
+# Two delay cells, one by the register and one by the multiplexer, hold
+# the register's path, a clk to axi_clk crossing, at FF.
 set take_copy [gate buf $read_point read_take [list A $read_accept]]
 foreach lane {0 1 2 3} {
   set bit [expr {4 + $lane}]
@@ -308,15 +325,11 @@ foreach lane {0 1 2 3} {
   set mux [[[chain_start [pin_net $read D]] getFirstOutput] getInst]
   set mux_point [inst_point $mux]
   set read_n [pin_net $read QN]
-  set take_pins {}
   set held_pins {}
   foreach iterm [$mux getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$iterm isOutputSignal]} {
       continue
-    }
-    if {$net eq $read_take_n} {
-      lappend take_pins [[$iterm getMTerm] getName]
     }
     set driver [$net getFirstOutput]
     if {$driver ne "NULL" && [string match INV* [[[$driver getInst] getMaster] getName]] &&
@@ -324,17 +337,35 @@ foreach lane {0 1 2 3} {
       lappend held_pins [[$iterm getMTerm] getName]
     }
   }
+  # The other input of the hold product (A1 of an AO32, C1 of an AO332)
+  # carries ~take, through whatever buffers repair put on it
+  set take_pins {}
+  foreach iterm [$mux getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![$iterm isOutputSignal] && [$iterm getSigType] eq "SIGNAL" && $pin ni $held_pins &&
+        [string index $pin 0] eq [string index [lindex $held_pins 0] 0]} {
+      lappend take_pins $pin
+    }
+  }
   if {[llength $take_pins] != 1 || [llength $held_pins] == 0} {
     fail "bit $bit of read data: no hold product in [$mux getName]"
   }
-  set only_cluster [nearest_cluster $mux_point {inv 2 {nand aoi} 4 hold 1}]
-  set register_true [gate inv $mux_point lane_disable_$lane [list A $register_n($lane)]]
-  set register_late [gate hold $mux_point lane_disable_late_$lane [list A $register_true]]
+  set only_cluster [nearest_cluster $mux_point {inv 3 {nand aoi} 4 hold 1}]
+  set register_late [gate hold $mux_point lane_disable_later_$lane [list A $register_true($lane)]]
   set selected_n [gate nand $mux_point read_selected_n_$lane [list A1 $control_read A2 $register_late]]
   set take_n_new [gate nand $mux_point read_take_n_$lane [list A1 $take_copy A2 $selected_n]]
   set selected [gate inv $mux_point read_selected_$lane [list A $selected_n]]
   set taken_n [gate nand $mux_point read_taken_n_$lane [list A1 $take_copy A2 $selected]]
   set held_new [gate nand $mux_point read_held_$lane [list A1 $read_n A2 $taken_n]]
+  # A cluster more than 15 um from the multiplexer is too far for an
+  # AOI22 to keep the slew limit, so each of the two then gets a driver
+  set cluster_point [inst_point [[$take_n_new getFirstOutput] getInst]]
+  lassign $cluster_point cluster_x cluster_y
+  lassign $mux_point mux_x mux_y
+  if {abs($cluster_x - $mux_x) + abs($cluster_y - $mux_y) > 15000} {
+    set take_n_new [repeater $take_n_new $cluster_point read_take_n_driven_$lane]
+    set held_new [repeater $held_new $cluster_point read_held_driven_$lane]
+  }
   attach $mux [lindex $take_pins 0] $take_n_new
   foreach pin $held_pins {
     attach $mux $pin $held_new

@@ -20,9 +20,9 @@ CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout folders of levels, each as the flow names it for the revision
 check_top_dir := $(if $(filter _r12,$(CHECK_ECO)),$(R12_DIR),$(ECO1_DIR))
-check_layouts = $(foreach level,$(1),$(if $(filter _eco2,$(CHECK_ECO)),$(if $(filter sabzevar_lpm,$(level)),$(ECO2_DIR),$(call r13_dir,$(level))),\
+check_layouts = $(strip $(foreach level,$(1),$(if $(filter _eco2,$(CHECK_ECO)),$(if $(filter sabzevar_lpm,$(level)),$(ECO2_DIR),$(call r13_dir,$(level))),\
   $(if $(filter _r13,$(CHECK_ECO)),$(call r13_dir,$(level)),\
-  $(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level))))))
+  $(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level)))))))
 
 include tools/checks-tools.mk
 

@@ -16,3 +16,15 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0534
+
+[[goal]]
+figure = "power_mw"
+max = 279.3
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1975

@@ -181,13 +181,18 @@ def main():
                   f"{'inverting' if chain['inverted'] else 'not inverting'}, "
                   f"{flops[0]['path']} to {flops[-1]['path']}" if flops else
                   f"scan: chain {chain['index']}: no flop")
+        # Spare flops stay off the chains by design, used or not
+        spares = [path for path in off_chain if path.split(".")[-1].startswith("spare_c")]
+        off_chain = [path for path in off_chain if path not in spares]
+        if spares:
+            print(f"scan: {len(spares)} spare flops off the chains, such as {', '.join(spares[:3])}")
         if off_chain:
             raise CheckError(f"{len(off_chain)} of {len(scan_flops)} scan flops are on no chain, "
                              f"such as {', '.join(off_chain[:3])}")
         if any(not chain["flops"] for chain in chains):
             raise CheckError("a chain holds no flop")
         macros = sum(1 for cell in design.cells if cell["cell"] in MACRO_ENABLES)
-        print(f"scan: {len(scan_flops)} scan flops, all on the {len(chains)} chains; {macros} SRAM macros")
+        print(f"scan: {len(scan_flops) - len(spares)} scan flops, all on the {len(chains)} chains; {macros} SRAM macros")
 
         os.makedirs(args.work, exist_ok=True)
         setup, noise = bench_setup(design, chains, set(args.clock), holds, args.seed)
