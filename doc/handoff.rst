@@ -9,17 +9,19 @@ strip along the north edge. The integration notes say how to place either
 one. This document lists the files that go with each revision and the run
 behind every file.
 
-Three releases are delivered side by side. Release 1.0 is the block as first
+Five releases are delivered side by side. Release 1.0 is the block as first
 signed off. Release 1.1 adds the MISS_NEXT_HOP register (see the interface
 document) as an engineering change order on release 1.0's routed top, so
 its top is the ECO's layout and its partitions are release 1.0's own,
 unchanged files. Release 1.2 has release 1.1's function in a new layout of
 the top, with fewer hold and repeater cells and a new clock tree, on the
-same partitions, outline and pins.
+same partitions, outline and pins. Release 1.3 gives every level spare
+cells in its base layers, and release 1.4 adds LANE_DISABLE to release
+1.3's top by a change in the metal layers alone, on release 1.3's
+partitions. Neither changes anything at the pins.
 
-``make handoff`` writes release 1.0 into ``build/handoff/1.0/REV``,
-release 1.1 into ``build/handoff/1.1/REV`` and release 1.2 into
-``build/handoff/1.2/REV``, for both revisions. It starts no
+``make handoff`` writes each release into ``build/handoff/RELEASE/REV``
+(1.0 to 1.4), for both revisions. It starts no
 layout stage. Each level of each revision needs a whole sign-off run that
 ends PASS, in ``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
 ``sabzevar_lpm-north``, for release 1.1's top ``sabzevar_lpm_eco1-base``
@@ -34,6 +36,17 @@ file is taken from the layout that this run judged. The target stops with
   changed since,
 - the top's routed database no longer gives the DEF that its run judged, or
 - a shipped file differs from the one that its run judged.
+
+Release 1.3 takes its files from the runs ``lpm_lane_r13-REV``,
+``lpm_leaf_r13-REV`` and ``sabzevar_lpm_r13-REV`` and release 1.4 its top's
+from ``sabzevar_lpm_eco2-REV`` with release 1.3's partitions, under the
+modules' own names, and both add ``spares/``: ``LEVEL.csv``, the map of a
+level's spare clusters (position, cells by kind, cells still free), and
+``spares.sdc``, which marks every spare and its tie nets dont_touch. In
+release 1.4 the top's map shows which spares the change used. The north
+pin maps are made again from each release's tops (``make
+north-pin-map-r13`` and ``north-pin-map-eco2``) and must equal release
+1.0's.
 
 Runs made before the revisions were named, in ``build/signoff/LEVEL``
 without a suffix, are never read.

@@ -292,8 +292,8 @@ foreach lane {0 1 2 3} {
   set next_n [gate inv $write_point($lane) lane_disable_next_n_$lane [list A $next($lane)]]
   set register_d [gate nor $write_point($lane) lane_disable_d_$lane [list A $in_reset B $next_n]]
   attach $register($lane) D $register_d
-  set register_true($lane) [gate inv $write_point($lane) lane_disable_$lane [list A $register_n($lane)]]
-  set register_true($lane) [gate hold $write_point($lane) lane_disable_late_$lane [list A $register_true($lane)]]
+  set register_late_n [gate hold $write_point($lane) lane_disable_late_n_$lane [list A $register_n($lane)]]
+  set register_true($lane) [gate inv $write_point($lane) lane_disable_$lane [list A $register_late_n]]
 }
 
 # Lane ready, at each lane's ingress
@@ -315,9 +315,10 @@ foreach lane {0 1 2 3} {
 # in through the hold product: ~take becomes ~take | p and q becomes
 # q | (take & p), with p = CONTROL read & LANE_DISABLE[N], since a CONTROL
 # read gives value 0 in these bits. The gates of a bit come from one
-# cluster, and the register's value comes from an inverter beside it.
-# Two delay cells, one by the register and one by the multiplexer, hold
-# the register's path, a clk to axi_clk crossing, at FF.
+# cluster, and the register's value comes from a delay cell and an
+# inverter beside it, the inverter driving the wire. With a second delay
+# cell by the multiplexer they hold the register's path, a clk to axi_clk
+# crossing, at FF.
 set take_copy [gate buf $read_point read_take [list A $read_accept]]
 foreach lane {0 1 2 3} {
   set bit [expr {4 + $lane}]

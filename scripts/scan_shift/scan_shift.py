@@ -182,7 +182,7 @@ def main():
                   f"{flops[0]['path']} to {flops[-1]['path']}" if flops else
                   f"scan: chain {chain['index']}: no flop")
         # Spare flops stay off the chains by design, used or not
-        spares = [path for path in off_chain if path.split(".")[-1].startswith("spare_c")]
+        spares = [path for path in off_chain if re.split(r"[./]", path)[-1].startswith("spare_c")]
         off_chain = [path for path in off_chain if path not in spares]
         if spares:
             print(f"scan: {len(spares)} spare flops off the chains, such as {', '.join(spares[:3])}")
