@@ -33,6 +33,40 @@ lpm_lane-north,setup_slack_ns,0.057149
 lpm_lane-north,synth_cells,4842
 lpm_lane-north,timed_endpoints,7574
 lpm_lane-north,wire_length_um,119806
+lpm_lane_r13-base,bench_conflict_free_latency_cycles,22
+lpm_lane_r13-base,bench_cycles,58197
+lpm_lane_r13-base,bench_lookups_per_cycle,4
+lpm_lane_r13-base,bench_workload_end_ns,54738.3
+lpm_lane_r13-base,bench_workload_start_ns,51118.1
+lpm_lane_r13-base,cell_area_um2,1147.21
+lpm_lane_r13-base,core_area_um2,20744.2
+lpm_lane_r13-base,die_area_um2,22128.9
+lpm_lane_r13-base,excepted_endpoints,0
+lpm_lane_r13-base,exceptions,2
+lpm_lane_r13-base,hold_slack_ns,0.008191
+lpm_lane_r13-base,period_ns,0.943
+lpm_lane_r13-base,power_mw,53.9987
+lpm_lane_r13-base,setup_slack_ns,0.061128
+lpm_lane_r13-base,synth_cells,4842
+lpm_lane_r13-base,timed_endpoints,7574
+lpm_lane_r13-base,wire_length_um,114596
+lpm_lane_r13-north,bench_conflict_free_latency_cycles,22
+lpm_lane_r13-north,bench_cycles,58197
+lpm_lane_r13-north,bench_lookups_per_cycle,4
+lpm_lane_r13-north,bench_workload_end_ns,54738.3
+lpm_lane_r13-north,bench_workload_start_ns,51118.1
+lpm_lane_r13-north,cell_area_um2,1140.86
+lpm_lane_r13-north,core_area_um2,19371
+lpm_lane_r13-north,die_area_um2,20735.6
+lpm_lane_r13-north,excepted_endpoints,0
+lpm_lane_r13-north,exceptions,2
+lpm_lane_r13-north,hold_slack_ns,0.007297
+lpm_lane_r13-north,period_ns,0.943
+lpm_lane_r13-north,power_mw,53.927
+lpm_lane_r13-north,setup_slack_ns,0.056891
+lpm_lane_r13-north,synth_cells,4842
+lpm_lane_r13-north,timed_endpoints,7574
+lpm_lane_r13-north,wire_length_um,120255
 lpm_leaf-base,bench_conflict_free_latency_cycles,22
 lpm_leaf-base,bench_cycles,58197
 lpm_leaf-base,bench_lookups_per_cycle,4
@@ -67,6 +101,40 @@ lpm_leaf-north,setup_slack_ns,0.036232
 lpm_leaf-north,synth_cells,16573
 lpm_leaf-north,timed_endpoints,16054
 lpm_leaf-north,wire_length_um,201077
+lpm_leaf_r13-base,bench_conflict_free_latency_cycles,22
+lpm_leaf_r13-base,bench_cycles,58197
+lpm_leaf_r13-base,bench_lookups_per_cycle,4
+lpm_leaf_r13-base,bench_workload_end_ns,54738.3
+lpm_leaf_r13-base,bench_workload_start_ns,51118.1
+lpm_leaf_r13-base,cell_area_um2,2939.37
+lpm_leaf_r13-base,core_area_um2,26705.3
+lpm_leaf_r13-base,die_area_um2,28846.4
+lpm_leaf_r13-base,excepted_endpoints,0
+lpm_leaf_r13-base,exceptions,2
+lpm_leaf_r13-base,hold_slack_ns,0.00411
+lpm_leaf_r13-base,period_ns,0.943
+lpm_leaf_r13-base,power_mw,56.1094
+lpm_leaf_r13-base,setup_slack_ns,0.035917
+lpm_leaf_r13-base,synth_cells,16573
+lpm_leaf_r13-base,timed_endpoints,16054
+lpm_leaf_r13-base,wire_length_um,204007
+lpm_leaf_r13-north,bench_conflict_free_latency_cycles,22
+lpm_leaf_r13-north,bench_cycles,58197
+lpm_leaf_r13-north,bench_lookups_per_cycle,4
+lpm_leaf_r13-north,bench_workload_end_ns,54738.3
+lpm_leaf_r13-north,bench_workload_start_ns,51118.1
+lpm_leaf_r13-north,cell_area_um2,2912.98
+lpm_leaf_r13-north,core_area_um2,24869.9
+lpm_leaf_r13-north,die_area_um2,26837.8
+lpm_leaf_r13-north,excepted_endpoints,0
+lpm_leaf_r13-north,exceptions,2
+lpm_leaf_r13-north,hold_slack_ns,0.007747
+lpm_leaf_r13-north,period_ns,0.943
+lpm_leaf_r13-north,power_mw,56.1301
+lpm_leaf_r13-north,setup_slack_ns,0.035385
+lpm_leaf_r13-north,synth_cells,16573
+lpm_leaf_r13-north,timed_endpoints,16054
+lpm_leaf_r13-north,wire_length_um,203779
 sabzevar_lpm-base,bench_conflict_free_latency_cycles,22
 sabzevar_lpm-base,bench_cycles,58197
 sabzevar_lpm-base,bench_lookups_per_cycle,4
@@ -139,6 +207,44 @@ sabzevar_lpm_eco1-north,setup_slack_ns,0.037329
 sabzevar_lpm_eco1-north,synth_cells,8702
 sabzevar_lpm_eco1-north,timed_endpoints,11178
 sabzevar_lpm_eco1-north,wire_length_um,204325
+sabzevar_lpm_eco2-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_eco2-base,bench_cycles,62911
+sabzevar_lpm_eco2-base,bench_enabled_port_lookups_per_cycle,1
+sabzevar_lpm_eco2-base,bench_lookups_per_cycle,4
+sabzevar_lpm_eco2-base,bench_workload_end_ns,54738.3
+sabzevar_lpm_eco2-base,bench_workload_start_ns,51118.1
+sabzevar_lpm_eco2-base,cell_area_um2,1808.04
+sabzevar_lpm_eco2-base,core_area_um2,147198
+sabzevar_lpm_eco2-base,die_area_um2,150625
+sabzevar_lpm_eco2-base,excepted_endpoints,8
+sabzevar_lpm_eco2-base,exceptions,4
+sabzevar_lpm_eco2-base,hold_slack_ns,0.004095
+sabzevar_lpm_eco2-base,max_delays_ns,0.943
+sabzevar_lpm_eco2-base,period_ns,0.943
+sabzevar_lpm_eco2-base,power_mw,277.703
+sabzevar_lpm_eco2-base,setup_slack_ns,0.040184
+sabzevar_lpm_eco2-base,synth_cells,8456
+sabzevar_lpm_eco2-base,timed_endpoints,11186
+sabzevar_lpm_eco2-base,wire_length_um,234290
+sabzevar_lpm_eco2-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_eco2-north,bench_cycles,62911
+sabzevar_lpm_eco2-north,bench_enabled_port_lookups_per_cycle,1
+sabzevar_lpm_eco2-north,bench_lookups_per_cycle,4
+sabzevar_lpm_eco2-north,bench_workload_end_ns,54738.3
+sabzevar_lpm_eco2-north,bench_workload_start_ns,51118.1
+sabzevar_lpm_eco2-north,cell_area_um2,1790.8
+sabzevar_lpm_eco2-north,core_area_um2,134092
+sabzevar_lpm_eco2-north,die_area_um2,137297
+sabzevar_lpm_eco2-north,excepted_endpoints,8
+sabzevar_lpm_eco2-north,exceptions,4
+sabzevar_lpm_eco2-north,hold_slack_ns,0.004538
+sabzevar_lpm_eco2-north,max_delays_ns,0.943
+sabzevar_lpm_eco2-north,period_ns,0.943
+sabzevar_lpm_eco2-north,power_mw,277.247
+sabzevar_lpm_eco2-north,setup_slack_ns,0.019313
+sabzevar_lpm_eco2-north,synth_cells,8456
+sabzevar_lpm_eco2-north,timed_endpoints,11186
+sabzevar_lpm_eco2-north,wire_length_um,219191
 sabzevar_lpm_r12-base,bench_conflict_free_latency_cycles,22
 sabzevar_lpm_r12-base,bench_cycles,58197
 sabzevar_lpm_r12-base,bench_lookups_per_cycle,4
@@ -175,3 +281,39 @@ sabzevar_lpm_r12-north,setup_slack_ns,0.059696
 sabzevar_lpm_r12-north,synth_cells,8702
 sabzevar_lpm_r12-north,timed_endpoints,11178
 sabzevar_lpm_r12-north,wire_length_um,215777
+sabzevar_lpm_r13-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r13-base,bench_cycles,58197
+sabzevar_lpm_r13-base,bench_lookups_per_cycle,4
+sabzevar_lpm_r13-base,bench_workload_end_ns,54738.3
+sabzevar_lpm_r13-base,bench_workload_start_ns,51118.1
+sabzevar_lpm_r13-base,cell_area_um2,1808.04
+sabzevar_lpm_r13-base,core_area_um2,147198
+sabzevar_lpm_r13-base,die_area_um2,150625
+sabzevar_lpm_r13-base,excepted_endpoints,8
+sabzevar_lpm_r13-base,exceptions,4
+sabzevar_lpm_r13-base,hold_slack_ns,0.003778
+sabzevar_lpm_r13-base,max_delays_ns,0.943
+sabzevar_lpm_r13-base,period_ns,0.943
+sabzevar_lpm_r13-base,power_mw,277.701
+sabzevar_lpm_r13-base,setup_slack_ns,0.04019
+sabzevar_lpm_r13-base,synth_cells,8702
+sabzevar_lpm_r13-base,timed_endpoints,11178
+sabzevar_lpm_r13-base,wire_length_um,231840
+sabzevar_lpm_r13-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r13-north,bench_cycles,58197
+sabzevar_lpm_r13-north,bench_lookups_per_cycle,4
+sabzevar_lpm_r13-north,bench_workload_end_ns,54738.3
+sabzevar_lpm_r13-north,bench_workload_start_ns,51118.1
+sabzevar_lpm_r13-north,cell_area_um2,1790.8
+sabzevar_lpm_r13-north,core_area_um2,134092
+sabzevar_lpm_r13-north,die_area_um2,137297
+sabzevar_lpm_r13-north,excepted_endpoints,8
+sabzevar_lpm_r13-north,exceptions,4
+sabzevar_lpm_r13-north,hold_slack_ns,0.004478
+sabzevar_lpm_r13-north,max_delays_ns,0.943
+sabzevar_lpm_r13-north,period_ns,0.943
+sabzevar_lpm_r13-north,power_mw,277.245
+sabzevar_lpm_r13-north,setup_slack_ns,0.058435
+sabzevar_lpm_r13-north,synth_cells,8702
+sabzevar_lpm_r13-north,timed_endpoints,11178
+sabzevar_lpm_r13-north,wire_length_um,216660
