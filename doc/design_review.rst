@@ -250,3 +250,15 @@ NOR2 (DR-29). The spare flops stay out of the scan chains, with the reason
 rewritten and the cost listed (DR-31), and the spare document no longer
 promises hand-off constraints that don't exist (DR-32). DR-24, DR-25 and
 DR-33 to DR-35 belong to the layout work of release 1.4 and are open.
+
+At release 1.4's sign-off (runs eco2-1 and eco2-2), DR-24 and DR-25 are
+settled by joining the read-back through each read-data multiplexer's hold
+product, which keeps the address path's gates and delay cells, and by two
+delay cells on the register's path: the base's read paths keep +40.2 ps of
+setup, and hold closes at +4.1 ps (base) and +4.5 ps (north). DR-33: the
+equivalence checks passed with the four spare flops as the lane-disable
+registers; the run with two lanes' taps swapped has not been made. DR-34
+is settled in the configuration. DR-35: the router rerouted 274 nets in
+the base and 202 in the north, and ``frozen`` holds M8, M9, V7 and V8;
+M1 to M7 changed. Lane 3's ready path of the north revision, which no
+finding named, misses its setup goal and is on the pending list.

@@ -301,6 +301,9 @@ routed layouts, and no cell of release 1.0's partitions or of release
   nothing to build from.
 - The spare flops are not in the scan chains, so the chains and the
   tester's patterns are release 1.2's.
+- The mean clock latencies at the port registers stay within 0.5 ps of
+  release 1.2's table above (``clk`` 490.8 ps and ``axi_clk`` 617.1 ps at
+  SS in ``sabzevar_lpm_r13-base``), so the chip's trees need no change.
 
 Release 1.4
 -----------

@@ -70,6 +70,19 @@ release-1.2-b leaf north 5c65708   lpm_leaf      sign-off     +36.2     0.0     
 release-1.2-b top north  5c65708   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.2.rst
 release-1.2-b eco1 north 5c65708   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.2.rst
 release-1.2-b r12 north  5c65708   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.2.rst
+r13-1 lane north         3e968a2~  lpm_lane      sign-off     +56.9     0.0       +7.3      n/r      0     20,736     release-1.3.rst
+r13-1 leaf north         3e968a2~  lpm_leaf      sign-off     +35.4     0.0       +7.7      n/r      0     26,838     release-1.3.rst
+r13-1 top north          3e968a2~  sabzevar_lpm  sign-off     n/r       n/r       n/r       n/r      2     137,297    release-1.3.rst
+r13-2 lane base          2c065ca   lpm_lane      sign-off     +61.1     0.0       +8.2      n/r      0     22,129     release-1.3.rst
+r13-2 leaf base          2c065ca   lpm_leaf      sign-off     +35.9     0.0       +4.1      n/r      0     28,846     release-1.3.rst
+r13-2 top base           2c065ca   sabzevar_lpm  sign-off     +40.2     0.0       +3.8      n/r      0     150,625    release-1.3.rst
+r13-2 top north          2c065ca   sabzevar_lpm  sign-off     +58.4     0.0       +4.5      n/r      0     137,297    release-1.3.rst
+flat-r13 base            01621ba   all levels    flat timing  +39.7     0.0       +3.7      n/r      n/r   n/r        release-1.3.rst
+flat-r13 north           01621ba   all levels    flat timing  +58.4     0.0       +4.5      n/r      n/r   n/r        release-1.3.rst
+eco2-1 base              0fb8a50   sabzevar_lpm  sign-off     +40.2     0.0       +4.1      n/r      0     150,625    release-1.4.rst
+flat-eco2 base           0fb8a50   all levels    flat timing  +39.7     0.0       +4.1      n/r      n/r   n/r        release-1.4.rst
+eco2-2 north             0fb8a50   sabzevar_lpm  sign-off     +19.3     0.0       +4.5      n/r      0     137,297    release-1.4.rst
+flat-eco2 north          0fb8a50   all levels    flat timing  +16.3     0.0       +4.6      n/r      n/r   n/r        release-1.4.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -86,5 +99,10 @@ r12-v0 to r12-v19, whole layouts of release 1.2's base top judged by the
 flow's own final timing, are listed in ``release-1.2.rst``. release-1.2-a, the
 first release run of 1.2 (c04a86a), passed its base revision's five
 sign-off runs and stopped on a full disk in the own checks; release-1.2-b
-is the release run of record. Global-route overflow is the router's first count. The top's area is its die's
+is the release run of record. r13-1 top north failed the clock slew
+(61.2 ps at a spare flop) and routing (a short of a spare flop's clock
+branch to the leaf's VDD pin), and r13-1's base runs were made again as
+r13-2 after the spare plan changed; the north lane and leaf of r13-1 stand,
+since their layouts did not change. eco2-2 north ended OPEN, on its
+setup goal alone, which is on the pending list. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

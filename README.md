@@ -39,7 +39,12 @@ a new layout of the top with fewer hold and repeater cells, ends **SIGNOFF
 PASS** in both revisions in runs r12-1 and r12-2 (commit 055e5a6), and the
 release run of 1.2 at commit 5c65708 (release-1.2-b) built and judged all
 three releases of both revisions from a clean checkout, all **SIGNOFF
-PASS**, and `make handoff` delivered all three.
+PASS**, and `make handoff` delivered all three. Release 1.3, spare cells in the base layers of every level, ends
+**SIGNOFF PASS** at every level of both revisions (runs r13-1 and r13-2).
+Release 1.4, LANE_DISABLE made on the 1.3 top in the metal layers alone,
+ends **SIGNOFF PASS** in the base revision (eco2-1) and **SIGNOFF OPEN**
+in the north revision (eco2-2), whose setup misses its goal by 34 ps. The
+release run of 1.3 and 1.4 from a clean checkout has not been made yet.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
@@ -208,6 +213,68 @@ revision; its lane and leaf files have release 1.0's sums, and its north
 pin map equals release 1.0's. The commits after 5c65708 add measurement
 scripts and records and change no layout.
 
+## Release 1.3
+
+Release 1.3 gives every level spare cells in its base layers, so that a
+later change can be made in the metal layers alone, and changes no
+function. The spares stand in clusters: every synthesized cell lies within
+50 um of a complete cluster, the spares take 3% of the level's cell area,
+shared out by the logic that each cluster serves, and each cluster's mix
+of flops, inverters, NAND2, NOR2, AOI22, XOR2, strong buffers and delay
+cells follows the level's netlist, with one spare clock gate a level
+(`doc/spares.rst`). Every input is tied low through a tie cell of its
+cluster, and each spare flop hangs on a nearby clock leaf that has slack to
+spare. The spares went onto fill sites of the routed layouts of release
+1.0's partitions and release 1.2's tops by a scripted stage, so no cell
+moved (`flow/spares.tcl`, `runs/release-1.3.rst`).
+
+| Target of release 1.3 | Base | North | Run |
+|---|---|---|---|
+| Every synthesized cell within 50 um of a complete cluster | lane 45.1, leaf 49.1, top 48.6 um | lane 46.3, leaf 49.4, top 46.2 um | `make spare-check` |
+| Spares 2 to 4% of the cell area | lane 2.76%, leaf 2.90%, top 2.92% | lane 2.78%, leaf 2.95%, top 2.77% | same |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at every level | r13-2 (base), r13-1 and r13-2 (north) |
+| Setup at SS within 5 ps of the release before | lane +61.1, leaf +35.9, top +40.2 ps | lane +56.9, leaf +35.4, top +58.4 ps | same |
+| Hold at FF | lane +8.2, leaf +4.1, top +3.8 ps | lane +7.3, leaf +7.7, top +4.5 ps | same |
+| Top power at most 1% over release 1.2 (279.8 and 279.3 mW) | 277.70 mW (spares 0.66) | 277.25 mW (spares 0.67) | same |
+| Placement of the release before kept (`frozen`) | 0 changes at every level | 0 changes at every level | same |
+| Flat timing, SS setup and FF hold | +39.7, +3.7 ps | +58.4, +4.5 ps | `make own-checks R13=1` |
+| Twelve scan chains shift clean, spare flops off them | chains of release 1.2 | the same | same |
+| Static IR drop at the top (2.7%) | 2.27% | 2.17% | r13-2 |
+
+`make r13` builds the six layouts, `make signoff` judges them beside the
+earlier releases, and `make handoff` delivers release 1.3 with each
+level's spare map and a constraint file that keeps the spares.
+
+## Release 1.4
+
+Release 1.4 adds LANE_DISABLE (CONTROL bits 7:4): a 1 in bit 4+N closes
+key port N while the other lanes go on at full rate (`doc/interface.rst`).
+It is made on release 1.3's routed top of both revisions by a scripted
+change in the metal layers alone, which connects spare cells and rewires
+the nets that it touches (`flow/eco2.tcl`, `runs/release-1.4.rst`); the
+chip team's guide to such a change is `doc/metal_eco.rst`.
+
+| Target of release 1.4 | Base | North | Run |
+|---|---|---|---|
+| Metal-only: no cell added, removed, moved or resized (`frozen`) | 0, 0, 0, 0; 274 nets rerouted | 0, 0, 0, 0; 202 nets rerouted | eco2-1, eco2-2 |
+| Masks that changed | M1 to M7 and V1 to V6; M8, M9, V7, V8 unchanged | the same | `scripts/layer_changes.py`, `frozen` |
+| Routed netlist equal to the patched RTL | equiv and rtl PASS | equiv and rtl PASS | same |
+| Patched bench on the routed netlist, LANE_DISABLE tests among them | gatesim PASS | gatesim PASS | same |
+| Setup at SS within 5 ps of release 1.3 | +40.2 ps (goal +35.1) | **+19.3 ps (goal +53.4), missed** | same |
+| Hold at FF | +4.1 ps | +4.5 ps | same |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (setup goal, pending) | same |
+| Flat timing, SS setup and FF hold | +39.7, +4.1 ps | +16.3, +4.6 ps | `make own-checks ECO2=1` |
+| Spares used | 88 of 515 | 83 of 506 | `make spare-map-eco2` |
+
+In the north revision lane 3's lookup enable already runs 400 um from the
+north-west corner through repair buffers with about 70 ps of slack, and
+each of four ways of adding its gate there from spares cost 40 to 50 ps.
+The miss stands in `signoff/pending` (`runs/release-1.4.rst`). The four
+lane-disable registers are spare flops outside the scan chains, so scan
+does not test them. `make handoff` delivers release 1.4 beside the others;
+its north revision waits on the setup miss, since the hand-off takes PASS
+runs only.
+
 ## Using it
 
 The tools the project needs are the sign-off command `signoff`, Verilator,
@@ -217,18 +284,21 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, lock, design and bench checks of the ECO's patched top, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
+| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, lock, design and bench checks of the patched tops of releases 1.1 to 1.4 and of every 1.3 level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
 | `make synth` | Synthesis of the three levels into `build/LEVEL/synth.v` |
 | `make place`, `make gds` | Layout of every level to placement, or to GDS and the partitions' views; `NORTH=1` builds the north revision into `build/LEVEL-north` |
 | `make floorplan-check` | Utilization, channels, pin sides and edges, macro order and orientation, chains, layers and SLVT share of each level's final DEF; with `NORTH=1` also against the base revision's DEF |
-| `make signoff` | Both revisions from a clean checkout to GDS with the ECO, the sign-off command on each level (partitions first) and on the ECO's top, the floorplan checks and the project's own checks of both releases; `NORTH=1` or `NORTH=0` runs one revision |
-| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision, `ECO=1` for release 1.1) |
+| `make signoff` | Both revisions from a clean checkout to GDS with every release, the sign-off command on each level (partitions first) and on each later release's layouts, the floorplan checks, the project's own checks of every release and the spare rules; `NORTH=1` or `NORTH=0` runs one revision |
+| `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision, `ECO=1`, `R12=1`, `R13=1` and `ECO2=1` for releases 1.1 to 1.4) |
 | `make eco` | Release 1.1's ECO on the routed top of both revisions, into `build/sabzevar_lpm_eco1` and `build/sabzevar_lpm_eco1-north` |
-| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of both releases in `build/handoff/RELEASE/REVISION` (`doc/handoff.rst`) |
+| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of every release in `build/handoff/RELEASE/REVISION`, with the spare maps from release 1.3 (`doc/handoff.rst`) |
 | `make r12`, `make r12-equivalence` | Release 1.2's top of a revision (`NORTH=1` for the north), and its routed netlist's equivalence with the patched RTL |
 | `make clock-error CLOCK_LAYOUT=L`, `make clock-stages ... CLOCK_TREE_GROUP=G` | The clock tree estimate's error at every sink of the top's layout `L` by group, and stage by stage above group `G` (`make clock-stages-test` shows the stage script refusing altered trees) |
 | `make hold-paths CLOCK_LAYOUT=L` | The top's hold cells by the launch and capture of the paths that they serve |
-| `make cell-classes` | Cells of every level's final DEF by class, for releases 1.0, 1.1 and 1.2 (`make cell-classes-test` shows it refusing an unclassified cell) |
+| `make cell-classes` | Cells of every level's final DEF by class, spares among them, for releases 1.0 to 1.3 (`make cell-classes-test` shows it refusing an unclassified cell) |
+| `make r13`, `make spare-check` | Release 1.3's layouts of every level with spare cells, and the reach, area and tie rules of each (`make spare-check-test` shows the check refusing a layout with a cluster removed and one with an open spare pin) |
+| `make eco2`, `make spare-map-eco2` | Release 1.4's metal-only change on the 1.3 top of both revisions, and the map of the spares it used |
+| `make coupling-share` | Coupling share of the top's clock leaves and partition inputs from sign-off's parasitics (`make coupling-share-test` shows it refusing a cut SPEF) |
 | `make view-corners` | Every partition and hand-off timing view: each delay arc faster at fast than at typical, and there than at slow (`make view-corners-test` shows it refusing the slow view written as the fast one) |
 | `make north-pin-map` | `doc/north_pin_map.rst` from both revisions' final DEFs; fails if a pin moved |
 | `make bump-sources` | The top's supply feed points at the chip's bumps, for sign-off |
@@ -245,7 +315,7 @@ which also says which tool runs each step.
 |---|---|
 | `doc/` | Specification, interface, integration notes, hand-off views, north-pin map, constraints, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | Release 1.1's RTL, model and testbench patches, its design description and make rules |
+| `eco/` | The RTL, model and testbench patches of releases 1.1 and 1.4, their design descriptions and make rules |
 | `tb/` | The top-level testbench, and cell models for the project's own simulations |
 | `model/` | The Python reference model and the case generator |
 | `tests/cases/` | Route tables and expected results written by the model |
