@@ -176,5 +176,12 @@ eqcheck: $(foreach level,$(TOOL_LEVELS),eqcheck-$(level))
 
 FORCE:
 
+# The equivalence run's log and its verdict lines, for checks that read them:
+# a proof, and a difference found (no answer is neither)
+eq_log = $(call eq_dir,$(1))/run.log
+EQ_PROVED := Verdict: EQUIVALENT (exit 0)
+EQ_DIFFERS := Verdict: NOT-EQUIVALENT (exit 1)
+EQ_SUMMARY := Verdict|Found difference
+
 # Tool-neutral names of the equivalence rules, for the Makefile and CI
 $(foreach level,$(TOOL_LEVELS),$(eval .PHONY: equivalence-$(level))$(eval equivalence-$(level): eqcheck-$(level)))
