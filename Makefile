@@ -96,28 +96,47 @@ signoff-sabzevar_lpm_eco2: $(ECO2_DIR)/final.def $(ECO2_DIR)/final.gds $(BUMP_SO
     $(BUILD)/sabzevar_lpm_eco2/synth.v $(ECO2_TREE)/.patched $(call r13_dir,sabzevar_lpm)/final.def
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
-# One revision: every layout first, two stages side by side, the ECO on
-# the routed top, release 1.2's top, release 1.3's spares and release
-# 1.4's change through them, then the sign-off of each level and of each
-# later release, the floorplan checks, the own checks of every release,
-# the spare rules and the map of the spares that release 1.4 used
+# One revision: the layouts first, two stages side by side, then the
+# sign-off of each level of each release that RELEASES names, and that
+# release's own checks. Each release builds on the layouts of those before
+# it (the ECO on the routed top, release 1.2's top, release 1.3's spares and
+# release 1.4's change through them), so those are built whether or not
+# they are judged. Release 1.0 adds the floorplan checks, release 1.3 the
+# spare rules and release 1.4 the map of the spares that it used.
+RELEASES ?= 1.0 1.1 1.2 1.3 1.4
+ALL_RELEASES := 1.0 1.1 1.2 1.3 1.4
+ifneq ($(filter-out $(ALL_RELEASES),$(RELEASES)),)
+$(error RELEASES names $(filter-out $(ALL_RELEASES),$(RELEASES)); known: $(ALL_RELEASES))
+endif
+release_list := $(filter $(RELEASES),$(ALL_RELEASES))
+# Layout builds up to the last release named
+release_upto_1.0 := 1.0
+release_upto_1.1 := $(release_upto_1.0) 1.1
+release_upto_1.2 := $(release_upto_1.1) 1.2
+release_upto_1.3 := $(release_upto_1.2) 1.3
+release_upto_1.4 := $(release_upto_1.3) 1.4
+release_build_1.0 := $(MAKE) -j2 gds views
+release_build_1.1 := $(MAKE) eco-gds
+release_build_1.2 := $(MAKE) r12-gds
+release_build_1.3 := $(MAKE) -j2 r13-gds
+release_build_1.4 := $(MAKE) eco2-gds
+release_levels_1.0 := $(LEVELS)
+release_levels_1.1 := sabzevar_lpm_eco1
+release_levels_1.2 := sabzevar_lpm_r12
+release_levels_1.3 := $(R13_SIGNOFF_LEVELS)
+release_levels_1.4 := sabzevar_lpm_eco2
+release_checks_1.0 := floorplan-check;own-checks
+release_checks_1.1 := own-checks ECO=1
+release_checks_1.2 := own-checks R12=1
+release_checks_1.3 := own-checks R13=1;spare-check
+release_checks_1.4 := own-checks ECO2=1;spare-map-eco2;eco2-tap-swap-test
+
 .PHONY: signoff-revision
 signoff-revision:
-	$(MAKE) -j2 gds views
-	$(MAKE) eco-gds
-	$(MAKE) r12-gds
-	$(MAKE) -j2 r13-gds
-	$(MAKE) eco2-gds
+	$(foreach release,$(release_upto_$(lastword $(release_list))),$(release_build_$(release)) &&) true
 	status=0; \
-	for level in $(LEVELS) sabzevar_lpm_eco1 sabzevar_lpm_r12 $(R13_SIGNOFF_LEVELS) sabzevar_lpm_eco2; do $(MAKE) signoff-$$level || status=1; done; \
-	$(MAKE) floorplan-check || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks ECO=1 || status=1; \
-	$(MAKE) own-checks R12=1 || status=1; \
-	$(MAKE) own-checks R13=1 || status=1; \
-	$(MAKE) own-checks ECO2=1 || status=1; \
-	$(MAKE) spare-check || status=1; \
-	$(MAKE) spare-map-eco2 || status=1; \
+	for level in $(foreach release,$(release_list),$(release_levels_$(release))); do $(MAKE) signoff-$$level || status=1; done; \
+	$(foreach release,$(release_list),$(foreach check,$(subst ;, ,$(subst $(space),:,$(release_checks_$(release)))),$(MAKE) $(subst :, ,$(check)) || status=1;)) \
 	exit $$status
 
 # Both revisions, base first, or the one that NORTH names on the command line
@@ -138,7 +157,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-lane ci-early
 
-ci: ci-function ci-lane ci-early formal
+ci: ci-function ci-lane ci-early formal layer-changes-test
 
 ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm

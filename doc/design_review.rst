@@ -257,7 +257,12 @@ product, which keeps the address path's gates and delay cells, and by two
 delay cells on the register's path: the base's read paths keep +40.2 ps of
 setup, and hold closes at +4.1 ps (base) and +4.5 ps (north). DR-33: the
 equivalence checks passed with the four spare flops as the lane-disable
-registers; the run with two lanes' taps swapped has not been made. DR-34
+registers. The project's own equivalence run (``make eco2-tap-swap-test``)
+proves each revision's routed netlist equal to the patched RTL, with the
+spare flops paired by behaviour, and refuses a copy of it in which lane 0's
+and lane 1's taps on the write data are swapped, with a difference found at
+``key0_ready``; the refusal is checked for a difference found, since a run
+without an answer is no refusal. DR-34
 is settled in the configuration. DR-35: the router rerouted 274 nets in
 the base and 202 in the north, and ``frozen`` holds M8, M9, V7 and V8;
 M1 to M7 changed. Lane 3's ready path of the north revision, which no

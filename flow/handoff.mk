@@ -137,9 +137,10 @@ handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(f
 
 handoff-release: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
+# Every release that RELEASES names (see the Makefile), one after the other;
+# a release whose runs are not all PASS is not delivered, and make handoff
+# fails at the end
 handoff:
-	$(MAKE) handoff-release HANDOFF_RELEASE=1.0
-	$(MAKE) handoff-release HANDOFF_RELEASE=1.1
-	$(MAKE) handoff-release HANDOFF_RELEASE=1.2
-	$(MAKE) handoff-release HANDOFF_RELEASE=1.3
-	$(MAKE) handoff-release HANDOFF_RELEASE=1.4
+	status=0; \
+	for release in $(release_list); do $(MAKE) handoff-release HANDOFF_RELEASE=$$release || status=1; done; \
+	exit $$status

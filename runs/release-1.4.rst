@@ -89,6 +89,15 @@ its synthesis, with the four spare flops taken as the lane-disable
 registers, and the patched bench, the LANE_DISABLE tests among them, ran
 on the routed netlist (``gatesim``).
 
+The project's own equivalence run, ``make eco2-tap-swap-test``, proved
+the routed netlist of each revision equal to the patched RTL (22 s, the
+spare flops paired by behaviour) and refused a copy of it in which the
+gates that make lane 0's and lane 1's next state take each other's
+write-data bit (``scripts/swap_taps.py``): the run found a difference at
+``key0_ready`` and ended NOT EQUIVALENT, which the test requires, since a
+run without an answer would be no refusal. Both revisions were run on
+the layouts of the runs above.
+
 Masks
 -----
 

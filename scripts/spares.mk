@@ -52,3 +52,65 @@ $(ECO2_DIR)/spare_map.csv: $(ECO2_DIR)/final.def scripts/spare_map.py scripts/sp
 
 .PHONY: spare-map-eco2
 spare-map-eco2: $(ECO2_DIR)/spare_map.csv
+
+# Wires and vias that the change altered, layer by layer, against release
+# 1.3's final DEF of the same revision
+.PHONY: layer-changes layer-changes-test
+layer-changes: $(ECO2_DIR)/final.def $(ECO2_START)/final.def scripts/layer_changes.py
+	$(PYTHON) scripts/layer_changes.py $(ECO2_START)/final.def $(ECO2_DIR)/final.def | tee $(ECO2_DIR)/layer_changes.txt
+
+# The comparison on two small DEFs: one M2 wire moved and an M3 wire with
+# its via added must read as such, and a DEF without its special nets, or
+# with a statement that is not a net, must be refused
+LAYER_TEST_DIR := $(BUILD)/layer_changes_test
+layer_test_def = printf '%s\n' 'VERSION 5.8 ;' 'NETS 1 ;' '- a ( u1 A ) ( u2 Y )' $(1) ' ;' 'END NETS' \
+  $(if $(2),'SPECIALNETS 1 ;' $(2) 'END SPECIALNETS') 'END DESIGN'
+layer-changes-test: scripts/layer_changes.py
+	rm -rf $(LAYER_TEST_DIR)
+	mkdir -p $(LAYER_TEST_DIR)
+	$(call layer_test_def,'  + ROUTED M2 ( 0 0 ) ( 100 * )','- VDD ( * VDD ) + ROUTED M1 72 ( 0 0 ) ( 900 * ) ;') > $(LAYER_TEST_DIR)/before.def
+	$(call layer_test_def,'  + ROUTED M2 ( 0 0 ) ( 200 * )' '  NEW M3 ( 200 0 ) ( * 300 ) V2_0','- VDD ( * VDD ) + ROUTED M1 72 ( 0 0 ) ( 900 * ) ;') > $(LAYER_TEST_DIR)/after.def
+	$(call layer_test_def,'  + ROUTED M2 ( 0 0 ) ( 100 * )',) > $(LAYER_TEST_DIR)/no_special.def
+	$(call layer_test_def,'  + ROUTED M2 ( 0 0 ) ( 100 * )','- VDD ( * VDD ) + ROUTED M1 72 ( 0 0 ) ( 900 * ) ;' 'VDD ( * VDD ) ;') > $(LAYER_TEST_DIR)/stray.def
+	$(PYTHON) scripts/layer_changes.py $(LAYER_TEST_DIR)/before.def $(LAYER_TEST_DIR)/after.def > $(LAYER_TEST_DIR)/moved.txt
+	cat $(LAYER_TEST_DIR)/moved.txt
+	printf '%s\n' 'layer changes: 2 and 2 nets read' 'Layer                     Removed    Added   Nets' \
+	  'M2                              1        1      1' 'M3                              0        1      1' \
+	  'via V2_0                        0        1      1' | diff - $(LAYER_TEST_DIR)/moved.txt
+	@for case in no_special:'no SPECIALNETS section' stray:'unreadable SPECIALNETS statement'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if $(PYTHON) scripts/layer_changes.py $(LAYER_TEST_DIR)/before.def $(LAYER_TEST_DIR)/$$name.def \
+	      > $(LAYER_TEST_DIR)/$$name.log 2>&1; then \
+	    echo "layer changes test: $$name was read without complaint" >&2; exit 1; fi; \
+	  grep -q "$$message" $(LAYER_TEST_DIR)/$$name.log || { cat $(LAYER_TEST_DIR)/$$name.log; \
+	    echo "layer changes test: $$name failed without the expected message" >&2; exit 1; }; \
+	  echo "layer changes test: $$name refused"; \
+	done
+	@echo "layer changes test: PASS (the moved wire and the added wire and via read, both altered DEFs refused)"
+
+# Release 1.4's registers sit in spare flops that the synthesis does not
+# name, so the equivalence of the routed netlist pairs them by behaviour.
+# The check must accept the routed netlist and refuse a copy in which lane
+# 0's and lane 1's taps on the write data are swapped, with a difference
+# found (no answer is not a refusal).
+TAP_SWAP_DIR := $(BUILD)/eco2_tap_swap$(FLOW_SUFFIX)
+TAP_SWAP_EQ = $(MAKE) --no-print-directory equivalence-sabzevar_lpm_eco2 \
+  eq_hints_sabzevar_lpm_eco2=$(BUILD)/sabzevar_lpm_eco1/stages EQ_NETLIST_sabzevar_lpm_eco2=$(1)
+TAP_SWAP_LOG := $(call eq_log,sabzevar_lpm_eco2)
+.PHONY: eco2-tap-swap-test
+eco2-tap-swap-test: $(ECO2_DIR)/final.v scripts/swap_taps.py
+	rm -rf $(TAP_SWAP_DIR)
+	mkdir -p $(TAP_SWAP_DIR)
+	$(PYTHON) scripts/swap_taps.py $(ECO2_DIR)/final.v $(TAP_SWAP_DIR)/swapped.v --pin A2 \
+	  --drives eco2_lane_disable_next_0 eco2_lane_disable_next_1
+	$(call TAP_SWAP_EQ,$(abspath $(ECO2_DIR))/final.v) > $(TAP_SWAP_DIR)/routed.log 2>&1 || { \
+	  cat $(TAP_SWAP_DIR)/routed.log; echo "tap swap test: FAIL, the routed netlist was not proved equal"; exit 1; }
+	cp $(TAP_SWAP_LOG) $(TAP_SWAP_DIR)/routed_run.log
+	grep -qF '$(EQ_PROVED)' $(TAP_SWAP_DIR)/routed_run.log
+	@if $(call TAP_SWAP_EQ,$(abspath $(TAP_SWAP_DIR))/swapped.v) > $(TAP_SWAP_DIR)/swapped.log 2>&1; then \
+	  echo "tap swap test: FAIL, the netlist with swapped taps was proved equal"; exit 1; fi
+	cp $(TAP_SWAP_LOG) $(TAP_SWAP_DIR)/swapped_run.log
+	@grep -E '$(EQ_SUMMARY)' $(TAP_SWAP_DIR)/swapped_run.log
+	@grep -qF '$(EQ_DIFFERS)' $(TAP_SWAP_DIR)/swapped_run.log || { \
+	  echo "tap swap test: FAIL, the check on swapped taps ended without a difference found"; exit 1; }
+	@echo "tap swap test: PASS (routed netlist equal, swapped taps refused with a difference found)"

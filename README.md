@@ -284,20 +284,21 @@ which also says which tool runs each step.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, lock, design and bench checks of the patched tops of releases 1.1 to 1.4 and of every 1.3 level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, and the return buffer's proof |
+| `make ci` | The test command: design, testbench, coverage and mutant checks of every level, lock, design and bench checks of the patched tops of releases 1.1 to 1.4 and of every 1.3 level, the lane's flow through placement with its floorplan and scan check and equivalence with the RTL, early sign-off of every level, the return buffer's proof, and the layer comparison's test |
 | `make synth` | Synthesis of the three levels into `build/LEVEL/synth.v` |
 | `make place`, `make gds` | Layout of every level to placement, or to GDS and the partitions' views; `NORTH=1` builds the north revision into `build/LEVEL-north` |
 | `make floorplan-check` | Utilization, channels, pin sides and edges, macro order and orientation, chains, layers and SLVT share of each level's final DEF; with `NORTH=1` also against the base revision's DEF |
-| `make signoff` | Both revisions from a clean checkout to GDS with every release, the sign-off command on each level (partitions first) and on each later release's layouts, the floorplan checks, the project's own checks of every release and the spare rules; `NORTH=1` or `NORTH=0` runs one revision |
+| `make signoff` | Both revisions from a clean checkout to GDS with every release, the sign-off command on each level (partitions first) and on each later release's layouts, the floorplan checks, the project's own checks of every release, the spare rules and release 1.4's swapped-tap equivalence test; `NORTH=1` or `NORTH=0` runs one revision, and `RELEASES="1.3 1.4"` (any of 1.0 to 1.4) judges only the releases named, after building every layout that they start from |
 | `make own-checks` | Scan shift, four-state reset, flat timing and clock slew on the routed layouts (`NORTH=1` for the north revision, `ECO=1`, `R12=1`, `R13=1` and `ECO2=1` for releases 1.1 to 1.4) |
 | `make eco` | Release 1.1's ECO on the routed top of both revisions, into `build/sabzevar_lpm_eco1` and `build/sabzevar_lpm_eco1-north` |
-| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of every release in `build/handoff/RELEASE/REVISION`, with the spare maps from release 1.3 (`doc/handoff.rst`) |
+| `make handoff` | Views, netlists, parasitics, constraints and report summaries of both revisions of every release (or of those that `RELEASES` names) in `build/handoff/RELEASE/REVISION`, with the spare maps from release 1.3 (`doc/handoff.rst`); a revision whose runs are not all PASS is not delivered, and the command then fails at its end |
 | `make r12`, `make r12-equivalence` | Release 1.2's top of a revision (`NORTH=1` for the north), and its routed netlist's equivalence with the patched RTL |
 | `make clock-error CLOCK_LAYOUT=L`, `make clock-stages ... CLOCK_TREE_GROUP=G` | The clock tree estimate's error at every sink of the top's layout `L` by group, and stage by stage above group `G` (`make clock-stages-test` shows the stage script refusing altered trees) |
 | `make hold-paths CLOCK_LAYOUT=L` | The top's hold cells by the launch and capture of the paths that they serve |
 | `make cell-classes` | Cells of every level's final DEF by class, spares among them, for releases 1.0 to 1.3 (`make cell-classes-test` shows it refusing an unclassified cell) |
 | `make r13`, `make spare-check` | Release 1.3's layouts of every level with spare cells, and the reach, area and tie rules of each (`make spare-check-test` shows the check refusing a layout with a cluster removed and one with an open spare pin) |
 | `make eco2`, `make spare-map-eco2` | Release 1.4's metal-only change on the 1.3 top of both revisions, and the map of the spares it used |
+| `make layer-changes`, `make eco2-tap-swap-test` | Release 1.4's wires and vias changed on each layer against release 1.3's DEF (`make layer-changes-test` shows the comparison reading a known change and refusing two broken DEFs), and the routed netlist's equivalence with the patched RTL beside its refusal of a copy with two lanes' write-data taps swapped (`NORTH=1` for the north revision) |
 | `make coupling-share` | Coupling share of the top's clock leaves and partition inputs from sign-off's parasitics (`make coupling-share-test` shows it refusing a cut SPEF) |
 | `make view-corners` | Every partition and hand-off timing view: each delay arc faster at fast than at typical, and there than at slow (`make view-corners-test` shows it refusing the slow view written as the fast one) |
 | `make north-pin-map` | `doc/north_pin_map.rst` from both revisions' final DEFs; fails if a pin moved |
