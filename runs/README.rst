@@ -83,6 +83,14 @@ eco2-1 base              0fb8a50   sabzevar_lpm  sign-off     +40.2     0.0     
 flat-eco2 base           0fb8a50   all levels    flat timing  +39.7     0.0       +4.1      n/r      n/r   n/r        release-1.4.rst
 eco2-2 north             0fb8a50   sabzevar_lpm  sign-off     +19.3     0.0       +4.5      n/r      0     137,297    release-1.4.rst
 flat-eco2 north          0fb8a50   all levels    flat timing  +16.3     0.0       +4.6      n/r      n/r   n/r        release-1.4.rst
+release-1.4-a lane base  af1c0b3   lpm_lane      sign-off     +61.1     0.0       +8.2      n/r      0     22,129     release-1.4-run.rst
+release-1.4-a leaf base  af1c0b3   lpm_leaf      sign-off     +35.9     0.0       +4.1      n/r      0     28,846     release-1.4-run.rst
+release-1.4-a r13 base   af1c0b3   sabzevar_lpm  sign-off     +40.2     0.0       +3.8      n/r      0     150,625    release-1.4-run.rst
+release-1.4-a eco2 base  af1c0b3   sabzevar_lpm  sign-off     +40.2     0.0       +4.1      n/r      0     150,625    release-1.4-run.rst
+release-1.4-a lane north af1c0b3   lpm_lane      sign-off     +56.9     0.0       +7.3      n/r      0     20,736     release-1.4-run.rst
+release-1.4-a leaf north af1c0b3   lpm_leaf      sign-off     +35.4     0.0       +7.7      n/r      0     26,838     release-1.4-run.rst
+release-1.4-a r13 north  af1c0b3   sabzevar_lpm  sign-off     +58.4     0.0       +4.5      n/r      0     137,297    release-1.4-run.rst
+release-1.4-a eco2 north af1c0b3   sabzevar_lpm  sign-off     +19.3     0.0       +4.5      n/r      0     137,297    release-1.4-run.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -104,5 +112,7 @@ is the release run of record. r13-1 top north failed the clock slew
 branch to the leaf's VDD pin), and r13-1's base runs were made again as
 r13-2 after the spare plan changed; the north lane and leaf of r13-1 stand,
 since their layouts did not change. eco2-2 north ended OPEN, on its
-setup goal alone, which is on the pending list. Global-route overflow is the router's first count. The top's area is its die's
+setup goal alone, which is on the pending list. release-1.4-a is part a of the release
+run of 1.0 to 1.4 (releases 1.3 and 1.4); its eco2 north run ended FAIL
+under the release bars on the same pending setup goal. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

@@ -17,6 +17,11 @@ The figures below come from sign-off runs r13-1 (the north lane and leaf)
 and r13-2 (the rest), on the layouts of commit 2c065ca's tree, which the
 runs' final DEF sums identify (section "Sign-off").
 
+The release run at commit af1c0b3 (part release-1.4-a,
+``runs/release-1.4-run.rst``) rebuilt these layouts from a clean
+checkout with the same final DEF sums and judged them with the release
+bars, every figure equal to its record.
+
 The plan and the map
 --------------------
 

@@ -16,6 +16,11 @@ reviewed before layout work (DR-24 to DR-35 in the design review).
 Figures come from sign-off runs eco2-1 (base) and eco2-2 (north) on the
 layouts of commit 0fb8a50's tree.
 
+The release run at commit af1c0b3 (part release-1.4-a,
+``runs/release-1.4-run.rst``) rebuilt these layouts from a clean
+checkout with the same final DEF sums and judged them with the release
+bars, every figure equal to its record.
+
 The change
 ----------
 

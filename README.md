@@ -43,8 +43,17 @@ PASS**, and `make handoff` delivered all three. Release 1.3, spare cells in the 
 **SIGNOFF PASS** at every level of both revisions (runs r13-1 and r13-2).
 Release 1.4, LANE_DISABLE made on the 1.3 top in the metal layers alone,
 ends **SIGNOFF PASS** in the base revision (eco2-1) and **SIGNOFF OPEN**
-in the north revision (eco2-2), whose setup misses its goal by 34 ps. The
-release run of 1.3 and 1.4 from a clean checkout has not been made yet.
+in the north revision (eco2-2), whose setup misses its goal by 34 ps.
+Releases 1.3 and 1.4 are commit af1c0b3. Their release run is split by
+release (`runs/release-1.4-run.rst`). Part release-1.4-a built and judged
+releases 1.3 and 1.4 of both revisions from a clean checkout of af1c0b3.
+Every final DEF equalled those of the runs of record, and every figure
+equalled its record. Seven runs ended **SIGNOFF PASS**. Release 1.4's
+north top ended **SIGNOFF FAIL** on its pending setup goal, which the
+release bars do not accept. The own checks of both releases passed, and
+`make handoff` delivered release 1.3 and release 1.4's base revision.
+Part release-1.4-b, releases 1.0 to 1.2 at the same commit, is recorded
+in the same file.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
