@@ -21,7 +21,10 @@ cells in its base layers, and release 1.4 adds LANE_DISABLE to release
 partitions. Neither changes anything at the pins.
 
 ``make handoff`` writes each release into ``build/handoff/RELEASE/REV``
-(1.0 to 1.4), for both revisions. It starts no
+(1.0 to 1.4), for both revisions; ``RELEASES`` limits it to the releases
+named, as it does ``make signoff``. A revision whose runs are not all PASS
+is not delivered, the releases after it still are, and the command fails
+at its end. It starts no
 layout stage. Each level of each revision needs a whole sign-off run that
 ends PASS, in ``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
 ``sabzevar_lpm-north``, for release 1.1's top ``sabzevar_lpm_eco1-base``
