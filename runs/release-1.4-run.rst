@@ -112,16 +112,56 @@ It also delivered release 1.4's base (40 files). It stopped at release
 
   HANDOFF FAIL: sign-off run sabzevar_lpm_eco2-north ends FAIL, not PASS (goals/setup_slack_func_SS_ns)
 
-Part b: releases 1.0 to 1.2 (release-1.4-b)
--------------------------------------------
+Part b: releases 1.0 to 1.2 (release-1.4-b), stopped on a full disk
+--------------------------------------------------------------------
 
-Not yet complete when this record was written; see the README's status.
+The part started at 12:30 UTC, right after part a's last sign-off run. It
+built the ten layouts of releases 1.0 to 1.2 of both revisions from the
+clean checkout. Each has a final DEF with the same SHA-256 as the layout
+that release 1.2's release run (release-1.2-b) judged: for example, release
+1.2's tops are d55229f54c54 (base) and cf7e2fe546b0 (north). The part
+then judged the base revision and the north revision's first three runs,
+all with the release bars:
+
+========================= ======= ======== ======== ======== ========= ============ ======== ==========
+Run                       Verdict Passed   Setup SS Hold FF  Power     Cell area    Record   Time
+========================= ======= ======== ======== ======== ========= ============ ======== ==========
+lpm_lane-base             PASS    29       +62.8 ps +8.2 ps  53.93 mW  1,113.8 um2  equal    4 min
+lpm_leaf-base             PASS    29       +35.7 ps +3.9 ps  55.87 mW  2,847.2 um2  equal    7 min
+sabzevar_lpm-base         PASS    30       +16.0 ps +3.6 ps  277.05 mW 1,988.7 um2  equal    17 min
+sabzevar_lpm_eco1-base    PASS    31       +16.0 ps +5.3 ps  277.13 mW 2,032.9 um2  equal    19 min
+sabzevar_lpm_r12-base     PASS    31       +40.7 ps +5.4 ps  277.04 mW 1,751.9 um2  equal    17 min
+lpm_lane-north            PASS    29       +57.1 ps +6.2 ps  53.85 mW  1,107.6 um2  equal    3 min
+lpm_leaf-north            PASS    29       +36.2 ps +7.6 ps  55.87 mW  2,820.2 um2  equal    6 min
+sabzevar_lpm-north        PASS    30       +37.7 ps +10.0 ps 276.75 mW 2,029.7 um2  equal    13 min
+sabzevar_lpm_eco1-north   none    n/r      n/r      n/r      n/r       n/r          n/r      crashed
+sabzevar_lpm_r12-north    not run
+========================= ======= ======== ======== ======== ========= ============ ======== ==========
+
+The base revision's floorplan checks found no failure. The base's own
+checks of all three releases passed, with the flat timing of release 1.2's
+record (SS setup and FF hold): +15.8 and +3.5 ps for 1.0, +15.8 and +5.1 ps
+for 1.1, and +40.2 and +5.3 ps for 1.2. The twelve chains shifted clean.
+
+At 14:31 the disk that holds the build folders filled up: part a's build
+(30 GB) and the working build were still on it. Release 1.1's north
+sign-off run then failed to write its timing, bench and gate-level builds,
+and stopped while writing its report, so it gave no verdict. Nothing after
+it ran: release 1.2's north run, the north revision's floorplan and own
+checks, and ``make handoff RELEASES="1.0 1.1 1.2"``. So this part is not a
+release run of record. It must run again from a clean checkout of af1c0b3
+with enough free space: a part's build folder reaches about 30 GB. The
+figures above show only that the rebuilt layouts and the runs that
+finished agree with release 1.2's records.
 
 Not run or not checked
 ----------------------
 
 - Release 1.4's north revision is not signed off: setup at SS misses its
   goal, and the hand-off of that revision is withheld.
+- Part b (releases 1.0 to 1.2) did not finish: release 1.1's and release
+  1.2's north runs, the north own checks and the hand-off of releases 1.0
+  to 1.2 at af1c0b3 were not made.
 - As in each release's own record, no check analyses glitch (functional)
   noise. The used spare flops of release 1.4 are not scan-tested. The
   SRAM-based figures are estimates.
