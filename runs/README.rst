@@ -99,6 +99,16 @@ release-1.4-b r12 base   af1c0b3   sabzevar_lpm  sign-off     +40.7     0.0     
 release-1.4-b lane north af1c0b3   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.4-run.rst
 release-1.4-b leaf north af1c0b3   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.4-run.rst
 release-1.4-b top north  af1c0b3   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.4-run.rst
+release-1.4-c lane base  af1c0b3   lpm_lane      sign-off     +62.8     0.0       +8.2      n/r      0     22,129     release-1.4-run.rst
+release-1.4-c leaf base  af1c0b3   lpm_leaf      sign-off     +35.7     0.0       +3.9      n/r      0     28,846     release-1.4-run.rst
+release-1.4-c top base   af1c0b3   sabzevar_lpm  sign-off     +16.0     0.0       +3.6      n/r      0     150,625    release-1.4-run.rst
+release-1.4-c eco1 base  af1c0b3   sabzevar_lpm  sign-off     +16.0     0.0       +5.3      n/r      0     150,625    release-1.4-run.rst
+release-1.4-c r12 base   af1c0b3   sabzevar_lpm  sign-off     +40.7     0.0       +5.4      n/r      0     150,625    release-1.4-run.rst
+release-1.4-c lane north af1c0b3   lpm_lane      sign-off     +57.1     0.0       +6.2      n/r      0     20,736     release-1.4-run.rst
+release-1.4-c leaf north af1c0b3   lpm_leaf      sign-off     +36.2     0.0       +7.6      n/r      0     26,838     release-1.4-run.rst
+release-1.4-c top north  af1c0b3   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.4-run.rst
+release-1.4-c eco1 north af1c0b3   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.4-run.rst
+release-1.4-c r12 north  af1c0b3   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.4-run.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -124,6 +134,7 @@ setup goal alone, which is on the pending list. release-1.4-a is part a of the r
 run of 1.0 to 1.4 (releases 1.3 and 1.4); its eco2 north run ended FAIL
 under the release bars on the same pending setup goal. release-1.4-b, part b
 (releases 1.0 to 1.2), stopped on a full disk in its eco1 north run,
-which gave no verdict; the runs listed before it passed, and the part is
-to be made again. Global-route overflow is the router's first count. The top's area is its die's
+which gave no verdict; the runs listed before it passed. release-1.4-c
+made part b again from a new clean checkout of the same commit, all ten
+runs PASS, and is the release run of record of releases 1.0 to 1.2. Global-route overflow is the router's first count. The top's area is its die's
 standard cells, the five partitions' outlines and the channels.

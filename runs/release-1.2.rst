@@ -17,6 +17,11 @@ r12-gds`` and ``make r12-gds NORTH=1``, and from sign-off runs r12-1
 (base) and r12-2 (north). The release run (section "Release run") rebuilt
 the same layouts from a clean checkout of commit 5c65708, with every final
 DEF equal to those that r12-1 and r12-2 judged.
+The release run of 1.0 to 1.4 at commit af1c0b3 (part release-1.4-c,
+``runs/release-1.4-run.rst``) rebuilt releases 1.0 to 1.2 of both
+revisions again with the same final DEF sums, judged them with the release
+bars (all ten runs PASS, every figure equal to its record) and handed them
+off.
 
 Release run
 -----------

@@ -52,11 +52,15 @@ equalled its record. Seven runs ended **SIGNOFF PASS**. Release 1.4's
 north top ended **SIGNOFF FAIL** on its pending setup goal, which the
 release bars do not accept. The own checks of both releases passed, and
 `make handoff` delivered release 1.3 and release 1.4's base revision.
-Part release-1.4-b ran releases 1.0 to 1.2 at the same commit. It rebuilt
-all ten layouts with release 1.2's DEF sums, and its base revision and
-first three north runs passed with every figure equal to its record. It
-then stopped on a full disk in release 1.1's north run, so it is not yet a
-release run of record: it must be made again (same file).
+Part release-1.4-c ran releases 1.0 to 1.2 at the same commit from a new
+clean checkout, after a first attempt (release-1.4-b) had stopped on a
+full disk. It rebuilt all ten layouts with release 1.2's DEF sums, all ten
+sign-off runs ended **SIGNOFF PASS** with every figure equal to its
+record, the own checks of both revisions passed, and `make handoff`
+delivered releases 1.0 to 1.2 of both revisions. So every release, 1.0 to
+1.4, of both revisions is built and judged at release commit af1c0b3;
+all 18 runs end **SIGNOFF PASS** except release 1.4's north top, the
+listed miss.
 
 The RTL is frozen at 58d8e5d (`runs/rtl-freeze.rst`). Figures name their
 run in `runs/README.rst`.
