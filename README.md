@@ -291,6 +291,30 @@ does not test them. `make handoff` delivers release 1.4 beside the others;
 its north revision waits on the setup miss, since the hand-off takes PASS
 runs only.
 
+## Not checked, and still open
+
+- **Glitch (functional) noise.** No check of any release analyses it. The
+  sign-off command times the coupled delay only. Since release 1.2 the
+  tops are laid out without the layout tool's own buffering against
+  coupling noise; the records argue that, with no asynchronous input into
+  a partition, crosstalk acts on these paths only through delay, and that
+  argument is not checked by any tool. The coupling share of the top's
+  clock leaves and partition inputs is measured against no limit
+  (`make coupling-share`; `runs/release-1.2.rst` and
+  `runs/release-1.3.rst`, section "Coupling").
+- **Key inputs.** The key ports into the ingress are still the top's
+  largest hold group (330 and 362 cells in release 1.2). Why holding the
+  ingress registers 25 to 40 ps ahead by the clock tree did not lower the
+  count was not worked out (`runs/release-1.2.rst`).
+- **Release 1.4, north revision.** Setup at SS misses its goal: +19.3 ps
+  against +53.4 ps (eco2-2, release-1.4-a); it stands in `signoff/pending`,
+  and the hand-off of that revision is withheld.
+- **Spare flops.** Spare flops are outside the scan chains, so the four
+  LANE_DISABLE registers that release 1.4 makes from them, and their
+  next-state gates, are not scan-tested.
+- **SRAMs.** Timing, power and IR drop through the SRAMs rest on their
+  typical views and the specification's power figures: estimates.
+
 ## Using it
 
 The tools the project needs are the sign-off command `signoff`, Verilator,
