@@ -1,4 +1,4 @@
-# Clock arrival at every sink of the top, from one database and one corner
+# Clock arrival at every sink of a layout, from one database and one corner
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -31,13 +31,22 @@ foreach vt {LVT SLVT} {
 foreach sram {fakeram_256x128 fakeram7_256x34} {
   read_liberty [need $lib_dir/$sram.lib]
 }
-if {[llength $::env(ARRIVAL_VIEWS)] == 0} {
-  fail "no partition views given"
-}
 foreach view $::env(ARRIVAL_VIEWS) {
   read_liberty [need $view]
 }
 read_db [need $::env(ARRIVAL_DB)]
+
+# A partition is timed without views, the top only with them
+set partitions 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in {lpm_lane lpm_leaf}} {
+    incr partitions
+  }
+}
+if {$partitions > 0 && [llength $::env(ARRIVAL_VIEWS)] == 0} {
+  fail "the layout holds $partitions partitions and no partition views were given"
+}
+set top [expr {$partitions > 0}]
 
 set ::clock_tree_built 1
 read_sdc [need $::env(ARRIVAL_SDC)]
@@ -74,8 +83,10 @@ switch $source {
   }
 }
 
-# Sink groups, by instance name
+# Sink groups, by instance name; a partition's by RTL unit (u_level2, or
+# u_buffer for g_lane[1].u_buffer)
 proc sink_group {pin} {
+  global top
   set cell [get_cells -of_objects $pin]
   set master [get_property [get_lib_cells -of_objects $cell] name]
   set name [get_full_name $cell]
@@ -84,6 +95,13 @@ proc sink_group {pin} {
   }
   if {[string match fakeram* $master]} {
     return sram
+  }
+  if {!$top} {
+    if {[regexp {^g_\w+\[\d+\]\.(u_\w+)} $name -> unit] || [regexp {^(g_\w+)\[\d+\]} $name -> unit]
+        || [regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} {
+      return $unit
+    }
+    return other
   }
   foreach {pattern group} {*u_egress* egress *u_ingress* ingress *u_axi_regs* axi_regs
                            *u_update_engine* update_engine} {

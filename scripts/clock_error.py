@@ -27,14 +27,25 @@ def percentile(values, share):
     return ordered[min(len(ordered) - 1, int(share * (len(ordered) - 1) + 0.5))]
 
 
+def sink_groups(arrivals):
+    """The top's groups in their order, then a partition's units by name."""
+    found = {group for _, group, _ in arrivals.values()}
+    return [g for g in GROUPS if g in found] + sorted(found - set(GROUPS))
+
+
 def plan_figures(arrivals):
     """Offsets that the tree plans: axi_clk after clk, and each group against
-    the mean of the top's own clk registers, which the port budgets count from."""
-    top = [t for clock, group, t in arrivals.values() if clock == "clk" and group != "partition"]
+    the mean of the level's own clk registers, which the port budgets count
+    from (a partition's macros are no such register)."""
+    own = [t for clock, group, t in arrivals.values() if clock == "clk" and group not in ("partition", "sram")]
     axi = [t for clock, group, t in arrivals.values() if clock == "axi_clk"]
-    mean = statistics.mean(top)
-    figures = {"clk mean": mean, "axi_clk after clk": statistics.mean(axi) - mean}
-    for group in GROUPS:
+    if not own:
+        sys.exit("clock error: FAIL: no clk register outside the partitions and macros")
+    mean = statistics.mean(own)
+    figures = {"clk mean": mean}
+    if axi:
+        figures["axi_clk after clk"] = statistics.mean(axi) - mean
+    for group in sink_groups(arrivals):
         times = [t for clock, g, t in arrivals.values() if clock == "clk" and g == group]
         if times:
             figures[f"{group} against clk mean"] = statistics.mean(times) - mean
@@ -60,7 +71,7 @@ def main():
         lines.append(f"  {'clock':8} {'group':14} {'sinks':>5} {'estimate':>9} {'routed':>8} "
                      f"{'error':>7} {'min':>7} {'p10':>7} {'p90':>7} {'max':>7}")
         for clock in ("clk", "axi_clk"):
-            for group in GROUPS:
+            for group in sink_groups(routed):
                 pins = [pin for pin, (c, g, _) in routed.items() if c == clock and g == group]
                 if not pins:
                     continue
