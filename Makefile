@@ -15,6 +15,7 @@ include scripts/clock.mk
 include scripts/coupling.mk
 include scripts/cells.mk
 include scripts/spares.mk
+include scripts/power.mk
 include tools/mutants.mk
 include scripts/handoff.mk
 include flow/handoff.mk
