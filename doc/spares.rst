@@ -5,8 +5,9 @@ From release 1.3 every level carries spare cells in its base layers, so
 that a later functional change can be made in the metal layers alone. The
 spares are physical cells only: no RTL names them, and their outputs are
 open. This document gives the rule that places them, which is the same at
-the lane, the leaf and the top, and how they are connected. How a change
-is made through them is in the metal-only change guide.
+the lane, the leaf and the top, the repeaters that release 1.5 adds to it,
+and how they are connected. How a change is made through them is in the
+metal-only change guide.
 
 The rule
 --------
@@ -115,6 +116,133 @@ multiplexers and registers), so its clusters are rich in AOI22 cells,
 while the lane's many hold buffers on its SRAM inputs give it more delay
 cells than gates.
 
+Repeaters of release 1.5
+------------------------
+
+Release 1.4 showed that the top's clusters can't repeat a long net as
+fast as the repair buffers of the layout tool. In the north revision,
+lane 3's lookup enable leaves the AXI registers in the north strip, turns
+at the north-west corner and runs down the west strip to lane 3's ingress:
+430 um of route from the AO32 that makes it to the OA211 at the D input of
+``key_ready``. Repair put these cells on it (positions from the final DEF
+of release 1.3's north top, stage delays from the final timing report of
+run eco2-2 at SS, each the wire into the cell and the cell):
+
+============== ================ ============== ============== ==========
+Cell           Master           At (um)        Wire in (um)   Stage (ps)
+============== ================ ============== ============== ==========
+rebuffer4524   BUFx2, SLVT      81.3, 397.2    18.5           48.4
+_15298_        AND2x4, SLVT     11.1, 386.6    80.8           64.6
+rebuffer2512   BUFx3, SLVT      9.4, 302.7     85.6           82.2
+rebuffer6319   BUFx2, SLVT      9.4, 209.5     93.2           83.8
+rebuffer6320   BUFx2, LVT       9.5, 136.1     73.4           77.4
+_15305_        OA211x2, SLVT    9.4, 57.5      78.6           81.7
+============== ================ ============== ============== ==========
+
+The chain takes 438 ps from the AO32's output to the OA211's, about
+1 ps/um, with a buffer every 73 to 93 um standing on the route itself,
+since the west strip is only 10 um wide. The release 1.3 clusters along
+the same route stand at y = 35, 133, 152, 237, 292, 352 and 396 um, with one
+BUFx8 each. The change repeated the four lanes' next-state nets with a
+spare buffer within 60 um of a point every 100 um, and two inverters where
+none was left. Built that way, the worst setup slack came out at
+-70.6 ps on lane 3's ready, 129 ps below release 1.3's (the try "Lane
+enables made in the north west and repeated" in the release 1.4 record).
+We see three causes:
+
+* A spare 60 um off the route adds up to 120 um of wire, and the clusters
+  along the strip leave gaps of 98 and 86 um.
+* One strong buffer in a cluster serves one net, so the four nets ran
+  short of buffers, and where none was left within 60 um the chain took
+  two inverters.
+* The BUFx8 is a slow repeater in this kit, because its input stage is
+  small. At 40 ps input slew and 11.5 fF, about the load of a 60 um wire,
+  the kit's LVT library at SS gives it 40 to 44 ps (rise and fall),
+  against 33 to 35 ps for a BUFx6f and 28 to 31 ps for a BUFx12f.
+
+Release 1.5 keeps the rule above and adds repeaters to it:
+
+Repeater sites
+  At a level that holds partitions (the top), sites of two BUFx6f
+  repeaters stand on the centre lines of the strips and channels, so that
+  no point of a centre line lies more than 30 um, Manhattan, from a site.
+  Along a strip the sites are then at most 60 um apart, closer than the
+  repair buffers above, and on the route. One net can take a repeater at
+  every site, two nets can share them, and four nets (the four lanes'
+  enables, for example) take every other site, 120 um apart. A site holds
+  its repeaters and one tie cell and nothing else, so it is not a cluster
+  in the sense of the reach rule.
+
+Strips and channels
+  They are found from the level's rows, which stop at the partitions.
+  Rows of equal runs are joined into bands. A run narrower than 30 um
+  starts a vertical strip (the west and east strips and the channel
+  between the lanes and the leaf), and its centre line goes on through
+  every band that covers it. Wider runs of touching bands make a channel
+  across (the channels between the lanes and the north strip). At the
+  base top that gives three vertical lines of 446 um and four across, of
+  251 um between the lanes and 330 um in the north strip.
+
+Every cluster
+  Every cluster of every level holds one BUFx6f (kind ``rep``) besides
+  its mix, sized within the cluster's share. It keeps its BUFx8 (kind
+  ``buf``), whose small input (0.82 fF) suits it as the driver of a weak
+  spare gate.
+
+Drive
+  A 60 um wire carries about 11 fF, and its own resistance sets much of a
+  stage's delay. The BUFx12f's stronger output is largely spent on its
+  input capacitance (2.26 fF against the BUFx6f's 1.16 fF), which loads
+  the end of the wire before it, and it takes 1.8 times the area. We use
+  the BUFx6f for that reason.
+
+The repeaters are named ``spare_cNN_rep_I``. Sites are numbered on from
+the last cluster of the level, so ``get_cells spare_*_rep_*`` gives every
+repeater. The sites come on top of the clusters' 3%, so the top's spares
+take about 3.5% of its cell area, within the range of 2 to 4%. The
+partitions have no strips, and their clusters stay within 3%.
+
+The table gives the plan of release 1.5 on the starts of release 1.3
+(release 1.0's partitions and release 1.2's top), made by
+``scripts/spare_plan.py --rule 1.5`` with the release 1.3 plan's
+arguments, and the share of release 1.3's plan on the same starts:
+
+======== ======== ======== ===== ========== ========== ================ ================
+Level    Revision Clusters Sites Repeaters  Spares     Share, 1.5       Share, 1.3
+======== ======== ======== ===== ========== ========== ================ ================
+lane     base     12       0     12         31.62 um2  2.84%            2.76%
+lane     north    12       0     12         31.11 um2  2.81%            2.78%
+leaf     base     12       0     12         83.02 um2  2.92%            2.90%
+leaf     north    10       0     10         80.80 um2  2.87%            2.95%
+top      base     21       41    103        62.87 um2  3.59%            2.92%
+top      north    18       41    100        60.45 um2  3.48%            2.77%
+======== ======== ======== ===== ========== ========== ================ ================
+
+The sites take 11.96 um2 in both revisions of the top (0.68% of its cell
+area), and no point of a centre line is farther than 29.2 um from one.
+Along each line of the base top:
+
+========================== ========== ===== ===========
+Line                       Length     Sites Largest gap
+========================== ========== ===== ===========
+West strip, x = 7.0        446 um     8     57.5 um
+Lane and leaf, x = 247.6   446 um     8     57.0 um
+East strip, x = 327.5      446 um     8     57.6 um
+Across, y = 106.4          251 um     4     56.9 um
+Across, y = 217.5          251 um     4     56.9 um
+Across, y = 328.7          251 um     6     57.0 um
+North strip, y = 440.9     330 um     8     57.0 um
+========================== ========== ===== ===========
+
+Sites at a junction count on both lines. In the north top the lines are
+406 um and 250 um long, and their largest gaps are 56.9 to 57.2 um.
+
+No layout has been made with this rule yet, so its timing is not
+measured: whether a spare chain now beats lane 3's repair chain will show
+only in a change on a release 1.5 top. Release 1.5's own partitions are new
+layouts, so their plans will differ from the table. The leaf's north plan
+reaches its farthest cell at exactly 50.0 um.
+
 Connections
 -----------
 
@@ -205,3 +333,15 @@ still free, and how many synthesized cells it alone reaches. ``make
 spare-check`` runs it on every level, and ``make spare-check-test`` shows
 it refusing the lane's layout with the cluster removed that alone reaches
 the most cells.
+
+With ``--rule 1.5`` the map also measures the repeaters: every cluster
+must hold its free repeater, every site two, and every point of every
+strip's centre line must lie within 30 um of a site with two free
+repeaters. It prints the sites along each line and the largest gap
+between them, the share counts the sites, and the map gains the columns
+``site``, ``rep`` and ``rep_free``. ``make
+spare-check-r15-test`` plans release 1.5's rule on the top's start of
+release 1.3, writes the start's DEF with the planned cells placed and tied
+(``--placed-def``, without routing), and shows the check passing it and
+refusing it once without the repeaters of the middle site of the west
+strip and once without the repeater of cluster 0.

@@ -8,9 +8,8 @@ import re
 import sys
 
 from layout_read import ReadError, netlist_instances, read_def, read_lefs
-from spare_plan import CLOCK_GATE, KINDS, PHYSICAL, SPARE_NAME, kind_of
-
-LEAST = {kind: least for kind, _, least, _ in KINDS}
+from spare_plan import (CLOCK_GATE, PHYSICAL, REPEATER, RULES, SPARE_NAME, holds_partitions, kind_of,
+                        line_spacing, strips, worst_site_distance)
 
 
 def main():
@@ -24,7 +23,11 @@ def main():
     parser.add_argument("--base-area", type=float, help="the level's cell area without spares, um2 (default: measured)")
     parser.add_argument("--used", action="store_true", help="a layout after an ECO: report what is used, judge nothing")
     parser.add_argument("--map", required=True, help="CSV of every cluster")
+    parser.add_argument("--rule", choices=sorted(RULES), default="1.3",
+                        help="release whose spare rule is measured: 1.5 adds the repeaters")
     arguments = parser.parse_args()
+    rule = RULES[arguments.rule]
+    least_counts = {kind: least for kind, _, least, _ in rule["kinds"]}
 
     try:
         masters = read_lefs(arguments.lef)
@@ -76,12 +79,15 @@ def main():
     failures = []
     rows = []
     complete = {}
+    sites = []
     for index in sorted(clusters):
         cells = clusters[index]
         counts = collections.Counter()
         free = collections.Counter()
         for component in cells:
             kind = kind_of(component.master)
+            if rule["site_repeaters"]:
+                kind = SPARE_NAME.fullmatch(component.name).group(2)
             counts[kind] += 1
             tied = True
             master = masters[component.master]
@@ -108,15 +114,27 @@ def main():
         points = [centre(component) for component in cells]
         x = sum(p[0] for p in points) / len(points)
         y = sum(p[1] for p in points) / len(points)
-        # A cluster with no register within 25 um holds no flops
+        # A cluster with no register within 25 um holds no flops. A repeater
+        # site holds repeaters and their tie alone.
         near_flop = any(abs(fx - x) + abs(fy - y) <= 25 for fx, fy in flop_points)
-        missing = [kind for kind, least in LEAST.items() if free[kind] < least and (kind != "flop" or near_flop)]
-        complete[index] = not missing
+        site = rule["site_repeaters"] > 0 and set(counts) <= {REPEATER[0], "tie"}
+        missing = [kind for kind, least in least_counts.items()
+                   if free[kind] < least and (kind != "flop" or near_flop) and not site]
+        complete[index] = not missing and not site
         if missing and not arguments.used:
             failures.append(f"cluster {index} lacks " + ", ".join(missing))
+        if site and free[REPEATER[0]] < rule["site_repeaters"] and not arguments.used:
+            failures.append(f"repeater site {index} holds {free[REPEATER[0]]} free repeaters, "
+                            f"not {rule['site_repeaters']}")
         area = sum(masters[c.master].area for c in cells if kind_of(c.master) != "tie")
         row = {"cluster": index, "x_um": round(x, 2), "y_um": round(y, 2), "area_um2": round(area, 3)}
-        for kind in list(LEAST) + ["icg", "tie"]:
+        if rule["site_repeaters"]:
+            row["site"] = int(site)
+            repeaters = [centre(c) for c in cells if SPARE_NAME.fullmatch(c.name).group(2) == REPEATER[0]]
+            if free[REPEATER[0]] >= rule["site_repeaters"]:
+                sites.append((sum(p[0] for p in repeaters) / len(repeaters),
+                              sum(p[1] for p in repeaters) / len(repeaters)))
+        for kind in list(least_counts) + ["icg", "tie"]:
             row[kind] = counts[kind]
             if kind != "tie":
                 row[f"{kind}_free"] = free[kind]
@@ -157,15 +175,35 @@ def main():
     if gates < 1 and not arguments.used:
         failures.append("no spare clock gate")
 
+    # Repeater sites along the strips and channels of a level with partitions
+    lines = strips(layout, masters, rule["strip_width"]) if rule["site_repeaters"] else []
+    spacing = []
+    if rule["site_repeaters"] and holds_partitions(layout, masters) and not lines:
+        failures.append("the level holds partitions, but no strip or channel was found in its rows")
+    if lines:
+        farthest, point = worst_site_distance(lines, sites)
+        if farthest > rule["site_cover"] and not arguments.used:
+            failures.append(f"strip point {point} lies {farthest:.1f} um from the nearest site of "
+                            f"{rule['site_repeaters']} free repeaters")
+        for line in lines:
+            along, gap = line_spacing(line, sites, rule["strip_width"])
+            spacing.append(f"{line[0]} {line[1]:.1f} from {line[2]:.1f} to {line[3]:.1f} um: "
+                           f"{len(along)} sites, largest gap {gap:.1f} um")
+
     with open(arguments.map, "w", newline="") as stream:
         writer = csv.DictWriter(stream, fieldnames=list(rows[0]) if rows else ["cluster"])
         writer.writeheader()
         writer.writerows(rows)
 
-    used = sum(row[kind] - row[f"{kind}_free"] for row in rows for kind in list(LEAST) + ["icg"])
+    used = sum(row[kind] - row[f"{kind}_free"] for row in rows for kind in list(least_counts) + ["icg"])
     print(f"spare map: {layout.design}, {len(clusters)} clusters, {spare_area:.2f} um2 of spares "
           f"({share * 100:.2f}% of {base_area:.1f}) and {tie_area:.2f} um2 of ties, {gates} clock gates, "
           f"worst reach {worst:.1f} um ({worst_cell}), {used} spares in use")
+    if lines:
+        print(f"spare map: {len(sites)} sites of {rule['site_repeaters']} free repeaters, every point of "
+              f"{len(lines)} strips and channels within {farthest:.1f} um of one")
+        for text in spacing:
+            print(f"spare map: strip {text}")
     for failure in failures[:20]:
         print(f"spare map: FAIL {failure}")
     if failures:

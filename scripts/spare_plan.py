@@ -25,6 +25,19 @@ KINDS = [
     ("hold", "HB2xp67_ASAP7_75t_L", 1, r"HB\d\w*"),
 ]
 CLOCK_GATE = ("icg", "ICGx2_ASAP7_75t_L", r"ICG\w*")
+
+# Repeaters of release 1.5
+# Every cluster gets a BUFx6f repeater besides its mix. At a level that
+# holds partitions, sites of two more stand on the centre line of every
+# strip and channel, so that no point of a line is more than 30 um from a
+# site. Runs of rows narrower than 30 um are vertical strips, wider ones
+# channels across the level.
+REPEATER = ("rep", "BUFx6f_ASAP7_75t_L", 1, None)
+RULES = {
+    "1.3": {"kinds": KINDS, "site_repeaters": 0},
+    "1.5": {"kinds": KINDS + [REPEATER], "site_repeaters": 2, "site_cover": 30.0,
+            "strip_width": 30.0},
+}
 TIE_MASTER = "TIELOx1_ASAP7_75t_L"
 TIE_FANOUT = 8
 
@@ -59,6 +72,8 @@ class Plan:
         self.units = self.layout.units
         self.reach = arguments.reach
         self.share = arguments.share
+        self.rule = RULES[arguments.rule]
+        self.kinds = self.rule["kinds"]
         self.components = {c.name: c for c in self.layout.components}
         for component in self.layout.components:
             if component.name.startswith("spare_"):
@@ -91,14 +106,14 @@ class Plan:
     # Recipe of one cluster: the netlist's shares at the largest size whose
     # area stays within the cluster's part of the budget
     def recipe(self, counts, budget):
-        kinds = [kind for kind, _, _, _ in KINDS]
+        kinds = [kind for kind, _, _, _ in self.kinds]
         total = sum(counts[kind] for kind in kinds)
         best = None
         for size in range(0, 400):
             numbers = {}
-            for kind, _, least, _ in KINDS:
+            for kind, _, least, _ in self.kinds:
                 numbers[kind] = max(least, round(counts[kind] / total * size))
-            area = sum(numbers[kind] * self.masters[master].area for kind, master, _, _ in KINDS)
+            area = sum(numbers[kind] * self.masters[master].area for kind, master, _, _ in self.kinds)
             if area > budget:
                 break
             best = (numbers, area)
@@ -249,6 +264,121 @@ def grid_targets(plan, synthesized_cells, pitch, radius):
     return sorted(targets, key=lambda target: (round(target[1] // pitch), target[0]))
 
 
+def holds_partitions(layout, masters):
+    """A level holds partitions when it places blocks that the cell LEFs don't describe."""
+    return any(c.master not in masters and c.status in ("FIXED", "PLACED") for c in layout.components)
+
+
+def strips(layout, masters, width):
+    """Centre lines of the strips and channels of a level that holds partitions.
+
+    Rows of equal runs are joined into bands. A run narrower than the width
+    starts a vertical strip, which goes on through every band that covers
+    its middle, and wider runs of touching bands make a channel across.
+    """
+    if not holds_partitions(layout, masters):
+        return []
+    height = round(masters[TIE_MASTER].height * layout.units)
+    by_row = collections.defaultdict(list)
+    for _, x, y, _, count, step in layout.rows:
+        by_row[y].append((x, x + count * step))
+    bands = []
+    for y in sorted(by_row):
+        runs = sorted(by_row[y])
+        if bands and bands[-1][1] == y and bands[-1][2] == runs:
+            bands[-1][1] = y + height
+        else:
+            bands.append([y, y + height, runs])
+    narrow = width * layout.units
+    lines = []
+
+    # Vertical strips
+    columns = []
+    for _, _, runs in bands:
+        for low, high in runs:
+            if high - low > narrow:
+                continue
+            for column in columns:
+                if low < column[1] and high > column[0]:
+                    column[0], column[1] = min(column[0], low), max(column[1], high)
+                    break
+            else:
+                columns.append([low, high])
+    for low, high in sorted(columns):
+        middle = (low + high) / 2
+        start = end = None
+        seen = False
+        for y0, y1, runs in bands + [[None, None, []]]:
+            covering = [run for run in runs if run[0] <= middle <= run[1]]
+            if covering and start is not None and y0 == end:
+                end = y1
+                seen = seen or any(run[1] - run[0] <= narrow for run in covering)
+                continue
+            if start is not None and seen:
+                lines.append(("vertical", middle / layout.units, start / layout.units, end / layout.units))
+            start, end, seen = (y0, y1, any(run[1] - run[0] <= narrow for run in covering)) if covering else (None, None, False)
+
+    # Channels across
+    channels = []
+    for y0, y1, runs in bands:
+        for low, high in runs:
+            if high - low <= narrow:
+                continue
+            for channel in channels:
+                if channel[3] == y0 and low < channel[2] and high > channel[0]:
+                    channel[0], channel[2], channel[3] = min(channel[0], low), max(channel[2], high), y1
+                    break
+            else:
+                channels.append([low, y0, high, y1])
+    for low, y0, high, y1 in sorted(channels, key=lambda c: (c[1], c[0])):
+        lines.append(("across", (y0 + y1) / 2 / layout.units, low / layout.units, high / layout.units))
+    return lines
+
+
+def line_points(line, step=1.0):
+    direction, at, low, high = line
+    count = max(1, math.ceil((high - low) / step))
+    for number in range(count + 1):
+        along = low + (high - low) * number / count
+        yield (at, along) if direction == "vertical" else (along, at)
+
+
+def site_targets(lines, cover):
+    """Sites on the centre lines, so that every point lies within cover of one."""
+    sites = []
+    for line in sorted(lines, key=lambda line: line[2] - line[3]):
+        # longest first, so that the long strips set the junctions
+        points = list(line_points(line))
+        for index, (x, y) in enumerate(points):
+            if any(abs(x - sx) + abs(y - sy) <= cover for sx, sy in sites):
+                continue
+            ahead = [p for p in points[index:] if abs(p[0] - x) + abs(p[1] - y) <= cover]
+            sites.append(ahead[-1])
+    return sites
+
+
+def worst_site_distance(lines, sites):
+    worst = (0.0, None)
+    for line in lines:
+        for x, y in line_points(line):
+            distance = min((abs(x - sx) + abs(y - sy) for sx, sy in sites), default=float("inf"))
+            worst = max(worst, (distance, (round(x, 1), round(y, 1))), key=lambda item: item[0])
+    return worst
+
+
+def line_spacing(line, sites, width):
+    """Sites on a centre line, in order along it, and the largest gap between two."""
+    direction, at, low, high = line
+    along = []
+    for x, y in sites:
+        across, position = (x, y) if direction == "vertical" else (y, x)
+        if abs(across - at) <= width / 2 and low - width <= position <= high + width:
+            along.append(position)
+    along.sort()
+    gaps = [b - a for a, b in zip(along, along[1:])]
+    return along, max(gaps, default=0.0)
+
+
 def worst_reach(points, clusters):
     """Largest distance from a cell to the farthest cell of its nearest cluster."""
     worst = 0.0
@@ -270,8 +400,8 @@ def build(plan, logic, targets, arguments):
         if component.name in plan.synthesized:
             x, y = plan.centre(component)
             served[min(range(len(targets)), key=lambda i: abs(x - targets[i][0]) + abs(y - targets[i][1]))] += 1
-    least = {kind: least for kind, _, least, _ in KINDS}
-    least_area = sum(least[kind] * plan.masters[master].area for kind, master, _, _ in KINDS)
+    least = {kind: least for kind, _, least, _ in plan.kinds}
+    least_area = sum(least[kind] * plan.masters[master].area for kind, master, _, _ in plan.kinds)
     total = arguments.share * cell_area - plan.masters[CLOCK_GATE[1]].area * arguments.clock_gates
     spread = total - least_area * len(targets)
     if spread < 0:
@@ -314,7 +444,7 @@ def build(plan, logic, targets, arguments):
             flop_domains += [domain] * min(max(2, round(share * recipes[index]["flop"])), max(2, 2 * len(close)))
 
         cells = []
-        for kind, master, _, _ in KINDS:
+        for kind, master, _, _ in plan.kinds:
             for number in range(len(flop_domains) if kind == "flop" else recipes[index][kind]):
                 cells.append((spare_name(index, kind, number), master))
         if index in gate_clusters:
@@ -362,12 +492,90 @@ def build(plan, logic, targets, arguments):
                       for n, m, x, y, o in placed],
             "ties": [{"name": n, "loads": [list(load) for load in loads]} for n, loads in ties],
         })
+
+    # Repeater sites along the strips and channels
+    lines = strips(plan.layout, plan.masters, plan.rule["strip_width"]) if plan.rule["site_repeaters"] else []
+    cover = plan.rule.get("site_cover", 0.0)
+    while lines:
+        attempt = list(runs)
+        sites = []
+        for target in site_targets(lines, cover):
+            index = len(clusters) + len(sites)
+            cells = [(spare_name(index, REPEATER[0], number), REPEATER[1])
+                     for number in range(plan.rule["site_repeaters"])]
+            ties = [(spare_name(index, "tie", 0), [(name, "A") for name, _ in cells])]
+            placed = plan.place(attempt, target, cells + [(ties[0][0], TIE_MASTER)])
+            sites.append({
+                "index": index,
+                "site": True,
+                "target": [round(target[0], 3), round(target[1], 3)],
+                "cells": [{"name": n, "master": m, "x": x / plan.units, "y": y / plan.units, "orient": o}
+                          for n, m, x, y, o in placed],
+                "ties": [{"name": n, "loads": [list(load) for load in loads]} for n, loads in ties],
+                "clocks": [],
+            })
+        centres = [site_centre(plan, site) for site in sites]
+        worst, _ = worst_site_distance(lines, centres)
+        print(f"spare plan: sites every {2 * cover:.0f} um, {len(sites)} sites, farthest point {worst:.1f} um",
+              file=sys.stderr)
+        if worst <= plan.rule["site_cover"]:
+            runs[:] = attempt
+            clusters += sites
+            break
+        cover -= 2
+        if cover <= plan.rule["site_cover"] / 2:
+            raise ReadError("no set of sites covers the strips")
     return recipes, counts, clusters
+
+
+def site_centre(plan, cluster):
+    points = cell_centres(plan, {"cells": [c for c in cluster["cells"] if c["master"] == REPEATER[1]]})
+    return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
 def cell_centres(plan, cluster):
     return [(cell["x"] + plan.masters[cell["master"]].width / 2, cell["y"] + plan.masters[cell["master"]].height / 2)
             for cell in cluster["cells"]]
+
+
+def write_placed(start, path, plan, clusters):
+    """The start DEF with the planned cells placed, their ties connected and each
+    flop on its nearest candidate leaf, as the layout stage leaves them before
+    routing. Fill under the cells stays, so the DEF is for measuring the plan."""
+    cells = [cell for cluster in clusters for cell in cluster["cells"]]
+    ties = [tie for cluster in clusters for tie in cluster["ties"]]
+    clocks = collections.defaultdict(list)
+    for cluster in clusters:
+        for name, candidates in cluster["clocks"]:
+            clocks[candidates[0][0]].append(name)
+    with open(start) as stream:
+        lines = stream.read().split("\n")
+    out = []
+    section = None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["COMPONENTS"] and len(words) == 3:
+            line = f"COMPONENTS {int(words[1]) + len(cells)} ;"
+        elif words[:1] == ["NETS"] and len(words) == 3:
+            line = f"NETS {int(words[1]) + len(ties)} ;"
+            section = "nets"
+        elif line.startswith("END COMPONENTS"):
+            for cell in cells:
+                out.append(f"    - {cell['name']} {cell['master']} + FIRM ( {round(cell['x'] * plan.units)} "
+                           f"{round(cell['y'] * plan.units)} ) {cell['orient']} ;")
+        elif line.startswith("END NETS"):
+            for tie in ties:
+                loads = " ".join(f"( {name} {pin} )" for name, pin in tie["loads"])
+                out.append(f"    - {tie['name']}_net ( {tie['name']} L ) {loads} + USE SIGNAL ;")
+            section = None
+        elif section == "nets" and words[:1] == ["-"] and words[1] in clocks:
+            pins = " ".join(f"( {name} CLK )" for name in clocks.pop(words[1]))
+            line = line.replace(f"- {words[1]} ", f"- {words[1]} {pins} ", 1)
+        out.append(line)
+    if clocks:
+        raise ReadError(f"{start}: no clock leaf " + ", ".join(sorted(clocks)))
+    with open(path, "w") as stream:
+        stream.write("\n".join(out))
 
 
 def main():
@@ -379,8 +587,11 @@ def main():
     parser.add_argument("--share", type=float, default=0.03, help="spare area over the level's cell area")
     parser.add_argument("--pitch", type=float, default=20.0, help="grid of the cluster candidates")
     parser.add_argument("--clock-gates", type=int, default=1)
+    parser.add_argument("--rule", choices=sorted(RULES), default="1.3",
+                        help="release whose spare rule is planned: 1.5 adds the repeaters")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--json", required=True)
+    parser.add_argument("--placed-def", help="also write the start DEF with the planned cells placed and tied")
     arguments = parser.parse_args()
 
     # Widest cover whose placed clusters reach every synthesized cell
@@ -393,7 +604,7 @@ def main():
         while radius > arguments.reach / 2:
             targets = grid_targets(plan, synthesized_cells, arguments.pitch, radius)
             recipes, counts, clusters = build(plan, logic, targets, arguments)
-            reach = worst_reach(points, [cell_centres(plan, cluster) for cluster in clusters])
+            reach = worst_reach(points, [cell_centres(plan, cluster) for cluster in clusters if "site" not in cluster])
             print(f"spare plan: cover {radius} um, {len(clusters)} clusters, reach {reach:.1f} um", file=sys.stderr)
             if reach <= arguments.reach:
                 break
@@ -421,6 +632,22 @@ def main():
         "least_recipe": recipes[min(range(len(recipes)), key=lambda i: clusters[i]["serves"])],
         "clusters": clusters,
     }
+    sites = [cluster for cluster in clusters if "site" in cluster]
+    if arguments.rule != "1.3":
+        lines = strips(plan.layout, plan.masters, plan.rule["strip_width"])
+        centres = [site_centre(plan, site) for site in sites]
+        site_area = sum(plan.masters[REPEATER[1]].area for site in sites for cell in site["cells"]
+                        if cell["master"] == REPEATER[1])
+        summary |= {
+            "rule": arguments.rule,
+            "grid_clusters": len(clusters) - len(sites),
+            "sites": len(sites),
+            "site_area_um2": round(site_area, 3),
+            "site_share": round(site_area / cell_area, 4),
+            "farthest_line_point_um": round(worst_site_distance(lines, centres)[0], 2) if lines else None,
+            "strips": [{"line": list(line), "sites_along_um": [round(a, 1) for a in along], "largest_gap_um": round(gap, 1)}
+                       for line in lines for along, gap in [line_spacing(line, centres, plan.rule["strip_width"])]],
+        }
     with open(arguments.json, "w") as stream:
         json.dump(summary, stream, indent=1)
 
@@ -443,10 +670,23 @@ def main():
                 stream.write(f"  {{{name} {{{listed}}}}}\n")
         stream.write("}\n")
 
-    print(f"spare plan: {plan.layout.design}, cover {radius} um, {len(clusters)} clusters reaching every "
+    if arguments.placed_def:
+        try:
+            write_placed(arguments.def_file, arguments.placed_def, plan, clusters)
+        except ReadError as error:
+            print(f"spare plan: {error}", file=sys.stderr)
+            return 1
+
+    grid = [cluster for cluster in clusters if "site" not in cluster]
+    print(f"spare plan: {plan.layout.design}, cover {radius} um, {len(grid)} clusters reaching every "
           f"synthesized cell within {reach:.1f} um, {spare_area - tie_area:.2f} um2 of spares "
           f"({summary['share'] * 100:.2f}% of {cell_area:.1f}) and {tie_area:.2f} um2 of ties; clusters of "
-          f"{min(len(c['cells']) for c in clusters)} to {max(len(c['cells']) for c in clusters)} cells")
+          f"{min(len(c['cells']) for c in grid)} to {max(len(c['cells']) for c in grid)} cells")
+    if sites:
+        print(f"spare plan: {len(sites)} repeater sites of {plan.rule['site_repeaters']} {REPEATER[1]} on "
+              f"{len(summary['strips'])} strips and channels, {summary['site_area_um2']:.2f} um2 "
+              f"({summary['site_share'] * 100:.2f}%), no point of a line farther than "
+              f"{summary['farthest_line_point_um']:.1f} um from one")
     return 0
 
 

@@ -44,6 +44,44 @@ spare-check-test: $(call r13_dir,lpm_lane)/spare_map.csv
 	  echo "spare check test: PASS, the check refused both altered layouts"; \
 	fi
 
+# Release 1.5's rule (--rule 1.5 to the plan and the map) on the top's
+# start of release 1.3, with the plan's cells placed and tied but not
+# routed. The check must pass it, and refuse it once with the repeaters of
+# the middle site of the west strip removed and once with the repeater of
+# cluster 0 removed, each for that reason.
+SPARE_R15_TEST_DIR := $(BUILD)/spare_check_r15_test$(FLOW_SUFFIX)
+SPARE_R15_MAP = $(PYTHON) scripts/spare_map.py --rule 1.5 --netlist $(R12_NETLIST) --lef $(SPARE_LEFS) \
+  --def $(SPARE_R15_TEST_DIR)/$(1).def --map $(SPARE_R15_TEST_DIR)/$(1).csv > $(SPARE_R15_TEST_DIR)/$(1).log
+.PHONY: spare-check-r15-test
+spare-check-r15-test: $(R12_DIR)/final.def $(R12_NETLIST) scripts/spare_plan.py scripts/spare_map.py scripts/layout_read.py
+	rm -rf $(SPARE_R15_TEST_DIR)
+	mkdir -p $(SPARE_R15_TEST_DIR)
+	$(PYTHON) scripts/spare_plan.py --rule 1.5 --def $(R12_DIR)/final.def --netlist $(R12_NETLIST) --lef $(SPARE_LEFS) \
+	  --tcl $(SPARE_R15_TEST_DIR)/plan.tcl --json $(SPARE_R15_TEST_DIR)/plan.json --placed-def $(SPARE_R15_TEST_DIR)/placed.def
+	$(call SPARE_R15_MAP,placed) || { cat $(SPARE_R15_TEST_DIR)/placed.log; \
+	  echo "spare check r15 test: FAIL, the check refused the planned layout"; exit 1; }
+	cat $(SPARE_R15_TEST_DIR)/placed.log
+	site=$$($(PYTHON) -c "import json,sys; sites=[c for c in json.load(open(sys.argv[1]))['clusters'] if 'site' in c]; \
+	  west=[c for c in sites if c['target'][0] == min(s['target'][0] for s in sites)]; \
+	  middle=sum(c['target'][1] for c in west) / len(west); \
+	  print('%02d' % min(west, key=lambda c: abs(c['target'][1] - middle))['index'])" $(SPARE_R15_TEST_DIR)/plan.json); \
+	echo "spare check r15 test: repeaters of site $$site removed"; \
+	sed "/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_c$${site}_rep_/d}" $(SPARE_R15_TEST_DIR)/placed.def > $(SPARE_R15_TEST_DIR)/cut.def; \
+	if $(call SPARE_R15_MAP,cut); then \
+	  echo "spare check r15 test: FAIL, the check passed the layout without site $$site"; exit 1; fi; \
+	cat $(SPARE_R15_TEST_DIR)/cut.log; \
+	grep -q "FAIL strip point .* from the nearest site" $(SPARE_R15_TEST_DIR)/cut.log || { \
+	  echo "spare check r15 test: FAIL, the check refused the layout without site $$site for another reason"; exit 1; }
+	sed "/^COMPONENTS/,/^END COMPONENTS/{/^ *- spare_c00_rep_0 /d}" $(SPARE_R15_TEST_DIR)/placed.def > $(SPARE_R15_TEST_DIR)/lean.def
+	@if cmp -s $(SPARE_R15_TEST_DIR)/lean.def $(SPARE_R15_TEST_DIR)/placed.def; then \
+	  echo "spare check r15 test: FAIL, cluster 0 holds no repeater to remove"; exit 1; fi
+	@if $(call SPARE_R15_MAP,lean); then \
+	  echo "spare check r15 test: FAIL, the check passed cluster 0 without its repeater"; exit 1; fi
+	@grep "FAIL" $(SPARE_R15_TEST_DIR)/lean.log
+	@grep -q "FAIL cluster 0 lacks rep" $(SPARE_R15_TEST_DIR)/lean.log || { \
+	  echo "spare check r15 test: FAIL, the check refused cluster 0 without its repeater for another reason"; exit 1; }
+	@echo "spare check r15 test: PASS, the check passed the planned layout and refused both altered ones"
+
 # Spares of release 1.4's changed top: what it used and what each cluster
 # has left
 $(ECO2_DIR)/spare_map.csv: $(ECO2_DIR)/final.def scripts/spare_map.py scripts/spare_plan.py scripts/layout_read.py
