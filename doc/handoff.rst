@@ -22,19 +22,21 @@ partitions. Neither changes anything at the pins.
 
 ``make handoff`` writes each release into ``build/handoff/RELEASE/REV``
 (1.0 to 1.4), for both revisions; ``RELEASES`` limits it to the releases
-named, as it does ``make signoff``. A revision whose runs are not all PASS
-is not delivered, the releases after it still are, and the command fails
-at its end. It starts no
-layout stage. Each level of each revision needs a whole sign-off run that
-ends PASS, in ``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
+named, as it does ``make signoff``. A revision that one of the checks
+below stops is not delivered, the releases after it still are, and the
+command fails at its end. It starts no layout stage. Each level of each
+revision needs a whole sign-off run that ends PASS, in
+``build/signoff/RUN-REVISION`` (``lpm_lane-base`` to
 ``sabzevar_lpm-north``, for release 1.1's top ``sabzevar_lpm_eco1-base``
 and ``sabzevar_lpm_eco1-north``, and for release 1.2's top
 ``sabzevar_lpm_r12-base`` and ``sabzevar_lpm_r12-north``, all made by
-``make signoff``), and every
-file is taken from the layout that this run judged. The target stops with
-``HANDOFF FAIL`` and the reason when
+``make signoff``), and every file is taken from the layout that this run
+judged. The one exception is a run whose failed items are all on the
+pending list, which is delivered marked NOT SIGNED OFF (see below). The
+target stops with ``HANDOFF FAIL`` and the reason when
 
-- a run is missing or ends other than PASS,
+- a run is missing, or ends other than PASS with a failed item that the
+  pending list does not name,
 - a file that a run read (layout, partition view, constraints, RTL) has
   changed since,
 - the top's routed database no longer gives the DEF that its run judged, or
@@ -53,6 +55,51 @@ north-pin-map-r13`` and ``north-pin-map-eco2``) and must equal release
 
 Runs made before the revisions were named, in ``build/signoff/LEVEL``
 without a suffix, are never read.
+
+Deliveries not signed off
+-------------------------
+
+The specification lets the hand-off go on from the best routed database
+when a target is still missed after three well-founded attempts and stays
+on the pending list (``signoff/pending``) with its best figure and cause.
+Such a revision is delivered, but it is not signed off, and the hand-off
+says so in its manifest and in the level's summary.
+
+We accept a run that does not end PASS only when every item that failed
+in its ``report.json`` is covered by a row of the pending list. A row
+``NAME:CHECK:ITEM`` covers an item when ``NAME`` is the run's name or the
+name of its configuration file (which covers both revisions), ``CHECK`` is
+the item's check and ``ITEM`` is the item's name. A row without ``ITEM``
+covers the whole check, and only such a row covers a check that failed
+without naming an item. A record run ends OPEN on a pending item and a run
+under the release bars ends FAIL on the same item, and both are accepted
+alike. A run with any other failed item, a run that left checks out, or
+one that ends PARTIAL still stops the hand-off, and its inputs and files
+are checked as for a PASS run. The manifest is refused if the pending row
+has changed since the runs were checked.
+
+The revision's ``MANIFEST.txt`` then names the run, its verdict and each
+pending row with the item's figure and the row's reason, in the header
+above the file list. The level's summary in ``reports/`` opens with the
+same, and ``make handoff`` ends the revision with ``NOT SIGNED OFF`` and
+the rows instead of ``from PASS runs of every level``.
+
+Release 1.4's north revision is such a delivery. Its top's run
+``sabzevar_lpm_eco2-north`` misses only the setup goal of the functional
+mode at SS, with +19.3 ps against +53.4 ps in run eco2-2 (the run record
+"Release 1.4: LANE_DISABLE in the metal layers", section Sign-off) and
+again in the release run release-1.4-a. Its partitions' runs and the whole
+base revision are PASS. ``make handoff RELEASES=1.4`` wrote this header into
+``build/handoff/1.4/north/MANIFEST.txt`` (the reason is cut short here)::
+
+  # NOT SIGNED OFF: sign-off run sabzevar_lpm_eco2-north ends OPEN on items of the pending list (signoff/pending)
+  #   sabzevar_lpm_eco2-north:goals:setup_slack_func_SS_ns: 0.019313 (at least 0.0534); +19.3 ps against +53.4 ...
+
+``make handoff-pending-test`` shows the check on copies of that run's
+``report.json`` and of the pending list, without a layout session. The run
+as it is and as the release bars report it are delivered and marked, while
+an added failed item, a failed check without items, and a pending list
+without the row each stop it.
 
 Files
 -----

@@ -2,7 +2,9 @@
 #
 # Every file comes from a layout that the level's whole sign-off run judged,
 # so nothing here starts a layout stage. A run that is missing or not PASS,
-# or a file that has changed since its run read it, stops the hand-off.
+# or a file that has changed since its run read it, stops the hand-off. A
+# run whose every failed item stands in the pending list is delivered, and
+# its revision is marked NOT SIGNED OFF in the manifest and the summary.
 # $(PNR) comes from tools/tools.mk and FORCE from flow/flow.mk.
 
 # Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1), 1.2 with
@@ -13,6 +15,7 @@
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
 HANDOFF_SIGNOFF := build/signoff
+HANDOFF_PENDING := signoff/pending
 HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
@@ -26,7 +29,7 @@ HANDOFF_ROOT := $(if $(HANDOFF_SPARES),$(R13_ROOT),build)
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNOFF)
+HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNOFF) --pending $(HANDOFF_PENDING)
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
@@ -125,9 +128,8 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	$(if $(filter north,$*),$(call handoff_ship,$*,$(HANDOFF_PIN_MAP),$(notdir $(HANDOFF_PIN_MAP)),north-pin-map))
 
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_summary,$*,$(level)))
-	$(HANDOFF_REPORTS) manifest --revision $* --dir $(HANDOFF_DIR)/$* \
+	$(HANDOFF_REPORTS) manifest --release $(HANDOFF_RELEASE) --revision $* --dir $(HANDOFF_DIR)/$* \
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
-	@echo "handoff: release $(HANDOFF_RELEASE), $* revision in $(HANDOFF_DIR)/$*, from PASS runs of every level"
 
 handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),north-pin-map-r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),north-pin-map-eco2,north-pin-map))))
 
@@ -137,10 +139,67 @@ handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(f
 
 handoff-release: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
-# Every release that RELEASES names (see the Makefile), one after the other;
-# a release whose runs are not all PASS is not delivered, and make handoff
-# fails at the end
+# Every release that RELEASES names (see the Makefile), one after the other.
+# A release that a run stops is not delivered, and make handoff fails at the
+# end.
 handoff:
 	status=0; \
 	for release in $(release_list); do $(MAKE) handoff-release HANDOFF_RELEASE=$$release || status=1; done; \
 	exit $$status
+
+# The runs' check on altered copies of one pending run. The run as it is and
+# as the release bars report it must pass marked NOT SIGNED OFF, while a
+# second failed item, a failed check without items and a pending list
+# without the row must each stop it. The copies link every other file of the
+# run, so no layout session is needed.
+HANDOFF_TEST_DIR := $(BUILD)/handoff_pending_test
+HANDOFF_TEST_LEVEL ?= sabzevar_lpm_eco2
+HANDOFF_TEST_REVISION ?= north
+HANDOFF_TEST_RUN := $(HANDOFF_TEST_LEVEL)-$(HANDOFF_TEST_REVISION)
+HANDOFF_TEST_ROW ?= $(HANDOFF_TEST_RUN):goals:setup_slack_func_SS_ns
+HANDOFF_TEST_CASES := listed release_bars second_failure failed_check row_removed
+handoff_test_edit = $(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); $(2); \
+  json.dump(report, open(sys.argv[1], 'w'), indent=1)" $(HANDOFF_TEST_DIR)/$(1)/$(HANDOFF_TEST_RUN)/report.json
+
+.PHONY: handoff-pending-test
+handoff-pending-test:
+	rm -rf $(HANDOFF_TEST_DIR)
+	@test -f $(HANDOFF_SIGNOFF)/$(HANDOFF_TEST_RUN)/report.json \
+	  || { echo "handoff pending test: no run $(HANDOFF_SIGNOFF)/$(HANDOFF_TEST_RUN)" >&2; exit 1; }
+	grep -q '^$(HANDOFF_TEST_ROW)[[:space:]]' $(HANDOFF_PENDING) \
+	  || { echo "handoff pending test: $(HANDOFF_PENDING) has no row $(HANDOFF_TEST_ROW)" >&2; exit 1; }
+	for case in $(HANDOFF_TEST_CASES); do \
+	  run=$(HANDOFF_TEST_DIR)/$$case/$(HANDOFF_TEST_RUN); mkdir -p $$run; \
+	  ln -s $(abspath $(HANDOFF_SIGNOFF)/$(HANDOFF_TEST_RUN))/* $$run/; \
+	  rm $$run/report.json; cp $(HANDOFF_SIGNOFF)/$(HANDOFF_TEST_RUN)/report.json $$run/; \
+	  cp $(HANDOFF_PENDING) $(HANDOFF_TEST_DIR)/$$case/pending; \
+	done
+	$(call handoff_test_edit,release_bars,report.update(verdict='FAIL'$(comma) release=True); report['checks']['goals']['status'] = 'fail')
+	$(call handoff_test_edit,second_failure,[item.update(status='fail') for item in report['checks']['goals']['items'] if item['name'] == 'power_mw'])
+	$(call handoff_test_edit,failed_check,report['checks']['drc']['status'] = 'fail')
+	grep -v '^$(HANDOFF_TEST_ROW)[[:space:]]' $(HANDOFF_PENDING) > $(HANDOFF_TEST_DIR)/row_removed/pending || true
+	@for case in listed:pass release_bars:pass second_failure:'goals/power_mw' failed_check:'(drc)' \
+	    row_removed:'(goals/setup_slack_func_SS_ns)'; do \
+	  name=$${case%%:*}; expected=$${case#*:}; work=$(HANDOFF_TEST_DIR)/$$name; \
+	  reports="$(PYTHON) scripts/handoff_reports.py --signoff $$work --pending $$work/pending"; \
+	  if [ "$$expected" = pass ]; then \
+	    $$reports check --revision $(HANDOFF_TEST_REVISION) --stamp $$work/runs.stamp $(HANDOFF_TEST_LEVEL) > $$work/check.log 2>&1 \
+	      && $$reports summary --run $$work/$(HANDOFF_TEST_RUN) --level $(HANDOFF_TEST_LEVEL) \
+	        --revision $(HANDOFF_TEST_REVISION) --out $$work/summary.txt >> $$work/check.log 2>&1 \
+	      || { cat $$work/check.log; echo "handoff pending test: $$name refused" >&2; exit 1; }; \
+	    grep -q 'NOT SIGNED OFF' $$work/check.log && head -8 $$work/summary.txt | grep -q '^NOT SIGNED OFF' \
+	      && grep -qF '$(HANDOFF_TEST_ROW)' $$work/summary.txt \
+	      || { echo "handoff pending test: $$name passed without the NOT SIGNED OFF mark" >&2; exit 1; }; \
+	    grep 'NOT SIGNED OFF\|pending as' $$work/check.log; \
+	    echo "handoff pending test: $$name delivered, NOT SIGNED OFF"; \
+	    continue; \
+	  fi; \
+	  if $$reports check --revision $(HANDOFF_TEST_REVISION) --stamp $$work/runs.stamp $(HANDOFF_TEST_LEVEL) \
+	      > $$work/check.log 2>&1; then \
+	    echo "handoff pending test: $$name passed without complaint" >&2; exit 1; fi; \
+	  cat $$work/check.log; \
+	  grep -qF "$$expected" $$work/check.log || { \
+	    echo "handoff pending test: $$name failed without the expected message" >&2; exit 1; }; \
+	  echo "handoff pending test: $$name refused"; \
+	done
+	@echo "handoff pending test: PASS (the pending run and its release form delivered, three altered copies refused)"

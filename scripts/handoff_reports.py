@@ -2,11 +2,13 @@
 """Sign-off runs behind the hand-off: their verdicts, a summary of each, and the manifest."""
 
 import argparse
+import fnmatch
 import hashlib
 import json
 import os
 import re
 import sys
+import textwrap
 
 CORNERS = ["SS", "TT", "FF"]
 RUN_FILES = ["layout/final.v"] + [f"parasitics/{corner}.spef" for corner in CORNERS]
@@ -16,6 +18,10 @@ SOURCE_UNITS = 1000
 
 
 class Missing(Exception):
+    pass
+
+
+class Refused(Exception):
     pass
 
 
@@ -50,10 +56,80 @@ def fail(messages):
     sys.exit(1)
 
 
+# Pending list
+def read_pending(path):
+    if not os.path.isfile(path):
+        raise Missing(f"the pending list {path} is missing")
+    rows = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, reason = (line.split(None, 1) + [""])[:2]
+            if ":" not in key:
+                continue
+            parts = key.split(":", 2)
+            if not all(parts) or not reason.strip():
+                raise Missing(f"{path} line {number} can't be read: {line[:80]}")
+            rows.append({"key": key, "name": parts[0], "check": parts[1],
+                         "item": parts[2] if len(parts) == 3 else None, "reason": reason.strip()})
+    return rows
+
+
+# A row's name is a configuration's file name, which covers all its
+# variants, or a run name; either may hold a *
+def row_covers(row, run, check, item):
+    if not (fnmatch.fnmatchcase(run, row["name"]) or fnmatch.fnmatchcase(run, row["name"] + "-*")):
+        return False
+    if row["check"] != check:
+        return False
+    return row["item"] is None or (item is not None and fnmatch.fnmatchcase(item, row["item"]))
+
+
+def failed_items(report, where):
+    failed = []
+    for check, entry in need(report, "checks", where).items():
+        items = [item for item in entry.get("items", []) if item.get("status") not in ("pass", "n/a")]
+        for item in items:
+            failed.append((check, need(item, "name", f"{where} check {check}"), item.get("text", "")))
+        if need(entry, "status", f"{where} check {check}") not in ("pass", "n/a") and not items:
+            failed.append((check, None, f"check {entry['status']} without a failed item"))
+    return failed
+
+
+# A run that ends OPEN, or FAIL under the release bars, is delivered only
+# when every item that failed stands on the pending list
+def pending_rows(report, run, pending_path):
+    name = need(report, "name", run)
+    verdict = need(report, "verdict", run)
+    if verdict not in ("OPEN", "FAIL"):
+        raise Refused(f"ends {verdict}, not PASS")
+    if need(report, "not_run", run):
+        raise Refused(f"ends {verdict} and left out {', '.join(report['not_run'])}")
+    failed = failed_items(report, run)
+    if not failed:
+        raise Refused(f"ends {verdict}, not PASS, and names no failed item")
+    rows = read_pending(pending_path)
+    listed = []
+    unlisted = []
+    for check, item, text in failed:
+        label = f"{check}/{item}" if item else check
+        covering = [row for row in rows if row_covers(row, name, check, item)]
+        if not covering:
+            unlisted.append(label)
+            continue
+        listed.append({"item": label, "text": text, "row": covering[0]["key"], "reason": covering[0]["reason"]})
+    if unlisted:
+        shown = ", ".join(unlisted[:4]) + (", ..." if len(unlisted) > 4 else "")
+        raise Refused(f"ends {verdict}, not PASS, on items that {pending_path} does not list ({shown})")
+    return listed
+
+
 # Verdicts and inputs of one revision's runs
 def check_runs(args):
     problems = []
-    lines = []
+    runs = []
     for level in args.levels:
         name = f"{level}-{args.revision}"
         run = os.path.join(args.signoff, name)
@@ -63,12 +139,7 @@ def check_runs(args):
                 problems.append(f"{run} holds the run {report['name']}, not {name}")
                 continue
             verdict = need(report, "verdict", run)
-            if verdict != "PASS":
-                failed = [f"{check}/{item['name']}" for check, entry in report.get("checks", {}).items()
-                          for item in entry.get("items", []) if item.get("status") not in ("pass", "n/a")]
-                detail = f" ({', '.join(failed[:4])}{', ...' if len(failed) > 4 else ''})" if failed else ""
-                problems.append(f"sign-off run {name} ends {verdict}, not PASS{detail}")
-                continue
+            pending = [] if verdict == "PASS" else pending_rows(report, run, args.pending)
             for path, digest in sorted(need(report, "inputs", run).items()):
                 if not os.path.isfile(path):
                     problems.append(f"{path}, an input of sign-off run {name}, is missing")
@@ -77,19 +148,28 @@ def check_runs(args):
             for relative in RUN_FILES:
                 if not os.path.isfile(os.path.join(run, relative)):
                     problems.append(f"{os.path.join(run, relative)} is missing")
-            lines.append(f"{level}\t{name}\t{sha256(os.path.join(run, 'report.json'))}")
+            runs.append({"level": level, "name": name, "verdict": verdict, "pending": pending,
+                         "report": sha256(os.path.join(run, "report.json"))})
+        except Refused as error:
+            problems.append(f"sign-off run {name} {error}")
         except Missing as error:
             problems.append(f"sign-off run {name}: {error}")
     if problems:
         fail(problems)
-    text = "\n".join(lines) + "\n"
+    text = json.dumps({"revision": args.revision, "runs": runs}, indent=1, sort_keys=True) + "\n"
     if not os.path.isfile(args.stamp) or open(args.stamp).read() != text:
         os.makedirs(os.path.dirname(args.stamp), exist_ok=True)
         with open(args.stamp, "w") as file:
             file.write(text)
-    for line in lines:
-        level, name, digest = line.split("\t")
-        print(f"handoff: {level} from sign-off run {name} (PASS, report.json {digest[:12]})")
+    for entry in runs:
+        digest = entry["report"][:12]
+        if not entry["pending"]:
+            print(f"handoff: {entry['level']} from sign-off run {entry['name']} (PASS, report.json {digest})")
+            continue
+        print(f"handoff: {entry['level']} from sign-off run {entry['name']} ({entry['verdict']}, "
+              f"report.json {digest}), NOT SIGNED OFF")
+        for row in entry["pending"]:
+            print(f"handoff:   {row['item']}: {row['text']}, pending as {row['row']}")
 
 
 def print_digest(args):
@@ -218,7 +298,16 @@ def ns_ps(value):
     return f"{float(value) * 1000:+.1f}"
 
 
-def summarize(run, level, revision):
+def pending_lines(name, verdict, pending_path, rows):
+    out = [f"NOT SIGNED OFF: sign-off run {name} ends {verdict}, and every item that failed stands "
+           f"on the pending list ({pending_path})"]
+    for row in rows:
+        out.append(f"  {row['item']}: {row['text']}, pending as {row['row']}")
+        out += textwrap.wrap(row["reason"], width=96, initial_indent="    ", subsequent_indent="    ")
+    return out
+
+
+def summarize(run, level, revision, pending_path):
     report = load_report(run)
     name = need(report, "name", run)
     verdict = need(report, "verdict", run)
@@ -227,6 +316,11 @@ def summarize(run, level, revision):
         f"Sign-off run {name} in {run}, verdict {verdict}, sign-off version {report.get('version', '?')}",
         f"report.json sha256 {sha256(os.path.join(run, 'report.json'))}",
         "",
+    ]
+    if verdict != "PASS":
+        out += pending_lines(name, verdict, pending_path, pending_rows(report, run, pending_path))
+        out.append("")
+    out += [
         f"Die {figure(report, 'die_width_um'):g} x {figure(report, 'die_height_um'):g} um "
         f"({figure(report, 'die_area_um2'):,.1f} um2), {figure(report, 'placed_cells'):,} placed cells, "
         f"utilization {figure(report, 'utilisation_pct'):.1f}%",
@@ -341,7 +435,9 @@ def summarize(run, level, revision):
 
 def write_summary(args):
     try:
-        text = summarize(args.run, args.level, args.revision)
+        text = summarize(args.run, args.level, args.revision, args.pending)
+    except Refused as error:
+        fail([f"{args.run} {error}"])
     except Missing as error:
         fail([f"{args.run}: {error}"])
     except (ValueError, IndexError, KeyError, TypeError) as error:
@@ -354,11 +450,12 @@ def write_summary(args):
 # Manifest of one revision
 def write_manifest(args):
     problems = []
-    stamped = {}
-    with open(args.stamp) as file:
-        for line in file:
-            level, name, digest = line.rstrip("\n").split("\t")
-            stamped[name] = digest
+    try:
+        with open(args.stamp) as file:
+            runs = need(json.load(file), "runs", args.stamp)
+    except (OSError, json.JSONDecodeError, Missing) as error:
+        fail([f"the hand-off's check of the runs can't be read: {error}"])
+    stamped = {entry["name"]: entry["report"] for entry in runs}
     judged = {}
     for name, digest in stamped.items():
         path = os.path.join(args.signoff, name, "report.json")
@@ -367,6 +464,18 @@ def write_manifest(args):
             continue
         for source, value in load_report(os.path.join(args.signoff, name))["inputs"].items():
             judged.setdefault(source, []).append((name, value))
+
+    # The pending rows must still read as they did when the runs were checked
+    open_runs = [entry for entry in runs if entry["pending"]]
+    if open_runs:
+        try:
+            rows = {row["key"]: row["reason"] for row in read_pending(args.pending)}
+        except Missing as error:
+            fail([str(error)])
+        for entry in open_runs:
+            for row in entry["pending"]:
+                if rows.get(row["row"]) != row["reason"]:
+                    problems.append(f"{args.pending} row {row['row']} has changed since the hand-off checked it")
 
     entries = []
     with open(args.sources) as file:
@@ -395,17 +504,29 @@ def write_manifest(args):
         "# Written by make handoff (scripts/handoff_reports.py); one line a file",
         f"# Revision {args.revision}; sign-off runs " + ", ".join(
             f"{name} (report.json {digest[:12]})" for name, digest in sorted(stamped.items())),
-        "# file\tsha256\trun\tsource",
     ]
+    for entry in open_runs:
+        lines.append(f"# NOT SIGNED OFF: sign-off run {entry['name']} ends {entry['verdict']} "
+                     f"on items of the pending list ({args.pending})")
+        for row in entry["pending"]:
+            lines.append(f"#   {row['row']}: {row['text']}; {row['reason']}")
+    lines.append("# file\tsha256\trun\tsource")
     lines += ["\t".join(entry) for entry in sorted(entries)]
     with open(os.path.join(args.dir, "MANIFEST.txt"), "w") as file:
         file.write("\n".join(lines) + "\n")
     print(f"handoff: {len(entries)} files listed in {os.path.join(args.dir, 'MANIFEST.txt')}")
+    where = f"release {args.release}, {args.revision} revision in {args.dir}"
+    if open_runs:
+        rows = ", ".join(row["row"] for entry in open_runs for row in entry["pending"])
+        print(f"handoff: {where}, NOT SIGNED OFF (pending: {rows})")
+    else:
+        print(f"handoff: {where}, from PASS runs of every level")
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--signoff", default="build/signoff")
+    parser.add_argument("--pending", default="signoff/pending")
     commands = parser.add_subparsers(dest="command", required=True)
 
     check = commands.add_parser("check")
@@ -424,6 +545,7 @@ def main():
     summary.add_argument("--out", required=True)
 
     manifest = commands.add_parser("manifest")
+    manifest.add_argument("--release", required=True)
     manifest.add_argument("--revision", required=True)
     manifest.add_argument("--dir", required=True)
     manifest.add_argument("--sources", required=True)
