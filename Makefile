@@ -9,6 +9,7 @@ include flow/flow.mk
 include eco/eco1.mk
 include flow/r12.mk
 include flow/r13.mk
+include flow/r15.mk
 include eco/eco2.mk
 include scripts/checks.mk
 include scripts/clock.mk
@@ -97,6 +98,18 @@ signoff-sabzevar_lpm_eco2: $(ECO2_DIR)/final.def $(ECO2_DIR)/final.gds $(BUMP_SO
     $(BUILD)/sabzevar_lpm_eco2/synth.v $(ECO2_TREE)/.patched $(call r13_dir,sabzevar_lpm)/final.def
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
 
+# Release 1.5: every level laid out anew, the partitions from release 1.0's
+# RTL and the top from release 1.4's patched RTL on the 1.5 partitions,
+# judged against release 1.3's pins and outlines and release 1.4's top
+R15_SIGNOFF_LEVELS := lpm_lane_r15 lpm_leaf_r15 sabzevar_lpm_r15
+$(foreach level,lpm_lane lpm_leaf,$(eval signoff-$(level)_r15: $(call r15_dir,$(level))/final.def $(call r15_dir,$(level))/final.gds \
+  $(call r13_dir,$(level))/final.def ; $(SIGNOFF) run signoff/$(level)_r15.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)))
+
+.PHONY: $(addprefix signoff-,$(R15_SIGNOFF_LEVELS))
+signoff-sabzevar_lpm_r15: $(R15_TOP_DIR)/final.def $(R15_TOP_DIR)/final.gds $(BUMP_SOURCES) \
+    $(BUILD)/sabzevar_lpm_eco2/synth.v $(ECO2_TREE)/.patched $(ECO2_DIR)/final.def
+	$(SIGNOFF) run signoff/sabzevar_lpm_r15.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)
+
 # One revision: the layouts first, two stages side by side, then the
 # sign-off of each level of each release that RELEASES names, and that
 # release's own checks. Each release builds on the layouts of those before
@@ -104,8 +117,8 @@ signoff-sabzevar_lpm_eco2: $(ECO2_DIR)/final.def $(ECO2_DIR)/final.gds $(BUMP_SO
 # release 1.4's change through them), so those are built whether or not
 # they are judged. Release 1.0 adds the floorplan checks, release 1.3 the
 # spare rules and release 1.4 the map of the spares that it used.
-RELEASES ?= 1.0 1.1 1.2 1.3 1.4
-ALL_RELEASES := 1.0 1.1 1.2 1.3 1.4
+RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
+ALL_RELEASES := 1.0 1.1 1.2 1.3 1.4 1.5
 ifneq ($(filter-out $(ALL_RELEASES),$(RELEASES)),)
 $(error RELEASES names $(filter-out $(ALL_RELEASES),$(RELEASES)); known: $(ALL_RELEASES))
 endif
@@ -116,21 +129,25 @@ release_upto_1.1 := $(release_upto_1.0) 1.1
 release_upto_1.2 := $(release_upto_1.1) 1.2
 release_upto_1.3 := $(release_upto_1.2) 1.3
 release_upto_1.4 := $(release_upto_1.3) 1.4
+release_upto_1.5 := $(release_upto_1.4) 1.5
 release_build_1.0 := $(MAKE) -j2 gds views
 release_build_1.1 := $(MAKE) eco-gds
 release_build_1.2 := $(MAKE) r12-gds
 release_build_1.3 := $(MAKE) -j2 r13-gds
 release_build_1.4 := $(MAKE) eco2-gds
+release_build_1.5 := $(MAKE) -j2 r15-gds-lpm_lane r15-gds-lpm_leaf && $(MAKE) r15-gds-sabzevar_lpm
 release_levels_1.0 := $(LEVELS)
 release_levels_1.1 := sabzevar_lpm_eco1
 release_levels_1.2 := sabzevar_lpm_r12
 release_levels_1.3 := $(R13_SIGNOFF_LEVELS)
 release_levels_1.4 := sabzevar_lpm_eco2
+release_levels_1.5 := $(R15_SIGNOFF_LEVELS)
 release_checks_1.0 := floorplan-check;own-checks
 release_checks_1.1 := own-checks ECO=1
 release_checks_1.2 := own-checks R12=1
 release_checks_1.3 := own-checks R13=1;spare-check
 release_checks_1.4 := own-checks ECO2=1;spare-map-eco2;eco2-tap-swap-test
+release_checks_1.5 := own-checks R15=1;spare-check-r15
 
 .PHONY: signoff-revision
 signoff-revision:
@@ -149,7 +166,7 @@ signoff:
 	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
-# of every level, the lock, design and bench checks of the patched top in the configurations of releases 1.1 and 1.2, the lane's flow through placement with its
+# of every level, the lock, design and bench checks of the patched top in the configurations of releases 1.1 to 1.5, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
 # constraint checks of every level on its placed design, the top with the
 # partitions' placed views
@@ -168,6 +185,9 @@ ci-function: eco-tree
 	$(SIGNOFF) run signoff/lpm_lane_r13.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_lane_r13
 	$(SIGNOFF) run signoff/lpm_leaf_r13.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_leaf_r13
 	$(SIGNOFF) run signoff/sabzevar_lpm_eco2.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_eco2
+	$(SIGNOFF) run signoff/sabzevar_lpm_r15.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r15
+	$(SIGNOFF) run signoff/lpm_lane_r15.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_lane_r15
+	$(SIGNOFF) run signoff/lpm_leaf_r15.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_leaf_r15
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 

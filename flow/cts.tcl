@@ -92,10 +92,12 @@ proc pin_name {iterm} {
 # SRAM gets a small buffer of its own beside its pin, which keeps its
 # current off the rails that feed the SRAM. The buffer is fed from the input
 # of the nearest leaf buffer or of one of its drivers up the tree, whichever
-# lands the SRAM's clock closest to the registers of that leaf.
+# lands the SRAM's clock closest to the registers of that leaf, or to the
+# gap ahead of them that a release gives (clock_sram_gap, in ps at SS).
 set_propagated_clock [all_clocks]
 set db [ord::get_db]
 set master [$db findMaster $clock_sram_buffer]
+set sram_gap [expr {[info exists clock_sram_gap] ? $clock_sram_gap : 0.0}]
 set index 0
 foreach {iterm net_name} $sram_clocks {
   set net [[block] findNet $net_name]
@@ -145,7 +147,7 @@ foreach {iterm net_name} $sram_clocks {
     [$buffer findITerm A] connect $tap_net
     estimate_parasitics -placement
     set gap [expr {[clock_arrival [pin_name $iterm]] - [clock_arrival $register]}]
-    if {$choice eq "" || abs($gap) < abs($choice_gap)} {
+    if {$choice eq "" || abs($gap - $sram_gap) < abs($choice_gap - $sram_gap)} {
       set choice $tap_net
       set choice_gap $gap
     }

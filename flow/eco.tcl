@@ -126,6 +126,18 @@ proc input_margin {} {
   return $eco_hold_margin
 }
 
+# Slew and load of the inserted cells, where a release asks: a delay cell
+# is a weak driver, and one that drives a fanout of SRAM pins breaks the
+# slew limit
+proc repair_after_insertion {} {
+  if {[info exists ::eco_repair_design] && $::eco_repair_design} {
+    set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+    estimate_parasitics -placement
+    repair_design
+    unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  }
+}
+
 # Inputs first, where a release asks: the delay that all loads of an input
 # lack by extracted timing goes once behind the port's own buffer
 if {[info exists eco_port_cells] && $eco_mode eq "func"} {
@@ -167,12 +179,73 @@ if {[info exists eco_port_cells] && $eco_mode eq "func"} {
     puts [format "eco: %s behind the buffer of %s (%.1f ps on all %d loads)" [join $chain " + "] $name \
       $shared [dict size $needs]]
   }
+  repair_after_insertion
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
   detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1
   puts "eco: $shared_count delay cells behind input buffers"
+}
+
+# Nets with several ends short of hold, where a release asks: the delay
+# that every load of the net lacks goes once at its driver, ahead of the
+# fanout. An update-data bit that feeds several SRAMs would otherwise get
+# a chain at each of them.
+if {[info exists eco_shared_nets] && $eco_shared_nets && $eco_mode eq "func"} {
+  set ends_by_net [dict create]
+  dict for {pin slack} [hold_misses] {
+    dict lappend ends_by_net [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+  }
+  global_route -start_incremental
+  set shared_count 0
+  set smallest [lindex $eco_hold_cells end]
+  dict for {net pins} $ends_by_net {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $pins] < 2 || [llength $driver] != 1} {
+      continue
+    }
+    set shared 1e9
+    set setup 1e9
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      set hold [get_property $load slack_min]
+      set late [get_property $load slack_max]
+      if {![string is double -strict $hold] || abs($hold) > 1e6} {
+        set shared 0
+        break
+      }
+      set shared [expr {min($shared, $eco_hold_margin - $hold)}]
+      if {[string is double -strict $late] && abs($late) < 1e6} {
+        set setup [expr {min($setup, $late)}]
+      }
+    }
+    if {$shared < $smallest} {
+      continue
+    }
+    set chain [delay_chain $shared $eco_hold_cells]
+    set delays [dict create {*}$eco_hold_cells]
+    set slow 0.0
+    foreach cell $chain {
+      set slow [expr {$slow + $eco_slow_factor * [dict get $delays $cell]}]
+    }
+    if {$setup - $slow < $eco_setup_guard} {
+      continue
+    }
+    foreach cell $chain {
+      insert_buffer -net $net -buffer_cell $cell -buffer_name eco_net_hold_$shared_count \
+        -net_name eco_net_hold_net_$shared_count
+      incr shared_count
+    }
+    puts [format "eco: %s at the driver of %s (%.1f ps on all %d loads)" [join $chain " + "] $net \
+      $shared [llength $pins]]
+  }
+  repair_after_insertion
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/eco.drc.rpt -bottom_routing_layer $min_routing_layer \
+    -top_routing_layer $max_routing_layer -verbose 1
+  puts "eco: $shared_count delay cells at the drivers of shared nets"
 }
 
 # Setup slack of the functional mode at every input pin, which the scan
@@ -203,7 +276,10 @@ proc write_functional_setup {file_name} {
 # Pin that takes the cells of an end: the end itself, or, where a release
 # guards setup and the end's setup slack at the slow corner can't take the
 # cells, the nearest input upstream on the end's early path that can. The
-# cells' slow delay is taken as a multiple of their fast one.
+# cells' slow delay is taken as a multiple of their fast one. A release may
+# keep the cells off the SRAM pins, since a delay cell that drives an SRAM
+# pin and its wire is half as slow again at the slow corner as the factor
+# says.
 proc hold_pin {pin chain} {
   global eco_hold_cells
   if {![info exists ::eco_setup_guard]} {
@@ -216,11 +292,19 @@ proc hold_pin {pin chain} {
   }
   set path [lindex [find_timing_paths -path_delay min -scenes fast -through [get_pins $pin]] 0]
   if {$path eq ""} {
+    set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $pin]] 0]
+  }
+  if {$path eq ""} {
+    puts "eco: no early path through $pin at the fast corner"
     return $pin
   }
   foreach point [lreverse [get_property $path points]] {
     set candidate [get_property $point pin]
     if {[get_property $candidate direction] ne "input"} {
+      continue
+    }
+    if {[info exists ::eco_macro_upstream] && $::eco_macro_upstream
+        && [get_property [get_cells -of_objects $candidate] ref_name] in $::sram_masters} {
       continue
     }
     set name [get_full_name $candidate]
@@ -266,6 +350,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     puts [format "eco: %s in front of %s (%.1f ps)" [join $chain " + "] $pin $slack]
   }
+  repair_after_insertion
   detailed_placement
   check_placement -verbose
   global_route -end_incremental
