@@ -9,8 +9,9 @@
 
 # Release 1.0, 1.1 with the ECO's top (HANDOFF_RELEASE=1.1), 1.2 with
 # the new layout of the top (HANDOFF_RELEASE=1.2), 1.3 with spare cells
-# at every level (HANDOFF_RELEASE=1.3) or 1.4 with the change made through
-# them on the top (HANDOFF_RELEASE=1.4); make handoff delivers them side
+# at every level (HANDOFF_RELEASE=1.3), 1.4 with the change made through
+# them on the top (HANDOFF_RELEASE=1.4) or 1.5 with every level laid out
+# anew (HANDOFF_RELEASE=1.5); make handoff delivers them side
 # by side
 HANDOFF_RELEASE ?= 1.0
 HANDOFF_DIR := $(BUILD)/handoff/$(HANDOFF_RELEASE)
@@ -19,13 +20,14 @@ HANDOFF_PENDING := signoff/pending
 HANDOFF_THREADS := 4
 HANDOFF_REVISIONS := base north
 HANDOFF_TOP := sabzevar_lpm
-HANDOFF_SPARES := $(filter 1.3 1.4,$(HANDOFF_RELEASE))
-HANDOFF_PARTITIONS := $(addsuffix $(if $(HANDOFF_SPARES),_r13),lpm_lane lpm_leaf)
-HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),sabzevar_lpm_r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),sabzevar_lpm_eco2,$(HANDOFF_TOP)))))
+HANDOFF_SPARES := $(filter 1.3 1.4 1.5,$(HANDOFF_RELEASE))
+HANDOFF_PARTITION_SUFFIX := $(if $(filter 1.5,$(HANDOFF_RELEASE)),_r15,$(if $(HANDOFF_SPARES),_r13))
+HANDOFF_PARTITIONS := $(addsuffix $(HANDOFF_PARTITION_SUFFIX),lpm_lane lpm_leaf)
+HANDOFF_TOP_RUN := $(if $(filter 1.1,$(HANDOFF_RELEASE)),sabzevar_lpm_eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),sabzevar_lpm_r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),sabzevar_lpm_r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),sabzevar_lpm_eco2,$(if $(filter 1.5,$(HANDOFF_RELEASE)),sabzevar_lpm_r15,$(HANDOFF_TOP))))))
 HANDOFF_LEVELS := $(HANDOFF_TOP_RUN) $(HANDOFF_PARTITIONS)
-handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(patsubst %_r13,%,$(1)))
+handoff_module = $(if $(filter $(HANDOFF_TOP_RUN),$(1)),$(HANDOFF_TOP),$(patsubst %$(HANDOFF_PARTITION_SUFFIX),%,$(1)))
 # The top's sessions find the partitions of its release under this root
-HANDOFF_ROOT := $(if $(HANDOFF_SPARES),$(R13_ROOT),build)
+HANDOFF_ROOT := $(if $(filter 1.5,$(HANDOFF_RELEASE)),$(R15_ROOT),$(if $(HANDOFF_SPARES),$(R13_ROOT),build))
 HANDOFF_VIEWS := slow typical fast
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
@@ -33,7 +35,7 @@ HANDOFF_REPORTS = $(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNO
 
 # The north pin map, which the north-pin-map target writes from both
 # revisions' DEF
-HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),$(if $(filter 1.3,$(HANDOFF_RELEASE)),$(R13_PIN_MAP),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(ECO2_PIN_MAP),doc/north_pin_map.rst))))
+HANDOFF_PIN_MAP ?= $(if $(filter 1.1,$(HANDOFF_RELEASE)),$(ECO1_PIN_MAP),$(if $(filter 1.2,$(HANDOFF_RELEASE)),$(R12_PIN_MAP),$(if $(filter 1.3,$(HANDOFF_RELEASE)),$(R13_PIN_MAP),$(if $(filter 1.4,$(HANDOFF_RELEASE)),$(ECO2_PIN_MAP),$(if $(filter 1.5,$(HANDOFF_RELEASE)),$(R15_PIN_MAP),doc/north_pin_map.rst)))))
 
 # Layout folder and sign-off run of a level: $(1) revision, $(2) level.
 # The sign-off configurations name their files under build/ itself.
@@ -131,7 +133,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 	$(HANDOFF_REPORTS) manifest --release $(HANDOFF_RELEASE) --revision $* --dir $(HANDOFF_DIR)/$* \
 	  --sources $(call handoff_work,$*)/sources.tsv --stamp $(call handoff_work,$*)/runs.stamp
 
-handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),north-pin-map-r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),north-pin-map-eco2,north-pin-map))))
+handoff-north: $(if $(filter 1.1,$(HANDOFF_RELEASE)),north-pin-map-eco1,$(if $(filter 1.2,$(HANDOFF_RELEASE)),north-pin-map-r12,$(if $(filter 1.3,$(HANDOFF_RELEASE)),north-pin-map-r13,$(if $(filter 1.4,$(HANDOFF_RELEASE)),north-pin-map-eco2,$(if $(filter 1.5,$(HANDOFF_RELEASE)),north-pin-map-r15,north-pin-map)))))
 
 # Each session takes the hand-off's threads, so the revisions and their
 # views are made one after the other

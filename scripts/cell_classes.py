@@ -40,6 +40,7 @@ CLASSES = [
     ("hold", "Hold cells, the flow's repair", r"hold\d+", None),
     ("port_hold", "Hold cells behind input buffers, shared by the port's loads", r"port_hold_\d+", None),
     ("eco_port_hold", "Hold cells behind input buffers, hold ECO", r"eco_port_hold_\d+", None),
+    ("eco_net_hold", "Hold cells at the drivers of shared nets, hold ECO", r"eco_net_hold_\d+", None),
     ("wire_repeater", "Repeaters of long wires from repair", r"wire\d+", None),
     ("eco_func_hold", "Hold cells, hold ECO in functional mode", r"eco_func_hold_\d+", None),
     ("eco_shift_hold", "Hold cells, hold ECO in scan shift", r"eco_shift_hold_\d+", None),
@@ -49,8 +50,8 @@ CLASSES = [
 ]
 
 # Classes printed by master as well
-BY_MASTER = ["load_slew", "max_length", "wire_repeater", "rebuffer", "hold", "port_hold", "eco_port_hold", "eco_func_hold", "eco_shift_hold",
-             "eco1_func_hold", "eco1_shift_hold", "clock_leaf_delay"]
+BY_MASTER = ["load_slew", "max_length", "wire_repeater", "rebuffer", "hold", "port_hold", "eco_port_hold", "eco_net_hold",
+             "eco_func_hold", "eco_shift_hold", "eco1_func_hold", "eco1_shift_hold", "clock_leaf_delay"]
 
 LABELS = {key: label for key, label, _, _ in CLASSES}
 

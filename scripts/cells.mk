@@ -12,13 +12,15 @@ CELL_LAYOUTS_1.1 := sabzevar_lpm_eco1 sabzevar_lpm_eco1-north
 CELL_LAYOUTS_1.2 := sabzevar_lpm_r12 sabzevar_lpm_r12-north
 CELL_LAYOUTS_1.3 := lpm_lane_r13 lpm_lane_r13-north lpm_leaf_r13 lpm_leaf_r13-north sabzevar_lpm_r13 sabzevar_lpm_r13-north
 CELL_LAYOUTS_1.4 := sabzevar_lpm_eco2 sabzevar_lpm_eco2-north
-CELL_RELEASES ?= 1.0 1.1 1.2 1.3 1.4
+CELL_LAYOUTS_1.5 := lpm_lane_r15 lpm_lane_r15-north lpm_leaf_r15 lpm_leaf_r15-north sabzevar_lpm_r15 sabzevar_lpm_r15-north
+CELL_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
 
 # Netlist that names each layout's logic, and the module it holds
 # The ECO placed its cells on release 1.0's routed top, so release 1.1 keeps
 # 1.0's instance names. The patched synthesis renames the internal cells.
 # Release 1.3 keeps the names of the layouts that it adds spares to, and
-# release 1.4 those of release 1.3.
+# release 1.4 those of release 1.3. Release 1.5 is laid out anew from release
+# 1.0's netlists of the partitions and release 1.4's of the top.
 cell_netlist_lpm_lane := $(BUILD)/lpm_lane/synth.v
 cell_netlist_lpm_leaf := $(BUILD)/lpm_leaf/synth.v
 cell_netlist_sabzevar_lpm := $(BUILD)/sabzevar_lpm/synth.v
@@ -34,6 +36,12 @@ cell_level_lpm_leaf_r13 := lpm_leaf
 cell_level_sabzevar_lpm_r13 := sabzevar_lpm
 cell_netlist_sabzevar_lpm_eco2 := $(cell_netlist_sabzevar_lpm_r12)
 cell_level_sabzevar_lpm_eco2 := sabzevar_lpm
+cell_netlist_lpm_lane_r15 := $(cell_netlist_lpm_lane)
+cell_netlist_lpm_leaf_r15 := $(cell_netlist_lpm_leaf)
+cell_netlist_sabzevar_lpm_r15 := $(BUILD)/sabzevar_lpm_eco2/synth.v
+cell_level_lpm_lane_r15 := lpm_lane
+cell_level_lpm_leaf_r15 := lpm_leaf
+cell_level_sabzevar_lpm_r15 := sabzevar_lpm
 
 cell_layout = $(patsubst %-north,%,$(1))
 cell_netlist = $(cell_netlist_$(call cell_layout,$(1)))
@@ -65,7 +73,7 @@ cell-classes-$(1): $(call cell_csvs,$(1))
 	@$(PYTHON) $(CELL_SCRIPT) --summary $$^
 endef
 
-$(foreach release,1.0 1.1 1.2 1.3 1.4,$(eval $(call cell_release_rule,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3 1.4 1.5,$(eval $(call cell_release_rule,$(release))))
 
 # Every release, or those that CELL_RELEASES names ("1.0 1.1" before 1.2 is built)
 .PHONY: cell-classes

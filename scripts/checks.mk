@@ -4,25 +4,26 @@
 # and writes to an output folder of its own. ECO=1 checks release 1.1: the
 # ECO's top with release 1.0's partitions, and the patched RTL. R12=1 checks
 # release 1.2 alike, with its new layout of the top, R13=1 release 1.3,
-# every level with its spare cells, and ECO2=1 release 1.4, the changed top
-# on release 1.3's partitions with its patched RTL.
+# every level with its spare cells, ECO2=1 release 1.4, the changed top
+# on release 1.3's partitions with its patched RTL, and R15=1 release 1.5,
+# every level laid out anew, the top from release 1.4's patched RTL.
 
 BUILD ?= build
 PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
 CHECK_THREADS := 4
-CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1,$(if $(filter 1,$(R12)),_r12,$(if $(filter 1,$(R13)),_r13,$(if $(filter 1,$(ECO2)),_eco2))))
+CHECK_ECO := $(if $(filter 1,$(ECO)),_eco1,$(if $(filter 1,$(R12)),_r12,$(if $(filter 1,$(R13)),_r13,$(if $(filter 1,$(ECO2)),_eco2,$(if $(filter 1,$(R15)),_r15)))))
 CHECK_DIR := $(BUILD)/own_checks$(CHECK_ECO)$(FLOW_SUFFIX)
-CHECK_DESIGN := $(if $(filter _eco2,$(CHECK_ECO)),eco/sabzevar_lpm_eco2.json,$(if $(CHECK_ECO),eco/sabzevar_lpm_eco1.json,design.json))
+CHECK_DESIGN := $(if $(filter _eco2 _r15,$(CHECK_ECO)),eco/sabzevar_lpm_eco2.json,$(if $(CHECK_ECO),eco/sabzevar_lpm_eco1.json,design.json))
 CHECK_LEVELS := lpm_lane lpm_leaf sabzevar_lpm
 CHECK_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeram7_256x34.sv
 CHECK_CELLS := $(CHECK_DIR)/cells/asap7_cells.v
 
 # Layout folders of levels, each as the flow names it for the revision
 check_top_dir := $(if $(filter _r12,$(CHECK_ECO)),$(R12_DIR),$(ECO1_DIR))
-check_layouts = $(strip $(foreach level,$(1),$(if $(filter _eco2,$(CHECK_ECO)),$(if $(filter sabzevar_lpm,$(level)),$(ECO2_DIR),$(call r13_dir,$(level))),\
+check_layouts = $(strip $(foreach level,$(1),$(if $(filter _r15,$(CHECK_ECO)),$(call r15_dir,$(level)),$(if $(filter _eco2,$(CHECK_ECO)),$(if $(filter sabzevar_lpm,$(level)),$(ECO2_DIR),$(call r13_dir,$(level))),\
   $(if $(filter _r13,$(CHECK_ECO)),$(call r13_dir,$(level)),\
-  $(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level)))))))
+  $(if $(and $(CHECK_ECO),$(filter sabzevar_lpm,$(level))),$(check_top_dir),$(call flow_dir,$(level))))))))
 
 include tools/checks-tools.mk
 

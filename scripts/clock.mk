@@ -2,24 +2,26 @@
 # arrival as the tree stage estimated it against its arrival on the routed
 # layout before the hold ECO, at the slow and the fast corner. CLOCK_LAYOUT
 # names the layout: sabzevar_lpm (releases 1.0 and 1.1, whose ECO keeps the
-# tree), sabzevar_lpm_r12 (release 1.2), or a partition's (lpm_lane,
-# lpm_leaf, lpm_lane_r13, lpm_leaf_r13). A partition is timed alone, without
-# views.
+# tree), sabzevar_lpm_r12 (release 1.2), sabzevar_lpm_r15 (release 1.5,
+# on the 1.5 partitions' views), or a partition's (lpm_lane, lpm_leaf,
+# lpm_lane_r13, lpm_leaf_r13, lpm_lane_r15, lpm_leaf_r15). A partition is
+# timed alone, without views.
 
 CLOCK_LAYOUT ?= sabzevar_lpm
 CLOCK_PARTITION := $(filter $(FLOW_PARTITIONS),$(foreach p,$(FLOW_PARTITIONS),$(patsubst $(p)%,$(p),$(CLOCK_LAYOUT))))
 CLOCK_LEVEL := $(or $(CLOCK_PARTITION),sabzevar_lpm)
 CLOCK_VIEWS_OF := $(if $(CLOCK_PARTITION),,$(FLOW_PARTITIONS))
 CLOCK_SDC := constraints/$(CLOCK_LEVEL).func.sdc
-CLOCK_TREE_STAGE ?= $(if $(findstring r12,$(CLOCK_LAYOUT)),clock_follow,cts)
+CLOCK_TREE_STAGE ?= $(if $(filter sabzevar_lpm_r12 sabzevar_lpm_r15,$(CLOCK_LAYOUT)),clock_follow,cts)
 CLOCK_DIR := $(BUILD)/clock_error/$(CLOCK_LAYOUT)$(FLOW_SUFFIX)
 # Release 1.3 put spares on release 1.0's routed partitions and kept no
 # tree database, so a partition's tree is read in release 1.0's folder.
-CLOCK_DB_DIR := $(BUILD)/$(or $(CLOCK_PARTITION),$(CLOCK_LAYOUT))$(FLOW_SUFFIX)
+CLOCK_DB_DIR := $(BUILD)/$(if $(findstring _r13,$(CLOCK_LAYOUT)),$(CLOCK_PARTITION),$(CLOCK_LAYOUT))$(FLOW_SUFFIX)
+clock_view_dir = $(if $(findstring _r15,$(CLOCK_LAYOUT)),$(call r15_dir,$(1)),$(call flow_dir,$(1)))
 CLOCK_CORNERS := slow fast
 # A sink group whose tree is also traced stage by stage (clock-stages)
 CLOCK_TREE_GROUP ?=
-clock_lefs = $(foreach p,$(CLOCK_VIEWS_OF),$(call flow_dir,$(p))/$(p).lef)
+clock_lefs = $(foreach p,$(CLOCK_VIEWS_OF),$(call clock_view_dir,$(p))/$(p).lef)
 
 .PHONY: clock-error
 clock-error: scripts/clock_arrivals.tcl scripts/clock_error.py
@@ -30,7 +32,7 @@ clock-error: scripts/clock_arrivals.tcl scripts/clock_error.py
 	  source=$$([ $$stage = detail_route ] && echo routed || echo estimate); \
 	  stem=$(CLOCK_DIR)/$${stage}_$$corner; echo "clock error: $$stage $$corner ($$source)"; \
 	  ARRIVAL_CORNER=$$corner ARRIVAL_SOURCE=$$source ARRIVAL_CLOCK_LAYER=M5 ARRIVAL_OUT=$$stem.csv ARRIVAL_TREE_GROUP=$(CLOCK_TREE_GROUP) \
-	    ARRIVAL_VIEWS="$(foreach p,$(CLOCK_VIEWS_OF),$(call flow_dir,$(p))/$(p)_$$corner.lib)" \
+	    ARRIVAL_VIEWS="$(foreach p,$(CLOCK_VIEWS_OF),$(call clock_view_dir,$(p))/$(p)_$$corner.lib)" \
 	    ARRIVAL_LEFS="$(clock_lefs)" ARRIVAL_OPENROAD=$(OPENROAD) ARRIVAL_EXTRACT=flow/extract.tcl \
 	    ARRIVAL_DB=$(CLOCK_DB_DIR)/$$stage.odb ARRIVAL_SDC=$(CLOCK_SDC) \
 	    $(CHECK_TIMER) -log $$stem.log scripts/clock_arrivals.tcl > $$stem.out 2>&1 \
@@ -53,7 +55,7 @@ HOLD_CORNER ?= fast
 HOLD_STEM := $(if $(filter routed,$(HOLD_SOURCE)),-routed)$(if $(filter slow,$(HOLD_CORNER)),-slow)
 hold_clock_error = $(CLOCK_DIR)/$(CLOCK_TREE_STAGE)_$(HOLD_CORNER).csv $(CLOCK_DIR)/detail_route_$(HOLD_CORNER).csv
 hold_env = HOLD_SDC=$(CLOCK_SDC) HOLD_CORNER=$(HOLD_CORNER) HOLD_SOURCE=$(HOLD_SOURCE) \
-  HOLD_VIEWS="$(foreach p,$(CLOCK_VIEWS_OF),$(call flow_dir,$(p))/$(p)_$(HOLD_CORNER).lib)" \
+  HOLD_VIEWS="$(foreach p,$(CLOCK_VIEWS_OF),$(call clock_view_dir,$(p))/$(p)_$(HOLD_CORNER).lib)" \
   HOLD_LEFS="$(clock_lefs)" HOLD_OPENROAD=$(OPENROAD) HOLD_EXTRACT=flow/extract.tcl
 
 .PHONY: hold-paths hold-paths-test

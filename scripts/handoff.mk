@@ -6,7 +6,7 @@ PYTHON ?= python3
 # The two revisions are built by makes of their own (NORTH=0 and NORTH=1), so
 # these targets name no layout as a prerequisite and build nothing. A missing
 # DEF fails the script.
-.PHONY: north-pin-map north-pin-map-eco1 north-pin-map-r12 north-pin-map-r13 north-pin-map-eco2 north-faults
+.PHONY: north-pin-map north-pin-map-eco1 north-pin-map-r12 north-pin-map-r13 north-pin-map-eco2 north-pin-map-r15 north-faults
 
 # Top pins of both revisions; fails when a pin has moved
 north-pin-map:
@@ -56,6 +56,16 @@ north-pin-map-eco2:
 	sed 's|sabzevar_lpm_eco2|sabzevar_lpm|g' $(ECO2_PIN_MAP) | cmp -s - doc/north_pin_map.rst \
 	  || { echo "north pin map: release 1.4's pins differ from release 1.0's"; exit 1; }
 	@echo "north pin map: release 1.4 equals release 1.0"
+
+# Release 1.5 alike, from the tops laid out anew
+R15_PIN_MAP := $(BUILD)/handoff/1.5/north_pin_map.rst
+north-pin-map-r15:
+	mkdir -p $(dir $(R15_PIN_MAP))
+	$(PYTHON) scripts/north_pin_map.py --base-def $(BUILD)/sabzevar_lpm_r15/final.def \
+	  --north-def $(BUILD)/sabzevar_lpm_r15-north/final.def --out $(R15_PIN_MAP)
+	sed 's|sabzevar_lpm_r15|sabzevar_lpm|g' $(R15_PIN_MAP) | cmp -s - doc/north_pin_map.rst \
+	  || { echo "north pin map: release 1.5's pins differ from release 1.0's"; exit 1; }
+	@echo "north pin map: release 1.5 equals release 1.0"
 
 # The north revision's floorplan checks and the pin map on altered copies of
 # the built DEFs, each of which must fail

@@ -65,6 +65,7 @@ CLASS_PART = {
     "hold": "hold",
     "port_hold": "hold",
     "eco_port_hold": "hold",
+    "eco_net_hold": "hold",
     "eco_func_hold": "hold",
     "eco_shift_hold": "hold",
     "eco1_func_hold": "hold",

@@ -44,6 +44,24 @@ spare-check-test: $(call r13_dir,lpm_lane)/spare_map.csv
 	  echo "spare check test: PASS, the check refused both altered layouts"; \
 	fi
 
+# Spare clusters of release 1.5's final layouts, by its own rule
+r15_spare_netlist = $(if $(filter sabzevar_lpm,$(1)),$(R15_TOP_NETLIST),$(call flow_netlist,$(1)))
+
+define spare_map_r15_rules
+$(call r15_dir,$(1))/spare_map.csv: $(call r15_dir,$(1))/final.def scripts/spare_map.py scripts/spare_plan.py scripts/layout_read.py
+	$(PYTHON) scripts/spare_map.py $(R15_SPARE_RULE) --def $$< --netlist $(call r15_spare_netlist,$(1)) \
+	  --lef $(SPARE_LEFS) --map $$@.new
+	mv -f $$@.new $$@
+
+.PHONY: spare-map-r15-$(1)
+spare-map-r15-$(1): $(call r15_dir,$(1))/spare_map.csv
+endef
+
+$(foreach level,$(R15_PARTITIONS) sabzevar_lpm,$(eval $(call spare_map_r15_rules,$(level))))
+
+.PHONY: spare-check-r15
+spare-check-r15: $(foreach level,$(R15_PARTITIONS) sabzevar_lpm,spare-map-r15-$(level))
+
 # Release 1.5's rule (--rule 1.5 to the plan and the map) on the top's
 # start of release 1.3, with the plan's cells placed and tied but not
 # routed. The check must pass it, and refuse it once with the repeaters of
