@@ -13,7 +13,7 @@ Building and judging
 ``make ci``
   The test command, which continuous integration runs: design, testbench,
   coverage and mutant checks of every level, lock, design and bench checks
-  of the patched tops of releases 1.1 to 1.4 and of every 1.3 level, the
+  of the patched tops of releases 1.1 to 1.5 and of every 1.3 and 1.5 level, the
   lane's flow through placement with its floorplan and scan check and
   equivalence with the RTL, early sign-off of every level, the return
   buffer's proof, and the layer comparison's test.
@@ -36,22 +36,25 @@ Building and judging
   release's layouts, the floorplan checks, the project's own checks of
   every release, the spare rules and release 1.4's swapped-tap equivalence
   test. ``NORTH=1`` or ``NORTH=0`` runs one revision. ``RELEASES="1.3
-  1.4"`` (any of 1.0 to 1.4) judges only the releases named, after building
+  1.4"`` (any of 1.0 to 1.5) judges only the releases named, after building
   every layout that they start from. ``SIGNOFF_FLAGS=--release`` applies
   the release bars.
 
 ``make own-checks``
   Scan shift, four-state reset, flat timing and clock slew on the routed
   layouts. ``NORTH=1`` selects the north revision, and ``ECO=1``,
-  ``R12=1``, ``R13=1`` and ``ECO2=1`` select releases 1.1 to 1.4.
+  ``R12=1``, ``R13=1``, ``ECO2=1`` and ``R15=1`` select releases 1.1 to
+  1.5.
 
 ``make handoff``
   Views, netlists, parasitics, constraints and report summaries of both
   revisions of every release, or of those that ``RELEASES`` names, in
   ``build/handoff/RELEASE/REVISION``, with the spare maps from release 1.3
-  on. A revision whose runs are not all PASS is marked NOT SIGNED OFF, as
-  the hand-off document describes. ``make handoff-release
-  HANDOFF_RELEASE=1.2`` delivers one release.
+  on. A revision whose runs fail only on rows of the pending list is
+  delivered marked NOT SIGNED OFF, as the hand-off document describes, and
+  any other failure stops it. ``make handoff-release HANDOFF_RELEASE=1.2``
+  delivers one release. ``make handoff-pending-test`` shows the check
+  passing a pending run and refusing three altered copies of it.
 
 ``make equivalence-LEVEL``
   Equivalence of a level's netlist with its RTL. ``EQ_NETLIST_LEVEL`` names
@@ -83,6 +86,14 @@ Later releases
   Release 1.4's metal-only change on the 1.3 top of both revisions, and the
   map of the spares it used.
 
+``make r15``, ``make r15-equivalence``, ``make spare-check-r15``
+  Release 1.5's layouts of every level of both revisions, the routed
+  netlists' equivalence with the RTL (the top with release 1.4's patched
+  RTL), and the spare map of every 1.5 level by the 1.5 rule. ``make
+  spare-check-r15-test`` shows the check refusing a plan with one strip
+  site's repeaters or one cluster's repeater removed. ``make r15-images``
+  draws the routed levels with their spares marked.
+
 ``make layer-changes``, ``make eco2-tap-swap-test``
   Release 1.4's wires and vias changed on each layer against release
   1.3's DEF, and the routed netlist's equivalence with the patched RTL
@@ -94,17 +105,25 @@ Measurements
 ------------
 
 ``make clock-error CLOCK_LAYOUT=L``, ``make clock-stages ... CLOCK_TREE_GROUP=G``
-  The clock tree estimate's error at every sink of the top's layout ``L``
-  by group, and stage by stage above group ``G``. ``make
-  clock-stages-test`` shows the stage script refusing altered trees.
+  The clock tree estimate's error at every sink of layout ``L`` (a top or
+  a partition, for example ``sabzevar_lpm_r12`` or ``lpm_lane_r13``) by
+  group, and stage by stage above group ``G``. ``make clock-stages-test``
+  shows the stage script refusing altered trees.
 
 ``make hold-paths CLOCK_LAYOUT=L``
-  The top's hold cells by the launch and capture of the paths that they
-  serve.
+  The hold cells of layout ``L`` by the launch and capture of the paths
+  that they serve, with each end's need and the terms of its check.
+  ``make hold-paths-test`` shows the script refusing three bad inputs.
+
+``make power-groups POWER_LAYOUT=L``, ``make recovery-candidates POWER_LAYOUT=L``
+  A partition's sign-off power by cell group, the SRAMs' clock pins and
+  the per-macro estimate apart, and the cells with setup slack to spare by
+  threshold voltage and drive. ``make power-groups-test`` shows the split
+  refusing a cut table.
 
 ``make cell-classes``
   Cells of every level's final DEF by class, spares among them, for
-  releases 1.0 to 1.3. ``make cell-classes-test`` shows it refusing an
+  releases 1.0 to 1.5. ``make cell-classes-test`` shows it refusing an
   unclassified cell.
 
 ``make coupling-share``

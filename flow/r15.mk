@@ -201,3 +201,12 @@ $(foreach level,$(R15_PARTITIONS) sabzevar_lpm,$(eval $(call r15_image_rule,$(le
 
 .PHONY: r15-images
 r15-images: $(foreach level,$(R15_PARTITIONS) sabzevar_lpm,r15-image-$(level))
+
+# The routed netlists against the RTL: the partitions against release 1.0's,
+# the top against release 1.4's patched RTL, from whose synthesis it
+# descends
+.PHONY: r15-equivalence
+r15-equivalence: $(foreach p,$(R15_PARTITIONS),$(call r15_dir,$(p))/final.v) $(R15_TOP_DIR)/final.v
+	$(foreach p,$(R15_PARTITIONS),$(MAKE) equivalence-$(p) EQ_NETLIST_$(p)=$(call r15_dir,$(p))/final.v &&) \
+	$(MAKE) equivalence-sabzevar_lpm_eco2 EQ_NETLIST_sabzevar_lpm_eco2=$(R15_TOP_DIR)/final.v \
+	  eq_hints_sabzevar_lpm_eco2=$(BUILD)/sabzevar_lpm_eco2/stages
