@@ -18,10 +18,11 @@ the top, with fewer hold and repeater cells and a new clock tree, on the
 same partitions, outline and pins. Release 1.3 gives every level spare
 cells in its base layers, and release 1.4 adds LANE_DISABLE to release
 1.3's top by a change in the metal layers alone, on release 1.3's
-partitions. Neither changes anything at the pins.
+partitions. Release 1.5 lays out every level anew, with release 1.4's
+function. None of them changes anything at the pins.
 
 ``make handoff`` writes each release into ``build/handoff/RELEASE/REV``
-(1.0 to 1.4), for both revisions; ``RELEASES`` limits it to the releases
+(1.0 to 1.5), for both revisions; ``RELEASES`` limits it to the releases
 named, as it does ``make signoff``. A revision that one of the checks
 below stops is not delivered, the releases after it still are, and the
 command fails at its end. It starts no layout stage. Each level of each
@@ -50,8 +51,10 @@ level's spare clusters (position, cells by kind, cells still free), and
 ``spares.sdc``, which marks every spare and its tie nets dont_touch. In
 release 1.4 the top's map shows which spares the change used. The north
 pin maps are made again from each release's tops (``make
-north-pin-map-r13`` and ``north-pin-map-eco2``) and must equal release
-1.0's.
+north-pin-map-r13``, ``north-pin-map-eco2`` and ``north-pin-map-r15``)
+and must equal release 1.0's. Release 1.5 takes its files from the runs
+``lpm_lane_r15-REV``, ``lpm_leaf_r15-REV`` and ``sabzevar_lpm_r15-REV``,
+with the spare maps of the 1.5 rule.
 
 Runs made before the revisions were named, in ``build/signoff/LEVEL``
 without a suffix, are never read.
@@ -95,8 +98,26 @@ base revision are PASS. ``make handoff RELEASES=1.4`` wrote this header into
   # NOT SIGNED OFF: sign-off run sabzevar_lpm_eco2-north ends OPEN on items of the pending list (signoff/pending)
   #   sabzevar_lpm_eco2-north:goals:setup_slack_func_SS_ns: 0.019313 (at least 0.0534); +19.3 ps against +53.4 ...
 
-``make handoff-pending-test`` shows the check on copies of that run's
-``report.json`` and of the pending list, without a layout session. The run
+Release 1.5 is delivered not signed off in both revisions. Every one of
+its six runs ends OPEN on its power goal, which the pending list holds for
+each level (the run record "Release 1.5: a new spin of every level",
+section Verdicts and targets). The top's runs are also open on their
+levels check, because the partitions' runs are OPEN. Such an item is
+accepted only when the block's run that it names passes the same rule on
+its own rows. ``make handoff RELEASES=1.5`` wrote the header of the north
+revision as::
+
+  # NOT SIGNED OFF: sign-off run sabzevar_lpm_r15-north ends OPEN on items of the pending list (signoff/pending)
+  #   lpm_lane_r15-north (the block's own rows): build/signoff/lpm_lane_r15-north/report.json says OPEN; ...
+  #   lpm_leaf_r15-north (the block's own rows): build/signoff/lpm_leaf_r15-north/report.json says OPEN; ...
+  #   sabzevar_lpm_r15:goals:power_mw: 276.65 (at most 269.4); 276.91 mW base and 276.65 north ...
+
+``make handoff-block-test`` shows the block rule on copies of release
+1.5's base runs: the copies as they are pass, and a lane run with a
+failed check that the list does not hold stops the top.
+
+``make handoff-pending-test`` shows the check on copies of release 1.4's
+north run's ``report.json`` and of the pending list, without a layout session. The run
 as it is and as the release bars report it are delivered and marked, while
 an added failed item, a failed check without items, and a pending list
 without the row each stop it.

@@ -324,3 +324,31 @@ moves or resizes no cell. Nothing changes at the pins. For the chip:
 - The four LANE_DISABLE registers are spare flops outside the scan chains,
   so the scan test does not cover them, and after scan test both resets
   must be applied as before.
+
+Release 1.5
+-----------
+
+Release 1.5 has release 1.4's function in new layouts of every level: the
+lane and the leaf from release 1.0's RTL, the top from release 1.4's
+patched RTL, each with a new clock tree, routing, hold repair and spares.
+Nothing changes at the pins. For the chip:
+
+- The outline, pins, NoC bands, power grid, bump pattern and partition
+  outlines and pins are release 1.4's. The north pin map is made again
+  from the 1.5 tops and equals release 1.0's.
+- Every file of both revisions is new, from the runs
+  ``lpm_lane_r15-REV``, ``lpm_leaf_r15-REV`` and ``sabzevar_lpm_r15-REV``.
+  The hand-off marks them NOT SIGNED OFF, since every run misses its power
+  goal (the hand-off document, section Deliveries not signed off).
+- Software sees release 1.4's block.
+- The four LANE_DISABLE registers are ordinary scan flops in chain 10,
+  which now holds 1,872 flops (1,868 before), so the scan test covers
+  them. The tester's patterns must be made again from the release 1.5
+  netlists.
+- The top's clock insertion delay at SS is 479.0 ps for ``clk`` and
+  602.4 ps for ``axi_clk`` in ``sabzevar_lpm_r15-base`` (479.8 and 595.6
+  ps in the north revision), 12 to 15 ps earlier than release 1.3's 490.8
+  and 617.1 ps. A chip tree balanced to release 1.4 sees the block's
+  registers that much earlier.
+- The SRAMs are clocked a few ps ahead of their registers inside the
+  partitions, which the partitions' timing views include.

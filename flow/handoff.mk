@@ -115,7 +115,7 @@ $(addprefix handoff-,$(HANDOFF_REVISIONS)): handoff-%: $(HANDOFF_DIR)/work/%/run
 
 	$(call handoff_ship,$*,$(call handoff_layout,$*,$(HANDOFF_TOP_RUN))/final.gds,gds/$(HANDOFF_TOP).gds,$(HANDOFF_TOP_RUN)-$*)
 	$(call handoff_ship,$*,$(call handoff_work,$*)/views/$(HANDOFF_TOP).lef,lef/$(HANDOFF_TOP).lef,$(HANDOFF_TOP_RUN)-$*,$(call handoff_view_origin,$*))
-	$(call handoff_ship_libs,$*,$(call handoff_work,$*)/views,$(HANDOFF_TOP),$(call handoff_view_origin,$*))
+	$(call handoff_ship_libs,$*,$(call handoff_work,$*)/views,$(HANDOFF_TOP),$(call handoff_view_origin,$*),$(HANDOFF_TOP_RUN)-$*)
 	$(foreach partition,$(HANDOFF_PARTITIONS),\
 	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/final.gds,gds/$(call handoff_module,$(partition)).gds,$(partition)-$*) \
 	  $(call handoff_ship,$*,$(call handoff_layout,$*,$(partition))/$(call handoff_module,$(partition)).lef,lef/$(call handoff_module,$(partition)).lef,$(partition)-$*) \
@@ -205,3 +205,40 @@ handoff-pending-test:
 	  echo "handoff pending test: $$name refused"; \
 	done
 	@echo "handoff pending test: PASS (the pending run and its release form delivered, three altered copies refused)"
+
+# A top open only because its blocks' runs are open passes when each block
+# run's failed items stand on the pending list, and is refused when a block
+# run fails on an item that the list does not hold. Copies of release 1.5's
+# base runs, with the top's levels items pointed at the copies.
+HANDOFF_BLOCK_TEST_DIR := $(BUILD)/handoff_block_test
+HANDOFF_BLOCK_TOP ?= sabzevar_lpm_r15
+HANDOFF_BLOCK_PART ?= lpm_lane_r15
+handoff_block_runs = $(HANDOFF_BLOCK_TOP)-base $(HANDOFF_BLOCK_PART)-base $(patsubst lpm_lane%,lpm_leaf%,$(HANDOFF_BLOCK_PART))-base
+
+.PHONY: handoff-block-test
+handoff-block-test:
+	rm -rf $(HANDOFF_BLOCK_TEST_DIR)
+	for case in listed unlisted; do for run in $(handoff_block_runs); do \
+	  test -f $(HANDOFF_SIGNOFF)/$$run/report.json || { echo "handoff block test: no run $$run" >&2; exit 1; }; \
+	  mkdir -p $(HANDOFF_BLOCK_TEST_DIR)/$$case/$$run; \
+	  ln -s $(abspath $(HANDOFF_SIGNOFF)/$$run)/* $(HANDOFF_BLOCK_TEST_DIR)/$$case/$$run/; \
+	  rm $(HANDOFF_BLOCK_TEST_DIR)/$$case/$$run/report.json; \
+	  cp $(HANDOFF_SIGNOFF)/$$run/report.json $(HANDOFF_BLOCK_TEST_DIR)/$$case/$$run/; \
+	done; \
+	sed -i 's|$(HANDOFF_SIGNOFF)/|$(HANDOFF_BLOCK_TEST_DIR)/'$$case'/|g' $(HANDOFF_BLOCK_TEST_DIR)/$$case/$(HANDOFF_BLOCK_TOP)-base/report.json; \
+	done
+	$(PYTHON) -c "import json, sys; path = sys.argv[1]; report = json.load(open(path)); \
+	  report['checks']['drc']['status'] = 'fail'; json.dump(report, open(path, 'w'), indent=1)" \
+	  $(HANDOFF_BLOCK_TEST_DIR)/unlisted/$(HANDOFF_BLOCK_PART)-base/report.json
+	@reports="$(PYTHON) scripts/handoff_reports.py --pending $(HANDOFF_PENDING)"; \
+	$$reports --signoff $(HANDOFF_BLOCK_TEST_DIR)/listed check --revision base \
+	  --stamp $(HANDOFF_BLOCK_TEST_DIR)/listed/runs.stamp $(HANDOFF_BLOCK_TOP) > $(HANDOFF_BLOCK_TEST_DIR)/listed.log 2>&1 \
+	  || { cat $(HANDOFF_BLOCK_TEST_DIR)/listed.log; echo "handoff block test: FAIL, the listed case was refused" >&2; exit 1; }; \
+	grep "the block's own rows" $(HANDOFF_BLOCK_TEST_DIR)/listed.log; \
+	if $$reports --signoff $(HANDOFF_BLOCK_TEST_DIR)/unlisted check --revision base \
+	    --stamp $(HANDOFF_BLOCK_TEST_DIR)/unlisted/runs.stamp $(HANDOFF_BLOCK_TOP) > $(HANDOFF_BLOCK_TEST_DIR)/unlisted.log 2>&1; then \
+	  echo "handoff block test: FAIL, a block run failing on an unlisted item was passed" >&2; exit 1; fi; \
+	cat $(HANDOFF_BLOCK_TEST_DIR)/unlisted.log; \
+	grep -q "does not list (drc)" $(HANDOFF_BLOCK_TEST_DIR)/unlisted.log \
+	  || { echo "handoff block test: FAIL, refused for another reason" >&2; exit 1; }; \
+	echo "handoff block test: PASS (open blocks on listed rows passed, a block's unlisted failure refused)"

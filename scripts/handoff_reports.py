@@ -98,6 +98,24 @@ def failed_items(report, where):
     return failed
 
 
+# A level's item that is open only because a block's own run is open, on
+# rows that the pending list holds for that block: the block's run, which
+# the item names, is checked by the same rule
+BLOCK_OPEN = re.compile(r"^(\S+/report\.json) says (OPEN|FAIL)$")
+
+
+def open_block(check, text, pending_path):
+    found = BLOCK_OPEN.match(text or "")
+    if check != "levels" or not found:
+        return None
+    block_run = os.path.dirname(found.group(1))
+    try:
+        pending_rows(load_report(block_run), block_run, pending_path)
+    except Refused as error:
+        raise Refused(f"is open on block run {os.path.basename(block_run)}, which {error}")
+    return os.path.basename(block_run)
+
+
 # A run that ends OPEN, or FAIL under the release bars, is delivered only
 # when every item that failed stands on the pending list
 def pending_rows(report, run, pending_path):
@@ -115,6 +133,11 @@ def pending_rows(report, run, pending_path):
     unlisted = []
     for check, item, text in failed:
         label = f"{check}/{item}" if item else check
+        block = open_block(check, text, pending_path)
+        if block:
+            listed.append({"item": label, "text": text, "row": f"{block} (the block's own rows)",
+                           "reason": "the block's run is open on rows of the pending list", "block": block})
+            continue
         covering = [row for row in rows if row_covers(row, name, check, item)]
         if not covering:
             unlisted.append(label)
@@ -474,6 +497,9 @@ def write_manifest(args):
             fail([str(error)])
         for entry in open_runs:
             for row in entry["pending"]:
+                # A block's rows are those of its own run's entry
+                if row.get("block"):
+                    continue
                 if rows.get(row["row"]) != row["reason"]:
                     problems.append(f"{args.pending} row {row['row']} has changed since the hand-off checked it")
 
