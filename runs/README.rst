@@ -109,6 +109,15 @@ release-1.4-c leaf north af1c0b3   lpm_leaf      sign-off     +36.2     0.0     
 release-1.4-c top north  af1c0b3   sabzevar_lpm  sign-off     +37.7     0.0       +10.0     n/r      0     137,297    release-1.4-run.rst
 release-1.4-c eco1 north af1c0b3   sabzevar_lpm  sign-off     +37.3     0.0       +8.9      n/r      0     137,297    release-1.4-run.rst
 release-1.4-c r12 north  af1c0b3   sabzevar_lpm  sign-off     +59.7     0.0       +6.2      n/r      0     137,297    release-1.4-run.rst
+r15-v1 lane base         6095bc6~  lpm_lane      sign-off     +54.8     0.0       +5.7      n/r      0     22,129     release-1.5.rst
+r15-v3 lane base         6095bc6~  lpm_lane      sign-off     +50.7     0.0       +6.0      n/r      0     22,129     release-1.5.rst
+r15-v4 lane base         6095bc6~  lpm_lane      sign-off     +47.5     0.0       n/r       n/r      0     22,129     release-1.5.rst
+r15-1 lane base          fa13e70   lpm_lane      sign-off     +60.1     0.0       +5.8      n/r      0     22,129     release-1.5.rst
+r15-1 leaf base          fa13e70   lpm_leaf      sign-off     +34.2     0.0       +5.4      n/r      0     28,846     release-1.5.rst
+r15-1 top base           fa13e70   sabzevar_lpm  sign-off     +35.9     0.0       +3.4      n/r      0     150,625    release-1.5.rst
+r15-2 lane north         fa13e70   lpm_lane      sign-off     +57.8     0.0       +5.7      n/r      0     20,736     release-1.5.rst
+r15-2 leaf north         fa13e70   lpm_leaf      sign-off     +35.8     0.0       +5.6      n/r      0     26,838     release-1.5.rst
+r15-2 top north          fa13e70   sabzevar_lpm  sign-off     +100.4    0.0       +6.0      n/r      0     137,297    release-1.5.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -137,4 +146,9 @@ under the release bars on the same pending setup goal. release-1.4-b, part b
 which gave no verdict; the runs listed before it passed. release-1.4-c
 made part b again from a new clean checkout of the same commit, all ten
 runs PASS, and is the release run of record of releases 1.0 to 1.2. Global-route overflow is the router's first count. The top's area is its die's
-standard cells, the five partitions' outlines and the channels.
+standard cells, the five partitions' outlines and the channels. r15-v1 to r15-v4 are tries
+at release 1.5's base lane: r15-v1 failed the slew limit behind delay
+chains that drove several SRAM pins (its hold figure is of that run),
+r15-v3 the drop at a BUFx12f SRAM clock buffer (0.314%), and all three
+their setup goal; the hold of r15-v4 was not read. r15-1 and
+r15-2 end OPEN on their power goals alone, which are on the pending list.

@@ -67,6 +67,40 @@ lpm_lane_r13-north,setup_slack_ns,0.056891
 lpm_lane_r13-north,synth_cells,4842
 lpm_lane_r13-north,timed_endpoints,7574
 lpm_lane_r13-north,wire_length_um,120255
+lpm_lane_r15-base,bench_conflict_free_latency_cycles,22
+lpm_lane_r15-base,bench_cycles,58197
+lpm_lane_r15-base,bench_lookups_per_cycle,4
+lpm_lane_r15-base,bench_workload_end_ns,54738.3
+lpm_lane_r15-base,bench_workload_start_ns,51118.1
+lpm_lane_r15-base,cell_area_um2,1044.7
+lpm_lane_r15-base,core_area_um2,20744.2
+lpm_lane_r15-base,die_area_um2,22128.9
+lpm_lane_r15-base,excepted_endpoints,0
+lpm_lane_r15-base,exceptions,2
+lpm_lane_r15-base,hold_slack_ns,0.005849
+lpm_lane_r15-base,period_ns,0.943
+lpm_lane_r15-base,power_mw,53.9149
+lpm_lane_r15-base,setup_slack_ns,0.060121
+lpm_lane_r15-base,synth_cells,4842
+lpm_lane_r15-base,timed_endpoints,7574
+lpm_lane_r15-base,wire_length_um,105938
+lpm_lane_r15-north,bench_conflict_free_latency_cycles,22
+lpm_lane_r15-north,bench_cycles,58197
+lpm_lane_r15-north,bench_lookups_per_cycle,4
+lpm_lane_r15-north,bench_workload_end_ns,54738.3
+lpm_lane_r15-north,bench_workload_start_ns,51118.1
+lpm_lane_r15-north,cell_area_um2,1044.8
+lpm_lane_r15-north,core_area_um2,19371
+lpm_lane_r15-north,die_area_um2,20735.6
+lpm_lane_r15-north,excepted_endpoints,0
+lpm_lane_r15-north,exceptions,2
+lpm_lane_r15-north,hold_slack_ns,0.00571
+lpm_lane_r15-north,period_ns,0.943
+lpm_lane_r15-north,power_mw,53.8523
+lpm_lane_r15-north,setup_slack_ns,0.057844
+lpm_lane_r15-north,synth_cells,4842
+lpm_lane_r15-north,timed_endpoints,7574
+lpm_lane_r15-north,wire_length_um,111629
 lpm_leaf-base,bench_conflict_free_latency_cycles,22
 lpm_leaf-base,bench_cycles,58197
 lpm_leaf-base,bench_lookups_per_cycle,4
@@ -135,6 +169,40 @@ lpm_leaf_r13-north,setup_slack_ns,0.035385
 lpm_leaf_r13-north,synth_cells,16573
 lpm_leaf_r13-north,timed_endpoints,16054
 lpm_leaf_r13-north,wire_length_um,203779
+lpm_leaf_r15-base,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15-base,bench_cycles,58197
+lpm_leaf_r15-base,bench_lookups_per_cycle,4
+lpm_leaf_r15-base,bench_workload_end_ns,54738.3
+lpm_leaf_r15-base,bench_workload_start_ns,51118.1
+lpm_leaf_r15-base,cell_area_um2,2873.79
+lpm_leaf_r15-base,core_area_um2,26705.3
+lpm_leaf_r15-base,die_area_um2,28846.4
+lpm_leaf_r15-base,excepted_endpoints,0
+lpm_leaf_r15-base,exceptions,2
+lpm_leaf_r15-base,hold_slack_ns,0.005352
+lpm_leaf_r15-base,period_ns,0.943
+lpm_leaf_r15-base,power_mw,56.0242
+lpm_leaf_r15-base,setup_slack_ns,0.03416
+lpm_leaf_r15-base,synth_cells,16573
+lpm_leaf_r15-base,timed_endpoints,16054
+lpm_leaf_r15-base,wire_length_um,203558
+lpm_leaf_r15-north,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15-north,bench_cycles,58197
+lpm_leaf_r15-north,bench_lookups_per_cycle,4
+lpm_leaf_r15-north,bench_workload_end_ns,54738.3
+lpm_leaf_r15-north,bench_workload_start_ns,51118.1
+lpm_leaf_r15-north,cell_area_um2,2849.24
+lpm_leaf_r15-north,core_area_um2,24869.9
+lpm_leaf_r15-north,die_area_um2,26837.8
+lpm_leaf_r15-north,excepted_endpoints,0
+lpm_leaf_r15-north,exceptions,2
+lpm_leaf_r15-north,hold_slack_ns,0.005599
+lpm_leaf_r15-north,period_ns,0.943
+lpm_leaf_r15-north,power_mw,56.0311
+lpm_leaf_r15-north,setup_slack_ns,0.035812
+lpm_leaf_r15-north,synth_cells,16573
+lpm_leaf_r15-north,timed_endpoints,16054
+lpm_leaf_r15-north,wire_length_um,201975
 sabzevar_lpm-base,bench_conflict_free_latency_cycles,22
 sabzevar_lpm-base,bench_cycles,58197
 sabzevar_lpm-base,bench_lookups_per_cycle,4
@@ -317,3 +385,41 @@ sabzevar_lpm_r13-north,setup_slack_ns,0.058435
 sabzevar_lpm_r13-north,synth_cells,8702
 sabzevar_lpm_r13-north,timed_endpoints,11178
 sabzevar_lpm_r13-north,wire_length_um,216660
+sabzevar_lpm_r15-base,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r15-base,bench_cycles,62911
+sabzevar_lpm_r15-base,bench_enabled_port_lookups_per_cycle,1
+sabzevar_lpm_r15-base,bench_lookups_per_cycle,4
+sabzevar_lpm_r15-base,bench_workload_end_ns,54738.3
+sabzevar_lpm_r15-base,bench_workload_start_ns,51118.1
+sabzevar_lpm_r15-base,cell_area_um2,1752.85
+sabzevar_lpm_r15-base,core_area_um2,147198
+sabzevar_lpm_r15-base,die_area_um2,150625
+sabzevar_lpm_r15-base,excepted_endpoints,8
+sabzevar_lpm_r15-base,exceptions,4
+sabzevar_lpm_r15-base,hold_slack_ns,0.003404
+sabzevar_lpm_r15-base,max_delays_ns,0.943
+sabzevar_lpm_r15-base,period_ns,0.943
+sabzevar_lpm_r15-base,power_mw,276.906
+sabzevar_lpm_r15-base,setup_slack_ns,0.035894
+sabzevar_lpm_r15-base,synth_cells,8456
+sabzevar_lpm_r15-base,timed_endpoints,11194
+sabzevar_lpm_r15-base,wire_length_um,216798
+sabzevar_lpm_r15-north,bench_conflict_free_latency_cycles,22
+sabzevar_lpm_r15-north,bench_cycles,62911
+sabzevar_lpm_r15-north,bench_enabled_port_lookups_per_cycle,1
+sabzevar_lpm_r15-north,bench_lookups_per_cycle,4
+sabzevar_lpm_r15-north,bench_workload_end_ns,54738.3
+sabzevar_lpm_r15-north,bench_workload_start_ns,51118.1
+sabzevar_lpm_r15-north,cell_area_um2,1739.01
+sabzevar_lpm_r15-north,core_area_um2,134092
+sabzevar_lpm_r15-north,die_area_um2,137297
+sabzevar_lpm_r15-north,excepted_endpoints,8
+sabzevar_lpm_r15-north,exceptions,4
+sabzevar_lpm_r15-north,hold_slack_ns,0.006048
+sabzevar_lpm_r15-north,max_delays_ns,0.943
+sabzevar_lpm_r15-north,period_ns,0.943
+sabzevar_lpm_r15-north,power_mw,276.652
+sabzevar_lpm_r15-north,setup_slack_ns,0.100415
+sabzevar_lpm_r15-north,synth_cells,8456
+sabzevar_lpm_r15-north,timed_endpoints,11194
+sabzevar_lpm_r15-north,wire_length_um,208032

@@ -62,12 +62,14 @@ specification's power figures for them, so they are estimates.
 | 1.2 | New layout of the top with fewer hold and repeater cells (runs r12-1 and r12-2 at 055e5a6) | 5c65708 | SIGNOFF PASS | SIGNOFF PASS | release-1.2-b ([record](runs/release-1.2.rst)) |
 | 1.3 | Spare cells in the base layers of every level | af1c0b3 | SIGNOFF PASS | SIGNOFF PASS | release-1.4-a ([record](runs/release-1.4-run.rst)) |
 | 1.4 | LANE_DISABLE (CONTROL bits 7:4) in the metal layers of the 1.3 top | af1c0b3 | SIGNOFF PASS | **SIGNOFF FAIL** under the release bars (SIGNOFF OPEN in run eco2-2) on the listed miss, setup +19.3 ps against +53.4 ps. Not signed off, and its hand-off is marked NOT SIGNED OFF | release-1.4-a ([record](runs/release-1.4-run.rst)) |
-| 1.5 | New spin of every level, in progress | | | | |
+| 1.5 | New layouts of every level with release 1.4's function: the partitions' hold cells repaired at their cause, the top synthesized from the patched RTL with LANE_DISABLE in the scan chains, spares by a revised rule | fa13e70 (runs), release run not yet made | **SIGNOFF OPEN** on the listed power goals; hand-off marked NOT SIGNED OFF | **SIGNOFF OPEN** on the listed power goals; hand-off marked NOT SIGNED OFF | r15-1, r15-2 ([record](runs/release-1.5.rst)) |
 
 Releases 1.0 to 1.2 were judged again at af1c0b3 in run release-1.4-c,
 all ten runs SIGNOFF PASS with every figure equal to its record. Run
-release-1.4-a withheld the hand-off of release 1.4's north revision, and
-release 1.5 changes `make handoff` to deliver it marked NOT SIGNED OFF.
+release-1.4-a withheld the hand-off of release 1.4's north revision;
+`make handoff` now delivers it from its best routed database, marked NOT
+SIGNED OFF with its pending row, as it does release 1.5 (see the
+[hand-off document](doc/handoff.rst)).
 Each release and its own targets are described in
 [Releases 1.0 to 1.4](runs/releases.rst).
 
@@ -100,6 +102,21 @@ names those four with their versions and says which tool runs each step.
 
 ## Not checked, and still open
 
+- **Release 1.5's power.** Every level misses its power goal (3% under
+  release 1.3 in the partitions, and the top's goal that counts on them):
+  lane 53.915 and 53.852 mW against 52.38 and 52.31, leaf 56.024 and
+  56.031 against 54.43 and 54.45, top 276.91 and 276.65 against 269.8 and
+  269.4 (r15-1, r15-2). The 3% lies in the SRAMs' and registers' clock
+  pins, which the RTL's clocking sets. The goals stand in
+  `signoff/pending`, so release 1.5 is not signed off
+  ([record](runs/release-1.5.rst)).
+- **Release 1.5's leaf hold cells and repeaters.** The leaf keeps 733 and
+  681 hold cells against the 699 and 654 asked for, and the lane (546 and
+  613) and the north leaf (1,332) have more repeaters than release 1.3
+  (507, 560 and 1,308).
+- **Release 1.5's release run** from a clean checkout, with the rebuild of
+  every layout of 1.0 to 1.4 against its recorded DEF sum, is still to be
+  made.
 - **Glitch noise.** No check analyses it, since sign-off times the coupled
   delay only. The tops from release 1.2 on are laid out without the layout
   tool's buffering against coupling noise. The records argue, and no tool
@@ -107,17 +124,20 @@ names those four with their versions and says which tool runs each step.
   on these paths only through delay. The coupling share of the top's
   clock leaves and partition inputs is measured against no limit
   ([release 1.2](runs/release-1.2.rst), [release 1.3](runs/release-1.3.rst)).
-- **Key inputs.** They are still the top's largest hold group (330 and 362
-  cells in release 1.2), and why holding the ingress registers ahead by
-  the clock tree did not lower the count was not worked out
-  ([release 1.2](runs/release-1.2.rst)).
+- **Key inputs.** They are still the top's largest hold group (336 of 623
+  cells in release 1.5). Release 1.5 measured the cause: the 38 ps between
+  the early arrival of the register that the input budgets count from and
+  the late arrival at the ingress registers, on about 300 ps of tree under
+  the 5% derates, against a 0 ps minimum input delay. No layout change was
+  tried ([release 1.5](runs/release-1.5.rst)).
 - **Release 1.4, north revision.** Setup at SS misses its goal, +19.3 ps
   against +53.4 ps (eco2-2, release-1.4-a). It stands in `signoff/pending`
   ([release 1.4](runs/release-1.4.rst)), and the revision's hand-off is
   marked NOT SIGNED OFF.
 - **Spare flops.** They are outside the scan chains, so release 1.4's four
   LANE_DISABLE registers and their next-state gates are not scan-tested
-  ([release 1.4](runs/release-1.4.rst)).
+  ([release 1.4](runs/release-1.4.rst)). In release 1.5 those registers
+  are synthesized scan flops in chain 10.
 - **SRAMs.** Timing, power and IR drop through the SRAMs are estimates.
 
 ## Where things are
