@@ -291,11 +291,14 @@ proc hold_pin {pin chain} {
     set slow [expr {$slow + $::eco_slow_factor * [dict get $delays $cell]}]
   }
   set path [lindex [find_timing_paths -path_delay min -scenes fast -through [get_pins $pin]] 0]
-  if {$path eq ""} {
+  set off_sram [expr {[info exists ::eco_macro_upstream] && $::eco_macro_upstream}]
+  if {$path eq "" && $off_sram} {
     set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $pin]] 0]
   }
   if {$path eq ""} {
-    puts "eco: no early path through $pin at the fast corner"
+    if {$off_sram} {
+      puts "eco: no early path through $pin at the fast corner"
+    }
     return $pin
   }
   foreach point [lreverse [get_property $path points]] {
@@ -303,8 +306,7 @@ proc hold_pin {pin chain} {
     if {[get_property $candidate direction] ne "input"} {
       continue
     }
-    if {[info exists ::eco_macro_upstream] && $::eco_macro_upstream
-        && [get_property [get_cells -of_objects $candidate] ref_name] in $::sram_masters} {
+    if {$off_sram && [get_property [get_cells -of_objects $candidate] ref_name] in $::sram_masters} {
       continue
     }
     set name [get_full_name $candidate]
