@@ -118,6 +118,12 @@ r15-1 top base           fa13e70   sabzevar_lpm  sign-off     +35.9     0.0     
 r15-2 lane north         fa13e70   lpm_lane      sign-off     +57.8     0.0       +5.7      n/r      0     20,736     release-1.5.rst
 r15-2 leaf north         fa13e70   lpm_leaf      sign-off     +35.8     0.0       +5.6      n/r      0     26,838     release-1.5.rst
 r15-2 top north          fa13e70   sabzevar_lpm  sign-off     +100.4    0.0       +6.0      n/r      0     137,297    release-1.5.rst
+release-1.5 lane base    2c39806   lpm_lane      sign-off     +60.1     0.0       +5.8      n/r      0     22,129     release-1.5.rst
+release-1.5 leaf base    2c39806   lpm_leaf      sign-off     +34.2     0.0       +5.4      n/r      0     28,846     release-1.5.rst
+release-1.5 top base     2c39806   sabzevar_lpm  sign-off     +35.9     0.0       +3.4      n/r      0     150,625    release-1.5.rst
+release-1.5 lane north   2c39806   lpm_lane      sign-off     +57.8     0.0       +5.7      n/r      0     20,736     release-1.5.rst
+release-1.5 leaf north   2c39806   lpm_leaf      sign-off     +35.8     0.0       +5.6      n/r      0     26,838     release-1.5.rst
+release-1.5 top north    2c39806   sabzevar_lpm  sign-off     +100.4    0.0       +6.0      n/r      0     137,297    release-1.5.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -151,4 +157,7 @@ at release 1.5's base lane: r15-v1 failed the slew limit behind delay
 chains that drove several SRAM pins (its hold figure is of that run),
 r15-v3 the drop at a BUFx12f SRAM clock buffer (0.314%), and all three
 their setup goal; the hold of r15-v4 was not read. r15-1 and
-r15-2 end OPEN on their power goals alone, which are on the pending list.
+r15-2 end OPEN on their power goals alone, which are on the pending list. release-1.5 is the release run of
+1.5 from a clean checkout of 2c39806 with the release bars: its six runs
+end FAIL on the same pending power goals (and the tops on their levels
+check), with every figure equal to r15-1 and r15-2.

@@ -62,14 +62,17 @@ specification's power figures for them, so they are estimates.
 | 1.2 | New layout of the top with fewer hold and repeater cells (runs r12-1 and r12-2 at 055e5a6) | 5c65708 | SIGNOFF PASS | SIGNOFF PASS | release-1.2-b ([record](runs/release-1.2.rst)) |
 | 1.3 | Spare cells in the base layers of every level | af1c0b3 | SIGNOFF PASS | SIGNOFF PASS | release-1.4-a ([record](runs/release-1.4-run.rst)) |
 | 1.4 | LANE_DISABLE (CONTROL bits 7:4) in the metal layers of the 1.3 top | af1c0b3 | SIGNOFF PASS | **SIGNOFF FAIL** under the release bars (SIGNOFF OPEN in run eco2-2) on the listed miss, setup +19.3 ps against +53.4 ps. Not signed off, and its hand-off is marked NOT SIGNED OFF | release-1.4-a ([record](runs/release-1.4-run.rst)) |
-| 1.5 | New layouts of every level with release 1.4's function: the partitions' hold cells repaired at their cause, the top synthesized from the patched RTL with LANE_DISABLE in the scan chains, spares by a revised rule | fa13e70 (runs), release run not yet made | **SIGNOFF OPEN** on the listed power goals; hand-off marked NOT SIGNED OFF | **SIGNOFF OPEN** on the listed power goals; hand-off marked NOT SIGNED OFF | r15-1, r15-2 ([record](runs/release-1.5.rst)) |
+| 1.5 | New layouts of every level with release 1.4's function: the partitions' hold cells repaired at their cause, the top synthesized from the patched RTL with LANE_DISABLE in the scan chains, spares by a revised rule | 2c39806 | **SIGNOFF OPEN** on the listed power goals (SIGNOFF FAIL under the release bars); hand-off marked NOT SIGNED OFF | **SIGNOFF OPEN** on the listed power goals (SIGNOFF FAIL under the release bars); hand-off marked NOT SIGNED OFF | r15-1, r15-2, release-1.5 ([record](runs/release-1.5.rst)) |
 
 Releases 1.0 to 1.2 were judged again at af1c0b3 in run release-1.4-c,
 all ten runs SIGNOFF PASS with every figure equal to its record. Run
 release-1.4-a withheld the hand-off of release 1.4's north revision;
 `make handoff` now delivers it from its best routed database, marked NOT
 SIGNED OFF with its pending row, as it does release 1.5 (see the
-[hand-off document](doc/handoff.rst)).
+[hand-off document](doc/handoff.rst)). The release run of 1.5 at 2c39806
+(release-1.5) rebuilt every layout of releases 1.0 to 1.5 of both
+revisions from a clean checkout with its recorded DEF sum, and judged
+release 1.5 with every figure equal to its record.
 Each release and its own targets are described in
 [Releases 1.0 to 1.4](runs/releases.rst).
 
@@ -114,9 +117,6 @@ names those four with their versions and says which tool runs each step.
   681 hold cells against the 699 and 654 asked for, and the lane (546 and
   613) and the north leaf (1,332) have more repeaters than release 1.3
   (507, 560 and 1,308).
-- **Release 1.5's release run** from a clean checkout, with the rebuild of
-  every layout of 1.0 to 1.4 against its recorded DEF sum, is still to be
-  made.
 - **Glitch noise.** No check analyses it, since sign-off times the coupled
   delay only. The tops from release 1.2 on are laid out without the layout
   tool's buffering against coupling noise. The records argue, and no tool
