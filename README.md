@@ -116,7 +116,8 @@ names those four with their versions and says which tool runs each step.
 - **Release 1.5's leaf hold cells and repeaters.** The leaf keeps 733 and
   681 hold cells against the 699 and 654 asked for, and the lane (546 and
   613) and the north leaf (1,332) have more repeaters than release 1.3
-  (507, 560 and 1,308).
+  (507, 560 and 1,308). These are not sign-off figures, and they stand in
+  `signoff/pending` as the project's own rows.
 - **Glitch noise.** No check analyses it, since sign-off times the coupled
   delay only. The tops from release 1.2 on are laid out without the layout
   tool's buffering against coupling noise. The records argue, and no tool
