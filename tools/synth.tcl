@@ -1,12 +1,19 @@
-# gatesyn tools/synth.tcl TOP OUT SDC THREADS [box=MODULE] [boxlib=LIB] FILES...
+# gatesyn tools/synth.tcl TOP OUT SDC THREADS [box=MODULE] [boxlib=LIB]
+#   [gate=CELL] [gate_except=PATTERN] FILES...
 
 lassign $argv top out sdc threads
 set boxes {}
 set box_libs {}
 set files {}
+set gate {}
+set gate_except {}
 foreach word [lrange $argv 4 end] {
   if {[string match box=* $word]} {
     lappend boxes [string range $word 4 end]
+  } elseif {[string match gate=* $word]} {
+    set gate [string range $word 5 end]
+  } elseif {[string match gate_except=* $word]} {
+    lappend gate_except [string range $word 12 end]
   } elseif {[string match boxlib=* $word]} {
     lappend box_libs [string range $word 7 end]
   } else {
@@ -37,6 +44,11 @@ set_dont_use {
   SDF* ICG*
   DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
 }
+# A level that asks for clock gates gets them from its registers' enables,
+# with the one cell named, except on the registers named
+if {$gate ne ""} {
+  unset_dont_use $gate
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Registers
@@ -57,6 +69,13 @@ foreach box $boxes {
 read_rtl {*}$read_options {*}$files
 read_sdc -read_dir /opt/signoff $sdc
 
+if {$gate ne ""} {
+  set gating [list -cells $gate -min_bits 4]
+  if {[llength $gate_except] > 0} {
+    lappend gating -except $gate_except
+  }
+  set_clock_gating {*}$gating
+}
 synthesize -stages $out/stages
 
 report_results > $out/results.txt

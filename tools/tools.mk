@@ -43,6 +43,26 @@ synth_top_sabzevar_lpm_eco2 := sabzevar_lpm
 synth_top = $(or $(synth_top_$(1)),$(1))
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(design_json_$(1)))
 
+# Tries of release 1.5's leaf (R15_LEAF_GATES in flow/r15.mk): release
+# 1.0's RTL with clock gates made from its registers' enables, on every
+# enable (all), or on all but the return buffers' waiting queue, head,
+# tail and response registers (idle), which load in every cycle at the
+# rated four lookups a cycle.
+TOOL_LEVELS += lpm_leaf_gates_all lpm_leaf_gates_idle
+design_json_lpm_leaf_gates_all := designs/lpm_leaf.json
+design_json_lpm_leaf_gates_idle := designs/lpm_leaf.json
+synth_top_lpm_leaf_gates_all := lpm_leaf
+synth_top_lpm_leaf_gates_idle := lpm_leaf
+synth_options_lpm_leaf_gates_all := gate=ICGx2_ASAP7_75t_L
+synth_options_lpm_leaf_gates_idle := gate=ICGx2_ASAP7_75t_L \
+  $(addprefix gate_except=g_lane*.u_buffer.,waiting_q* head_q* tail_q* rsp_*)
+# The same question for the lane, whose registers all sit behind the RTL's
+# stage gates: synthesis alone, to count the gates that it can make
+TOOL_LEVELS += lpm_lane_gates_all
+design_json_lpm_lane_gates_all := designs/lpm_lane.json
+synth_top_lpm_lane_gates_all := lpm_lane
+synth_options_lpm_lane_gates_all := gate=ICGx2_ASAP7_75t_L
+
 # The top is built with its partitions as black boxes.
 synth_boxes_sabzevar_lpm := lpm_lane lpm_leaf
 synth_boxes_sabzevar_lpm_eco1 := lpm_lane lpm_leaf
@@ -64,13 +84,13 @@ endef
 define synth_rules
 $(BUILD)/$(1)/synth.inputs: $(call rtl_files,$(1)) constraints/$(call synth_top,$(1)).func.sdc \
     tools/synth.tcl tools/tools.mk FORCE
-	$$(call tool_stamp,$(GATESYN_VERSION) THREADS=$(THREADS) $(SYNTH_LIBS))
+	$$(call tool_stamp,$(GATESYN_VERSION) THREADS=$(THREADS) $(SYNTH_LIBS) $(synth_options_$(1)))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
 	rm -rf $(BUILD)/$(1)/stages $(BUILD)/$(1)/synth.v
 	SYNTH_LIBS="$(SYNTH_LIBS)" $(GATESYN) tools/synth.tcl $(call synth_top,$(1)) $(BUILD)/$(1) \
 	  constraints/$(call synth_top,$(1)).func.sdc $(THREADS) $(addprefix box=,$(synth_boxes_$(1))) \
-	  $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
+	  $(synth_options_$(1)) $(call rtl_files,$(1)) > $(BUILD)/$(1)/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|PROOF-001' $(BUILD)/$(1)/synth.log || true
 
