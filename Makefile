@@ -105,6 +105,13 @@ R15_SIGNOFF_LEVELS := lpm_lane_r15 lpm_leaf_r15 sabzevar_lpm_r15
 $(foreach level,lpm_lane lpm_leaf,$(eval signoff-$(level)_r15: $(call r15_dir,$(level))/final.def $(call r15_dir,$(level))/final.gds \
   $(call r13_dir,$(level))/final.def ; $(SIGNOFF) run signoff/$(level)_r15.toml $(SIGNOFF_VARS) $(SIGNOFF_FLAGS)))
 
+# A try of the leaf with clock gates from synthesis (R15_LEAF_GATES=all or
+# idle, flow/r15.mk), judged as release 1.5's leaf
+.PHONY: signoff-lpm_leaf_r15_gates
+signoff-lpm_leaf_r15_gates: $(call r15_dir,lpm_leaf)/final.def $(call r15_dir,lpm_leaf)/final.gds $(call r13_dir,lpm_leaf)/final.def
+	@test -n "$(R15_LEAF_GATES)" || { echo "signoff-lpm_leaf_r15_gates: set R15_LEAF_GATES to all or idle"; exit 1; }
+	$(SIGNOFF) run signoff/lpm_leaf_r15_gates.toml $(SIGNOFF_VARS) -D gates=$(R15_LEAF_GATES) -D tree=$(r15_leaf_tree) $(SIGNOFF_FLAGS)
+
 .PHONY: $(addprefix signoff-,$(R15_SIGNOFF_LEVELS))
 signoff-sabzevar_lpm_r15: $(R15_TOP_DIR)/final.def $(R15_TOP_DIR)/final.gds $(BUMP_SOURCES) \
     $(BUILD)/sabzevar_lpm_eco2/synth.v $(ECO2_TREE)/.patched $(ECO2_DIR)/final.def
@@ -175,7 +182,7 @@ CI_OUT := $(BUILD)/ci
 
 .PHONY: ci ci-function ci-lane ci-early
 
-ci: ci-function ci-lane ci-early formal layer-changes-test
+ci: ci-function ci-lane ci-early formal layer-changes-test gate-test-enable-test
 
 ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/sabzevar_lpm
@@ -188,6 +195,7 @@ ci-function: eco-tree
 	$(SIGNOFF) run signoff/sabzevar_lpm_r15.toml -j $(CI_JOBS) --only lock,design,bench --out $(CI_OUT)/sabzevar_lpm_r15
 	$(SIGNOFF) run signoff/lpm_lane_r15.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_lane_r15
 	$(SIGNOFF) run signoff/lpm_leaf_r15.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_leaf_r15
+	$(SIGNOFF) run signoff/lpm_leaf_r15_gates.toml -j $(CI_JOBS) --only lock,design --out $(CI_OUT)/lpm_leaf_r15_gates
 	$(SIGNOFF) run signoff/lpm_lane.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_lane
 	$(SIGNOFF) run signoff/lpm_leaf.toml -j $(CI_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/lpm_leaf
 

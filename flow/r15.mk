@@ -5,14 +5,101 @@
 
 R15_PARTITIONS := lpm_lane lpm_leaf
 R15_SETTINGS := flow/r15.tcl
-r15_dir = $(BUILD)/$(1)_r15$(FLOW_SUFFIX)
+
+# Tries of the leaf with clock gates from synthesis. Release 1.5's leaf
+# keeps release 1.0's netlist; R15_LEAF_GATES=all lays the leaf out from
+# release 1.0's RTL synthesized with a gate on every register enable
+# (level lpm_leaf_gates_all of tools/tools.mk), and R15_LEAF_GATES=idle
+# from one that leaves out the return buffers' registers that load in
+# every cycle of the workload (lpm_leaf_gates_idle). The gates take scan_en
+# as test enable. The netlist is placed with the leaf's settings on release
+# 1.0's outline and with release 1.3's pins of the same revision
+# (flow/lpm_leaf_gated.tcl), and then goes through release 1.5's stages in
+# folders of its own. signoff/lpm_leaf_r15_gates.toml judges it. A try
+# lays out the leaf alone.
+R15_LEAF_GATES ?=
+ifneq ($(R15_LEAF_GATES),)
+ifeq ($(filter all idle,$(R15_LEAF_GATES)),)
+$(error R15_LEAF_GATES is all or idle, not $(R15_LEAF_GATES))
+endif
+R15_LEAF_SYNTH := $(BUILD)/lpm_leaf_gates_$(R15_LEAF_GATES)
+R15_LEAF_NETLIST := $(R15_LEAF_SYNTH)/netlist.v
+R15_LEAF_PLACE_DIR := $(BUILD)/lpm_leaf_r15_gates_$(R15_LEAF_GATES)_place$(FLOW_SUFFIX)
+# R15_LEAF_TREE=wide adds larger sink clusters to the leaf's tree
+# (flow/r15_leaf_wide_tree.tcl), so that fewer and longer-reaching leaf
+# buffers drive the registers and gates
+R15_LEAF_TREE ?=
+ifneq ($(filter-out wide,$(R15_LEAF_TREE)),)
+$(error R15_LEAF_TREE is wide or empty, not $(R15_LEAF_TREE))
+endif
+r15_leaf_tree := $(if $(R15_LEAF_TREE),_$(R15_LEAF_TREE))
+r15_settings_lpm_leaf := $(if $(R15_LEAF_TREE),flow/r15_leaf_$(R15_LEAF_TREE)_tree.tcl)
+r15_dir_lpm_leaf := $(BUILD)/lpm_leaf_r15_gates_$(R15_LEAF_GATES)$(r15_leaf_tree)$(FLOW_SUFFIX)
+r15_netlist_lpm_leaf := $(R15_LEAF_NETLIST)
+r15_placed_lpm_leaf := $(R15_LEAF_PLACE_DIR)/detail_place.odb
+
+$(R15_LEAF_NETLIST): $(R15_LEAF_SYNTH)/synth.v scripts/gate_test_enable.py
+	$(PYTHON) scripts/gate_test_enable.py --cell ICGx2_ASAP7_75t_L --enable scan_en $< $@
+
+$(R15_LEAF_PLACE_DIR)/pins.tcl: $(BUILD)/lpm_leaf_r13$(FLOW_SUFFIX)/final.def scripts/def_pins.py scripts/check_floorplan.py
+	mkdir -p $(dir $@)
+	cd scripts && $(PYTHON) def_pins.py $(abspath $<) $(abspath $@)
+
+r15_leaf_place_env = LEVEL=lpm_leaf BUILD_ROOT=$(BUILD) BUILD_DIR=$(R15_LEAF_PLACE_DIR) THREADS=$(FLOW_THREADS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD) NORTH=$(NORTH) NETLIST=$(R15_LEAF_NETLIST) \
+  FUNC_SDC=constraints/lpm_leaf.func.sdc RELEASE_SETTINGS=flow/lpm_leaf_gated.tcl \
+  FLOORPLAN_FROM=$(call flow_dir,lpm_leaf) PINS_FROM=$(R15_LEAF_PLACE_DIR)/pins.tcl
+r15_leaf_place_inputs_floorplan := $(call flow_stage_inputs_floorplan,lpm_leaf) flow/floorplan_leaf_gated.tcl \
+  $(call flow_dir,lpm_leaf)/outline.tcl $(R15_LEAF_PLACE_DIR)/pins.tcl
+
+# One placement stage of the leaf: $(1) stage, $(2) the stage it starts from
+define r15_leaf_place_rule
+$(R15_LEAF_PLACE_DIR)/$(1).inputs: $(if $(2),$(R15_LEAF_PLACE_DIR)/$(2).odb,$(R15_LEAF_NETLIST)) \
+    $(or $(r15_leaf_place_inputs_$(1)),$(call flow_stage_inputs_$(1),lpm_leaf)) flow/$(1).tcl flow/lpm_leaf.tcl \
+    flow/lpm_leaf_gated.tcl constraints/lpm_leaf.func.sdc $(FLOW_COMMON) FORCE
+	$$(call flow_stamp,$(r15_leaf_place_env) $(PNR) -threads $(FLOW_THREADS) flow/$(1).tcl)
+
+$(R15_LEAF_PLACE_DIR)/$(1).odb: $(R15_LEAF_PLACE_DIR)/$(1).inputs
+	$(r15_leaf_place_env) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(R15_LEAF_PLACE_DIR)/$(1).log flow/$(1).tcl
+endef
+
+$(eval $(call r15_leaf_place_rule,floorplan,))
+$(foreach step,$(filter-out cts:% post_cts:% global_route:% detail_route:%,$(FLOW_STEPS)),\
+  $(eval $(call r15_leaf_place_rule,$(word 1,$(subst :, ,$(step))),$(word 2,$(subst :, ,$(step))))))
+
+# The routed netlist against release 1.0's RTL, with the try's synthesis
+# stages as hints
+.PHONY: r15-gates-equivalence
+r15-gates-equivalence: $(r15_dir_lpm_leaf)/final.v
+	$(MAKE) equivalence-lpm_leaf EQ_NETLIST_lpm_leaf=$< eq_hints_lpm_leaf=$(R15_LEAF_SYNTH)/stages
+endif
+
+r15_dir = $(or $(r15_dir_$(1)),$(BUILD)/$(1)_r15$(FLOW_SUFFIX))
+r15_settings = $(or $(r15_settings_$(1)),$(R15_SETTINGS))
+r15_netlist = $(or $(r15_netlist_$(1)),$(call flow_netlist,$(1)))
+
+# The rewrite of the gates' test enable passes on a netlist with gates and
+# is seen to fail on a copy in which one gate's SE is on rst, which no low
+# tie drives
+GATE_TEST_DIR := $(BUILD)/gate_test_enable_test
+GATE_TEST_NETLIST := $(BUILD)/lpm_leaf_gates_all/synth.v
+.PHONY: gate-test-enable-test
+gate-test-enable-test: $(GATE_TEST_NETLIST) scripts/gate_test_enable.py
+	mkdir -p $(GATE_TEST_DIR)
+	$(PYTHON) scripts/gate_test_enable.py --cell ICGx2_ASAP7_75t_L --enable scan_en $< $(GATE_TEST_DIR)/good.v
+	sed '0,/\.SE([^)]*)/s//.SE(rst)/' $< > $(GATE_TEST_DIR)/bad_in.v
+	if cmp -s $< $(GATE_TEST_DIR)/bad_in.v; then echo "gate-test-enable-test: FAIL: the bad copy is unchanged"; exit 1; fi
+	if $(PYTHON) scripts/gate_test_enable.py --cell ICGx2_ASAP7_75t_L --enable scan_en \
+	    $(GATE_TEST_DIR)/bad_in.v $(GATE_TEST_DIR)/bad.v; then \
+	  echo "gate-test-enable-test: FAIL: a gate's SE on rst was accepted"; exit 1; fi
+	@echo "gate-test-enable-test: PASS: the good netlist passed and the bad copy failed"
 
 # Spare rule of the release, given to the plan and to the spare check
 R15_SPARE_RULE ?= --rule 1.5
 
 r15_env = LEVEL=$(1) BUILD_ROOT=$(BUILD) BUILD_DIR=$(call r15_dir,$(1)) THREADS=$(FLOW_THREADS) \
-  LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD) NORTH=$(NORTH) NETLIST=$(call flow_netlist,$(1)) \
-  FUNC_SDC=constraints/$(1).func.sdc RELEASE_SETTINGS=$(R15_SETTINGS) \
+  LAYOUT_HOOKS=$(LAYOUT_HOOKS) OPENROAD=$(OPENROAD) NORTH=$(NORTH) NETLIST=$(call r15_netlist,$(1)) \
+  FUNC_SDC=constraints/$(1).func.sdc RELEASE_SETTINGS=$(call r15_settings,$(1)) \
   START_DIR=$(call r15_dir,$(1))/routed SPARE_PLAN=$(call r15_dir,$(1))/spare_plan.tcl
 
 R15_PARTITION_STEPS := cts:detail_place post_cts:cts global_route:post_cts detail_route:global_route \
@@ -29,7 +116,7 @@ r15_output_routed_start = routed/final.odb
 # One stage: $(1) level, $(2) stage, $(3) the stage it starts from
 define r15_stage_rule
 $(call r15_dir,$(1))/$(2).inputs: $(call r15_dir,$(1))/$(or $(r15_output_$(3)),$(3).odb) $(call r15_inputs_$(2),$(1)) flow/$(2).tcl \
-    flow/$(1).tcl $(R15_SETTINGS) constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
+    flow/$(1).tcl $(sort $(R15_SETTINGS) $(call r15_settings,$(1))) constraints/$(1).func.sdc $(FLOW_COMMON) FORCE
 	$$(call flow_stamp,$(call r15_env,$(1)) $(PNR) -threads $(FLOW_THREADS) flow/$(2).tcl)
 
 $(call r15_dir,$(1))/$(or $(r15_output_$(2)),$(2).odb): $(call r15_dir,$(1))/$(2).inputs
@@ -37,8 +124,8 @@ $(call r15_dir,$(1))/$(or $(r15_output_$(2)),$(2).odb): $(call r15_dir,$(1))/$(2
 endef
 
 define r15_partition_rules
-# Release 1.0's placement
-$(call r15_dir,$(1))/detail_place.odb: $(call flow_dir,$(1))/detail_place.odb
+# Release 1.0's placement, or a try's own
+$(call r15_dir,$(1))/detail_place.odb: $(or $(r15_placed_$(1)),$(call flow_dir,$(1))/detail_place.odb)
 	mkdir -p $$(dir $$@)
 	cp $$< $$@
 
@@ -48,12 +135,12 @@ $(call r15_dir,$(1))/routed/final.def: $(call r15_dir,$(1))/routed/final.odb
 	@test -f $$@
 
 # Plan of the spare clusters from the routed start
-$(call r15_dir,$(1))/spare_plan.inputs: $(call r15_dir,$(1))/routed/final.def $(call flow_netlist,$(1)) \
+$(call r15_dir,$(1))/spare_plan.inputs: $(call r15_dir,$(1))/routed/final.def $(call r15_netlist,$(1)) \
     scripts/spare_plan.py scripts/layout_read.py $(FLOW_CELL_LEFS) FORCE
 	$$(call flow_stamp,$(R15_SPARE_RULE))
 
 $(call r15_dir,$(1))/spare_plan.tcl: $(call r15_dir,$(1))/spare_plan.inputs
-	$(PYTHON) scripts/spare_plan.py --def $(call r15_dir,$(1))/routed/final.def --netlist $(call flow_netlist,$(1)) \
+	$(PYTHON) scripts/spare_plan.py --def $(call r15_dir,$(1))/routed/final.def --netlist $(call r15_netlist,$(1)) \
 	  --lef $(FLOW_CELL_LEFS) $(R15_SPARE_RULE) --tcl $$@ --json $(call r15_dir,$(1))/spare_plan.json
 
 $(eval $(call r15_stage_rule,$(1),spares,routed_start))
@@ -140,6 +227,7 @@ $(R15_TOP_DIR)/$(1).inputs: $(if $(2),$(R15_TOP_DIR)/$(or $(r15_output_$(2)),$(2
 	$$(call flow_stamp,$(r15_top_env) $(PNR) -threads $(FLOW_THREADS) flow/$(1).tcl)
 
 $(R15_TOP_DIR)/$(or $(r15_output_$(1)),$(1).odb): $(R15_TOP_DIR)/$(1).inputs | $(R15_ROOT_LINKS)
+	$(if $(R15_LEAF_GATES),@echo "R15_LEAF_GATES lays out the leaf alone, not the top"; exit 1)
 	$(r15_top_env) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(R15_TOP_DIR)/$(1).log flow/$(1).tcl
 endef
 

@@ -14,6 +14,9 @@ CELL_LAYOUTS_1.3 := lpm_lane_r13 lpm_lane_r13-north lpm_leaf_r13 lpm_leaf_r13-no
 CELL_LAYOUTS_1.4 := sabzevar_lpm_eco2 sabzevar_lpm_eco2-north
 CELL_LAYOUTS_1.5 := lpm_lane_r15 lpm_lane_r15-north lpm_leaf_r15 lpm_leaf_r15-north sabzevar_lpm_r15 sabzevar_lpm_r15-north
 CELL_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
+# Release 1.5's tries of the leaf with clock gates from synthesis
+# (R15_LEAF_GATES in flow/r15.mk), counted with make cell-classes-gates
+CELL_LAYOUTS_gates := lpm_leaf_r15_gates_all lpm_leaf_r15_gates_idle lpm_leaf_r15_gates_all_wide
 
 # Netlist that names each layout's logic, and the module it holds
 # The ECO placed its cells on release 1.0's routed top, so release 1.1 keeps
@@ -42,6 +45,12 @@ cell_netlist_sabzevar_lpm_r15 := $(BUILD)/sabzevar_lpm_eco2/synth.v
 cell_level_lpm_lane_r15 := lpm_lane
 cell_level_lpm_leaf_r15 := lpm_leaf
 cell_level_sabzevar_lpm_r15 := sabzevar_lpm
+cell_netlist_lpm_leaf_r15_gates_all := $(BUILD)/lpm_leaf_gates_all/netlist.v
+cell_netlist_lpm_leaf_r15_gates_all_wide := $(BUILD)/lpm_leaf_gates_all/netlist.v
+cell_netlist_lpm_leaf_r15_gates_idle := $(BUILD)/lpm_leaf_gates_idle/netlist.v
+cell_level_lpm_leaf_r15_gates_all := lpm_leaf
+cell_level_lpm_leaf_r15_gates_all_wide := lpm_leaf
+cell_level_lpm_leaf_r15_gates_idle := lpm_leaf
 
 cell_layout = $(patsubst %-north,%,$(1))
 cell_netlist = $(cell_netlist_$(call cell_layout,$(1)))
@@ -73,7 +82,7 @@ cell-classes-$(1): $(call cell_csvs,$(1))
 	@$(PYTHON) $(CELL_SCRIPT) --summary $$^
 endef
 
-$(foreach release,1.0 1.1 1.2 1.3 1.4 1.5,$(eval $(call cell_release_rule,$(release))))
+$(foreach release,1.0 1.1 1.2 1.3 1.4 1.5 gates,$(eval $(call cell_release_rule,$(release))))
 
 # Every release, or those that CELL_RELEASES names ("1.0 1.1" before 1.2 is built)
 .PHONY: cell-classes
