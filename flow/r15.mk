@@ -227,7 +227,7 @@ $(R15_TOP_DIR)/$(1).inputs: $(if $(2),$(R15_TOP_DIR)/$(or $(r15_output_$(2)),$(2
 	$$(call flow_stamp,$(r15_top_env) $(PNR) -threads $(FLOW_THREADS) flow/$(1).tcl)
 
 $(R15_TOP_DIR)/$(or $(r15_output_$(1)),$(1).odb): $(R15_TOP_DIR)/$(1).inputs | $(R15_ROOT_LINKS)
-	$(if $(R15_LEAF_GATES),@echo "R15_LEAF_GATES lays out the leaf alone, not the top"; exit 1)
+	$(if $(R15_LEAF_GATES),@echo "R15_LEAF_GATES lays out the leaf alone and not the top"; exit 1)
 	$(r15_top_env) $(PNR) -exit -no_splash -threads $(FLOW_THREADS) -log $(R15_TOP_DIR)/$(1).log flow/$(1).tcl
 endef
 
