@@ -173,7 +173,7 @@ signoff:
 	exit $$status
 
 # Continuous integration: the design, testbench, mutant and coverage checks
-# of every level, the lock, design and bench checks of the patched top in the configurations of releases 1.1 to 1.5, the lane's flow through placement with its
+# of every level, the lock, design and bench checks of the patched top in the configurations of releases 1.1 to 1.5 (and the lock and design checks of the leaf's clock-gating tries), the test of the gates' test-enable rewrite, the lane's flow through placement with its
 # floorplan check and the equivalence of its stitched netlist, and the early
 # constraint checks of every level on its placed design, the top with the
 # partitions' placed views

@@ -16,10 +16,12 @@ Building and judging
   of the patched tops of releases 1.1 to 1.5 and of every 1.3 and 1.5 level, the
   lane's flow through placement with its floorplan and scan check and
   equivalence with the RTL, early sign-off of every level, the return
-  buffer's proof, and the layer comparison's test.
+  buffer's proof, the layer comparison's test, and the test of the clock
+  gates' test-enable rewrite on the leaf's gated synthesis.
 
 ``make synth``
-  Synthesis of the three levels into ``build/LEVEL/synth.v``.
+  Synthesis of the three levels into ``build/LEVEL/synth.v``, and of the
+  patched tops and the clock-gating tries' levels beside them.
 
 ``make place``, ``make gds``
   Layout of every level to placement, or to GDS and the partitions' views.
@@ -93,6 +95,18 @@ Later releases
   spare-check-r15-test`` shows the check refusing a plan with one strip
   site's repeaters or one cluster's repeater removed. ``make r15-images``
   draws the routed levels with their spares marked.
+
+``make r15-gds-lpm_leaf R15_LEAF_GATES=all``, ``make signoff-lpm_leaf_r15_gates R15_LEAF_GATES=all``
+  Release 1.5's tries of the leaf with clock gates from synthesis, which
+  are not release 1.5's layouts: ``all`` gates every register enable,
+  ``idle`` all but the return buffers' every-cycle registers, and
+  ``R15_LEAF_TREE=wide`` adds wider sink clusters to the tree. Each try has
+  its own synthesis level and layout folders, and lays out the leaf alone
+  (``NORTH=1`` for the north revision). ``make r15-gates-equivalence``
+  proves a try's routed netlist against the RTL, ``make
+  cell-classes-gates`` counts the tries' cells, and ``make
+  gate-test-enable-test`` shows the gates' test-enable rewrite refusing a
+  gate whose test enable is on ``rst``.
 
 ``make layer-changes``, ``make eco2-tap-swap-test``
   Release 1.4's wires and vias changed on each layer against release

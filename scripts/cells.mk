@@ -16,7 +16,8 @@ CELL_LAYOUTS_1.5 := lpm_lane_r15 lpm_lane_r15-north lpm_leaf_r15 lpm_leaf_r15-no
 CELL_RELEASES ?= 1.0 1.1 1.2 1.3 1.4 1.5
 # Release 1.5's tries of the leaf with clock gates from synthesis
 # (R15_LEAF_GATES in flow/r15.mk), counted with make cell-classes-gates
-CELL_LAYOUTS_gates := lpm_leaf_r15_gates_all lpm_leaf_r15_gates_idle lpm_leaf_r15_gates_all_wide
+CELL_LAYOUTS_gates := lpm_leaf_r15_gates_all lpm_leaf_r15_gates_idle lpm_leaf_r15_gates_all_wide \
+  lpm_leaf_r15_gates_all_wide-north
 
 # Netlist that names each layout's logic, and the module it holds
 # The ECO placed its cells on release 1.0's routed top, so release 1.1 keeps
