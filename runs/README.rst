@@ -124,6 +124,10 @@ release-1.5 top base     2c39806   sabzevar_lpm  sign-off     +35.9     0.0     
 release-1.5 lane north   2c39806   lpm_lane      sign-off     +57.8     0.0       +5.7      n/r      0     20,736     release-1.5.rst
 release-1.5 leaf north   2c39806   lpm_leaf      sign-off     +35.8     0.0       +5.6      n/r      0     26,838     release-1.5.rst
 release-1.5 top north    2c39806   sabzevar_lpm  sign-off     +100.4    0.0       +6.0      n/r      0     137,297    release-1.5.rst
+r15-g1 leaf all base     e2d2bd6   lpm_leaf      sign-off     +41.6     0.0       +5.5      n/r      0     28,846     release-1.5.rst
+r15-g1 leaf idle base    e2d2bd6   lpm_leaf      sign-off     +43.2     0.0       +5.0      n/r      0     28,846     release-1.5.rst
+r15-g1 leaf wide base    e2d2bd6   lpm_leaf      sign-off     +38.2     0.0       +3.4      n/r      0     28,846     release-1.5.rst
+r15-g1 leaf wide north   e2d2bd6   lpm_leaf      sign-off     +40.6     0.0       +4.5      n/r      0     26,838     release-1.5.rst
 ======================== ========= ============= ============ ========= ========= ========= ======== ===== ========== ===============================
 
 n/r: not reached or not read at that stage. A commit with ``~`` was run with
@@ -160,4 +164,10 @@ their setup goal; the hold of r15-v4 was not read. r15-1 and
 r15-2 end OPEN on their power goals alone, which are on the pending list. release-1.5 is the release run of
 1.5 from a clean checkout of 2c39806 with the release bars: its six runs
 end FAIL on the same pending power goals (and the tops on their levels
-check), with every figure equal to r15-1 and r15-2.
+check), with every figure equal to r15-1 and r15-2. r15-g1 are the tries of
+the leaf with clock gates from synthesis, made after the release run on
+the tree of e2d2bd6 (runs ``lpm_leaf_r15_gates_*``): the base runs of
+every enable gated (all) and of the idle enables only (idle) end FAIL on
+the power goal (54.619 and 54.910 mW), the wide-cluster try PASS in the
+base revision (54.380 mW) and FAIL on the power goal in the north one
+(54.617 mW).

@@ -203,6 +203,74 @@ lpm_leaf_r15-north,setup_slack_ns,0.035812
 lpm_leaf_r15-north,synth_cells,16573
 lpm_leaf_r15-north,timed_endpoints,16054
 lpm_leaf_r15-north,wire_length_um,201975
+lpm_leaf_r15_gates_all-base,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15_gates_all-base,bench_cycles,58197
+lpm_leaf_r15_gates_all-base,bench_lookups_per_cycle,4
+lpm_leaf_r15_gates_all-base,bench_workload_end_ns,54738.3
+lpm_leaf_r15_gates_all-base,bench_workload_start_ns,51118.1
+lpm_leaf_r15_gates_all-base,cell_area_um2,2672.76
+lpm_leaf_r15_gates_all-base,core_area_um2,26705.3
+lpm_leaf_r15_gates_all-base,die_area_um2,28846.4
+lpm_leaf_r15_gates_all-base,excepted_endpoints,0
+lpm_leaf_r15_gates_all-base,exceptions,2
+lpm_leaf_r15_gates_all-base,hold_slack_ns,0.005468
+lpm_leaf_r15_gates_all-base,period_ns,0.943
+lpm_leaf_r15_gates_all-base,power_mw,54.6195
+lpm_leaf_r15_gates_all-base,setup_slack_ns,0.041611
+lpm_leaf_r15_gates_all-base,synth_cells,13687
+lpm_leaf_r15_gates_all-base,timed_endpoints,16684
+lpm_leaf_r15_gates_all-base,wire_length_um,193722
+lpm_leaf_r15_gates_all_wide-base,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15_gates_all_wide-base,bench_cycles,58197
+lpm_leaf_r15_gates_all_wide-base,bench_lookups_per_cycle,4
+lpm_leaf_r15_gates_all_wide-base,bench_workload_end_ns,54738.3
+lpm_leaf_r15_gates_all_wide-base,bench_workload_start_ns,51118.1
+lpm_leaf_r15_gates_all_wide-base,cell_area_um2,2673.13
+lpm_leaf_r15_gates_all_wide-base,core_area_um2,26705.3
+lpm_leaf_r15_gates_all_wide-base,die_area_um2,28846.4
+lpm_leaf_r15_gates_all_wide-base,excepted_endpoints,0
+lpm_leaf_r15_gates_all_wide-base,exceptions,2
+lpm_leaf_r15_gates_all_wide-base,hold_slack_ns,0.003393
+lpm_leaf_r15_gates_all_wide-base,period_ns,0.943
+lpm_leaf_r15_gates_all_wide-base,power_mw,54.3796
+lpm_leaf_r15_gates_all_wide-base,setup_slack_ns,0.038212
+lpm_leaf_r15_gates_all_wide-base,synth_cells,13687
+lpm_leaf_r15_gates_all_wide-base,timed_endpoints,16684
+lpm_leaf_r15_gates_all_wide-base,wire_length_um,193819
+lpm_leaf_r15_gates_all_wide-north,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15_gates_all_wide-north,bench_cycles,58197
+lpm_leaf_r15_gates_all_wide-north,bench_lookups_per_cycle,4
+lpm_leaf_r15_gates_all_wide-north,bench_workload_end_ns,54738.3
+lpm_leaf_r15_gates_all_wide-north,bench_workload_start_ns,51118.1
+lpm_leaf_r15_gates_all_wide-north,cell_area_um2,2673.08
+lpm_leaf_r15_gates_all_wide-north,core_area_um2,24869.9
+lpm_leaf_r15_gates_all_wide-north,die_area_um2,26837.8
+lpm_leaf_r15_gates_all_wide-north,excepted_endpoints,0
+lpm_leaf_r15_gates_all_wide-north,exceptions,2
+lpm_leaf_r15_gates_all_wide-north,hold_slack_ns,0.00451
+lpm_leaf_r15_gates_all_wide-north,period_ns,0.943
+lpm_leaf_r15_gates_all_wide-north,power_mw,54.617
+lpm_leaf_r15_gates_all_wide-north,setup_slack_ns,0.040579
+lpm_leaf_r15_gates_all_wide-north,synth_cells,13687
+lpm_leaf_r15_gates_all_wide-north,timed_endpoints,16684
+lpm_leaf_r15_gates_all_wide-north,wire_length_um,193284
+lpm_leaf_r15_gates_idle-base,bench_conflict_free_latency_cycles,22
+lpm_leaf_r15_gates_idle-base,bench_cycles,58197
+lpm_leaf_r15_gates_idle-base,bench_lookups_per_cycle,4
+lpm_leaf_r15_gates_idle-base,bench_workload_end_ns,54738.3
+lpm_leaf_r15_gates_idle-base,bench_workload_start_ns,51118.1
+lpm_leaf_r15_gates_idle-base,cell_area_um2,2749.64
+lpm_leaf_r15_gates_idle-base,core_area_um2,26705.3
+lpm_leaf_r15_gates_idle-base,die_area_um2,28846.4
+lpm_leaf_r15_gates_idle-base,excepted_endpoints,0
+lpm_leaf_r15_gates_idle-base,exceptions,2
+lpm_leaf_r15_gates_idle-base,hold_slack_ns,0.00504
+lpm_leaf_r15_gates_idle-base,period_ns,0.943
+lpm_leaf_r15_gates_idle-base,power_mw,54.9101
+lpm_leaf_r15_gates_idle-base,setup_slack_ns,0.043187
+lpm_leaf_r15_gates_idle-base,synth_cells,14029
+lpm_leaf_r15_gates_idle-base,timed_endpoints,16428
+lpm_leaf_r15_gates_idle-base,wire_length_um,201919
 sabzevar_lpm-base,bench_conflict_free_latency_cycles,22
 sabzevar_lpm-base,bench_cycles,58197
 sabzevar_lpm-base,bench_lookups_per_cycle,4

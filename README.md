@@ -83,7 +83,7 @@ clean checkout through [.ci/run](.ci/run). The main commands are:
 
 | Command | What it does |
 |---|---|
-| `make ci` | Lock, design and testbench checks of every level and of the later releases' tops, coverage and mutants of release 1.0's levels, the lane's flow through placement with its floorplan, scan and equivalence checks, early sign-off of every level, the return buffer's proof and the layer comparison's test |
+| `make ci` | Lock, design and testbench checks of every level and of the later releases' tops, coverage and mutants of release 1.0's levels, the lane's flow through placement with its floorplan, scan and equivalence checks, early sign-off of every level, the return buffer's proof, the layer comparison's test and the clock gates' test-enable test |
 | `make synth` | Synthesis of the three levels into `build/LEVEL/synth.v` |
 | `make gds` | Layout of every level to GDS and the partitions' views (`NORTH=1` for the north revision) |
 | `make signoff` | Every release of both revisions from a clean checkout to GDS, the sign-off command on every layout, the floorplan checks and the own checks (`NORTH=1` or `NORTH=0` for one revision, `RELEASES="1.3 1.4"` for the releases named) |
@@ -112,7 +112,11 @@ names those four with their versions and says which tool runs each step.
   269.4 (r15-1, r15-2). The 3% lies in the SRAMs' and registers' clock
   pins, which the RTL's clocking sets. The goals stand in
   `signoff/pending`, so release 1.5 is not signed off
-  ([record](runs/release-1.5.rst)).
+  ([record](runs/release-1.5.rst)). Tries after the release run (r15-g1,
+  not adopted) gave the leaf clock gates from synthesis: with wider tree
+  clusters the base leaf meets its goal at 54.380 mW and passes sign-off,
+  the north one misses at 54.617 mW, and the hold cells rise to 1,209 and
+  1,403. The lane has no enable that synthesis can gate.
 - **Release 1.5's leaf hold cells and repeaters.** The leaf keeps 733 and
   681 hold cells against the 699 and 654 asked for, and the lane (546 and
   613) and the north leaf (1,332) have more repeaters than release 1.3
