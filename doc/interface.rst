@@ -97,8 +97,12 @@ s_axi_rresp        out   2      Read response: 0 OKAY, 2 SLVERR
 
 The port handles one write and one read at a time, independently of each
 other. The write address and write data may arrive in either order or
-together; the write takes effect when both have been accepted, and its
-response follows. The next write address or data is accepted only after
+together. Counted in rising edges of ``clk`` from the edge A at which a
+write has had both its address and data accepted, an ``axi_clk`` edge, the
+write executes at the next ``axi_clk`` edge (A+2), and its response
+follows. A read of UPDATE_TARGET or UPDATE_DATA0 to 5 accepted at or
+before A+2 returns the value before the write, and one accepted at A+4 or
+later the value written. The next write address or data is accepted only after
 the response has been transferred. A read is answered before the next read
 address is accepted. When a read and a write of the same register are
 accepted at the same edge, the read returns the value before the write.
@@ -149,10 +153,12 @@ CONTROL
   zero. A write that takes effect sets both fields, so software that
   changes one of them reads CONTROL first and writes the other back as it
   was read. COUNTER_CLEAR reads as zero, so such a write leaves the
-  counters alone. LOOKUP_ENABLE and LANE_DISABLE read back the core's
-  values, which a core reset clears. While the core is in reset a write to
-  CONTROL has no effect and gets SLVERR. A write with ``s_axi_wstrb[0]``
-  low gets OKAY and does nothing.
+  counters alone. COUNTER_CLEAR wipes the keys and results transferred up
+  to edge A+3; those transferred at A+4 or later are counted.
+  LOOKUP_ENABLE and LANE_DISABLE read back the core's values, which a core
+  reset clears. While the core is in reset a write to CONTROL has no
+  effect and gets SLVERR, whatever its strobes. A write with
+  ``s_axi_wstrb[0]`` low gets OKAY and does nothing.
 
 LANE_DISABLE
   A 1 in bit 4+N of CONTROL holds ``keyN_ready`` low, so port N takes no
@@ -219,21 +225,24 @@ MISS_NEXT_HOP
   register belongs to the core as LOOKUP_ENABLE does: a core reset sets it
   to zero and an AXI reset leaves it alone. A write gets OKAY and honours
   ``s_axi_wstrb[0]`` and ``s_axi_wstrb[1]`` on bits 7:0 and 15:8, unless
-  the core is in reset in the ``axi_clk`` cycle after the write's address
-  and data have both been accepted. Then it gets SLVERR and has no effect.
+  the core reset acts at edge A+2, the first ``axi_clk`` edge after A.
+  Then it gets SLVERR and has no effect.
   A core reset that starts later still clears the register, whatever the
   response said. A write cut short by an AXI reset takes effect if the
-  AXI reset acts at the second ``axi_clk`` edge after that acceptance or
-  later, and has no effect otherwise. A read returns the core's value,
-  sampled at the edge that accepts the read address, so a read accepted
-  after the first edge of a core reset returns zero. Release 1.0 answers
+  AXI reset acts first at A+4 or later, and has no effect otherwise. A
+  read returns the core's value, sampled at the edge that accepts the read
+  address, so a read accepted after the first edge of a core reset returns
+  zero. Release 1.0 answers
   this address as an unlisted one, with SLVERR.
 
 STATUS
   BUSY is 1 from the edge at which the core captures a commit or a clear
   until the update has finished in every lane and in the leaf. CORE_RESET
   is 1 while the core is in reset. LOOKUP_ENABLE is the core's lookup
-  enable.
+  enable. A read returns STATUS as it was just before the edge that
+  accepts the read address, so CORE_RESET is 1 exactly when the core
+  reset acts at that edge. A core reset ends the update in progress and
+  clears BUSY at the first edge at which it acts.
 
 COMMAND
   Operation 1 commits the staged update and operation 2 clears every table.
@@ -245,9 +254,10 @@ COMMAND
 
 Counters
   Each counter is 32 bits wide and wraps. The counters belong to the core
-  and are cleared by a core reset and by COUNTER_CLEAR. A conflict cycle is
-  a core cycle in which at least one of the lane's offered requests was not
-  granted by its bank.
+  and are cleared by a core reset and by COUNTER_CLEAR. A read accepted at
+  edge R counts the keys and results transferred up to edge R-2 since the
+  last clear. A conflict cycle is a core cycle in which at least one of the
+  lane's offered requests was not granted by its bank.
 
 Tables
 ------
@@ -311,14 +321,16 @@ each memory it reads. Which one follows from when its key was accepted:
 ============================================ ========================= =================
 Key accepted                                 DPT and level tables      Leaf table
 ============================================ ========================= =================
-before the edge at which the commit's        before                    before
+at or before the edge at which the commit's  before                    before
 write address and data have both been
 accepted
 after that and before the commit's write     before or after           before or after
 response is transferred
 at or after the write response transfer      after                     before or after
-after a read of STATUS returned BUSY 0,      after                     after
-counted from that read's address transfer
+at or after the address transfer of a        after                     after
+STATUS read that was accepted at or after
+the commit's write response transfer and
+returned BUSY 0
 ============================================ ========================= =================
 
 A result takes the value of MISS_NEXT_HOP when it enters its lane's result
@@ -392,8 +404,10 @@ An AXI reset alone
   The AXI port's ready and valid outputs are low during the internal reset,
   the transfer in progress is dropped without a response (a ``bvalid`` or
   ``rvalid`` that was high falls without a transfer), and the staged
-  registers and UPDATE_TARGET return to zero. Lookups go on, and an update
-  that the core has captured completes.
+  registers and UPDATE_TARGET return to zero. Lookups go on. A COMMAND
+  write is dropped with no effect by an AXI reset that acts at A+2 or A+4;
+  one that acts first at A+6 or later lets the update complete, although
+  its response may be dropped.
 
 Scan
 ----
@@ -425,8 +439,21 @@ Latency and throughput
 ----------------------
 
 A key accepted at edge 0 on a lane whose path to the leaf is free gives its
-result with ``resN_valid`` high after edge 21, transferred at edge 22 when
-``resN_ready`` is high. Bank conflicts between lanes, a full return buffer
-and low ``resN_ready`` add cycles. With every ``resN_ready`` high and keys
-on every lane, the block accepts close to four keys per cycle on the
-random-route workload, and at least 3.5.
+result with ``resN_valid`` high after edge 21 for a hit and after edge 18
+for a miss, which skips the leaf's banks, and transferred at edge 22 or 19
+when ``resN_ready`` is high. Bank conflicts between lanes, a full return
+buffer and low ``resN_ready`` add cycles. With every ``resN_ready`` high
+and keys on every lane, the block accepts close to four keys per cycle on
+the random-route workload, and at least 3.5.
+
+The random-route workload is the testbench's workload case, written by the
+reference model's case generator: 2,319 routes of /8 to /32 in nine random
+/8 regions, most of them /24s, which end at level 2, in tables built as the
+reference model builds them, and 16,384 keys, nine in ten drawn uniformly
+from a route chosen uniformly and one in ten uniformly random. The figure
+needs the keys to spread over the leaf banks, as they do there (hit banks
+within 10% of each other). Keys that read one leaf index share its bank,
+one key per cycle. The reference model gives the DPT entries of a route
+one shared leaf index, so on tables of short routes with uniformly random
+keys the block falls well below 3.5; software gives every DPT leaf entry
+a leaf index of its own.

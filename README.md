@@ -31,7 +31,7 @@ is in the [table of runs](runs/README.rst).
 
 | Target (the specification's) | Base | North | Run |
 |---|---|---|---|
-| At least 3.5 lookups per cycle on the random-route workload | 4.000 | same RTL | bench `+test=workload`, clean-1 |
+| At least 3.5 lookups per cycle on the random-route workload (the bench's workload case, as the interface document defines it in Latency and throughput) | 4.000 | same RTL | bench `+test=workload`, clean-1 |
 | Key port to result port within 23 cycles without bank conflicts | 22 | same RTL | bench `+test=latency`, clean-1 |
 | 943 ps at SS with OCV and uncertainty, setup | lane +62.8, leaf +35.7, top +16.0 ps | lane +57.1, leaf +36.2, top +37.7 ps | clean-1 |
 | Hold at FF | lane +8.2, leaf +3.9, top +3.6 ps | lane +6.2, leaf +7.6, top +10.0 ps | clean-1 |
@@ -122,6 +122,13 @@ names those four with their versions and says which tool runs each step.
   613) and the north leaf (1,332) have more repeaters than release 1.3
   (507, 560 and 1,308). These are not sign-off figures, and they stand in
   `signoff/pending` as the project's own rows.
+- **Throughput on keys that share a leaf index.** Keys that read one leaf
+  index share its bank at one key per cycle. The reference model gives the
+  DPT entries of a route one shared leaf index, so tables of short routes
+  resolved in the DPT, with uniformly random keys, fall well below 3.5
+  lookups per cycle. The bench measures only the random-route workload, on
+  which the keys spread over the banks, and the interface document asks
+  software for a leaf index per DPT leaf entry.
 - **Glitch noise.** No check analyses it, since sign-off times the coupled
   delay only. The tops from release 1.2 on are laid out without the layout
   tool's buffering against coupling noise. The records argue, and no tool
