@@ -52,7 +52,10 @@ set clock_max_skew 20
 set clock_sram_buffer BUFx4_ASAP7_75t_L
 # axi_clk follows clk 40 ps late, which covers the 38 ps of hold
 # uncertainty between the two clocks on the AXI to core transfers without
-# hold buffers. The core to AXI paths have the slow clock's full cycle.
+# hold buffers. Every crossing, either way, has one clk period: a core
+# register that launches at the clk edge between two axi_clk edges is
+# captured at the next axi_clk edge. The follow comes off the setup of the
+# AXI to core paths.
 set clock_follow {axi_clk clk 40}
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_spread {clk 35}

@@ -16,7 +16,8 @@ set noise_repair 0
 # non-default rule keeps their neighbours away.
 set clock_ndr_levels full
 # axi_clk's follow of clk is held at the fast corner, where hold between
-# the two clocks is judged
+# the two clocks is judged. Its root delay buffers make it larger at the
+# slow corner, and the AXI to core paths give that much of their setup.
 set clock_follow_fast {axi_clk clk 40}
 set tree_stage clock_follow
 

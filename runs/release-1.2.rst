@@ -179,12 +179,13 @@ AXI registers   -2.2        -1.6        n/a                        n/a
 ``axi_clk`` is planned +48.8 ps (base) and +54.0 ps (north) behind
 ``clk`` at the fast corner and lands +51.5 and +52.3 ps behind on the
 routed layout, within the tree's 20 ps skew of the plan. At the slow
-corner it lands +126 and +113 ps behind, which the AXI to core paths,
-with a whole ``clk`` cycle, take easily. The coupling share on the trunks
-fell to 47% in the base and stayed at 55% in the north; the coupling of
-the heaviest trunk fell from 24.5 to 13.9 fF in the base. The egress
-branch still lands 14 to 17 ps early at the fast corner and 26 to 32 ps
-early at the slow one, against the estimate. It stays well inside the
+corner it lands +126 and +113 ps behind, and the AXI to core paths, with
+one ``clk`` period, give that much of their setup (see the hold groups
+below). The coupling share on the trunks fell to 47% in the base and
+stayed at 55% in the north; the coupling of the heaviest trunk fell from
+24.5 to 13.9 fF in the base. The egress branch still lands 14 to 17 ps
+early at the fast corner and 26 to 32 ps early at the slow one, against
+the estimate. It stays well inside the
 port-register window (47 ps of the mean) and makes the leaf to egress hold
 easier.
 
@@ -269,11 +270,17 @@ Total                                            791   687   655   518
   against 1,090 cells in release 1.0's base.
 * AXI registers to the update engine. With ``axi_clk`` 50 ps behind at the
   fast corner, these 38 ps crossings need 22 cells in the base and none in
-  the north, against 731. The follow costs the other direction (update
+  the north, against 731. At the slow corner the follow costs these paths
+  126 ps (base) and 113 ps (north) of the 943 ps of setup that they have,
+  the gap between the mean latencies of the two clocks at SS (616.8 against
+  490.5 ps, 580.8 against 468.0, ``sabzevar_lpm_r12-base`` and
+  ``-north``). The follow costs the other direction hold cells (update
   engine and counters to the AXI read registers, 73 and 92 cells), whose
-  paths have a whole ``axi_clk`` cycle of setup. Where a read register's
-  setup slack can't take the cells, the ECO puts them upstream on the
-  early path (``eco_setup_guard``).
+  paths also have one ``clk`` period, since a core register that launches
+  at the ``clk`` edge between two ``axi_clk`` edges is captured at the
+  next ``axi_clk`` edge. Where a read register's setup slack can't take
+  the cells, the ECO puts them upstream on the early path
+  (``eco_setup_guard``).
 * Key ports to the ingress. The budgets of the inputs count from the early
   arrival of a register near the mean and reach the ingress register's
   late arrival. With both at the mean the derates on about 310 ps of tree

@@ -59,9 +59,13 @@ leaves it through a delay cell and an inverter.
 
 In the north revision lane 3's path from ``control_write`` to its
 ``key_ready`` runs 400 um from the north-west corner through repair
-buffers, with about 70 ps of slack. Every way of adding its gate there
-from spares cost 40 to 50 ps, so setup misses its target (+53.4 ps) at
-sign-off. The miss stands in ``signoff/pending`` with the tries above.
+buffers, with about 70 ps of slack. It starts at an ``axi_clk`` register
+and ends at a ``clk`` one, so the clock follow also takes about 113 ps of
+its 943 ps at SS: ``axi_clk``'s mean latency behind that of ``clk`` in
+release 1.2's north top (580.8 against 468.0 ps), whose tree release 1.3
+keeps within 0.5 ps and this change keeps as it is. Every way of adding
+its gate there from spares cost 40 to 50 ps, so setup misses its target
+(+53.4 ps) at sign-off. The miss stands in ``signoff/pending`` with the tries above.
 
 Sign-off
 --------
